@@ -28,48 +28,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Taps take one cell in every 2 x tap_distance of row
-set tap_master [$db findMaster $tap_cell]
-set row_height [expr {double([$tap_master getHeight]) / $dbu}]
-set tap_share [expr {double([$tap_master getWidth]) / $dbu / (2.0 * $tap_distance)}]
-set core_target [expr {($cell_area + $macro_area) / ($utilization - $tap_share)}]
-
-# Die height for that core area. The core is the die less the margin, and the notch is
-# cut from the die's north-east corner.
-proc core_area_of {height} {
-    upvar #0 aspect_ratio aspect notch_width nw notch_height nh core_margin m
-    set width [expr {$aspect * $height}]
-    return [expr {($width - 2 * $m) * ($height - 2 * $m) - $nw * $width * $nh * $height}]
-}
-set low 10.0
-set high 2000.0
-while {$high - $low > 0.001} {
-    set middle [expr {($low + $high) / 2}]
-    if {[core_area_of $middle] < $core_target} { set low $middle } else { set high $middle }
-}
-
-# Snap x to the site and y to the rows, taking whichever row count brings the utilization
-# nearer its target
+# Site and row pitch
 set site_width 0.054
-proc snap {value step} { expr {round($value / $step) * $step} }
-proc outline_for {height} {
-    upvar #0 aspect_ratio aspect notch_width nw notch_height nh core_margin m site_width site row_height row
-    set width [snap [expr {$aspect * $height}] [expr {4 * $site}]]
-    set x [snap [expr {(1 - $nw) * $width}] [expr {4 * $site}]]
-    set y [snap [expr {(1 - $nh) * $height}] $row]
-    set core [expr {($width - 2 * $m) * ($height - 2 * $m) - ($width - $x) * ($height - $y)}]
-    list $width $x $y $core
-}
-set best_error 1e9
-foreach rows [list [expr {floor($high / $row_height)}] [expr {ceil($high / $row_height)}]] {
-    set height [expr {$rows * $row_height}]
-    lassign [outline_for $height] width x y core
-    set error [expr {abs(($cell_area + $macro_area) / $core + $tap_share - $utilization)}]
-    if {$error < $best_error} {
-        set best_error $error
-        lassign [list $height $width $x $y] die_height die_width notch_x notch_y
-    }
-}
+set row_height [expr {double([[$db findMaster $tap_cell] getHeight]) / $dbu}]
+
+# Outline fixed at RTL freeze
 set m $core_margin
 
 set die_polygon [list 0 0  $die_width 0  $die_width $notch_y  $notch_x $notch_y  $notch_x $die_height  0 $die_height]

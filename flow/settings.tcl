@@ -5,12 +5,22 @@
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
 
 # Outline
-set utilization 0.52
+# Fixed at RTL freeze, in um: the die box and the notch's inner corner, on the site grid in x
+# and the rows in y. The plan's "Sizes and margins" derives them from the frozen netlist.
+set die_width 174.096
+set die_height 108.810
+set notch_x 104.544
+set notch_y 59.940
+set core_margin 2.16
+set site asap7sc7p5t
+
+# Outline targets that the floorplan check holds the numbers above to. Utilization is measured,
+# and may move within the band as the netlist changes.
 set aspect_ratio 1.6
 set notch_width 0.40
 set notch_height 0.45
-set core_margin 2.16
-set site asap7sc7p5t
+set utilization 0.52
+set utilization_band 0.02
 
 # Macros
 set macro_halo 2.0

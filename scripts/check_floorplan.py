@@ -139,6 +139,13 @@ def l_outline(failures, design, settings):
     notch_x, notch_y = xs[1], ys[1]
     failures.check((xs[2], ys[2]) not in points and (notch_x, notch_y) in points,
                    "the notch is not at the north-east corner")
+
+    # Outline fixed at RTL freeze
+    fixed = {"die width": (width, "die_width"), "die height": (height, "die_height"),
+             "notch corner x": (notch_x, "notch_x"), "notch corner y": (notch_y, "notch_y")}
+    for label, (value, key) in fixed.items():
+        failures.check(abs(value - float(settings[key])) < 0.0005,
+                       f"{label} {value:.3f} um, fixed at {settings[key]} um")
     aspect = width / height
     failures.check(abs(aspect - float(settings["aspect_ratio"])) < 0.02,
                    f"box aspect {aspect:.3f}, target {settings['aspect_ratio']}")
@@ -425,7 +432,6 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF of the placement")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--utilization-margin", type=float, default=0.005)
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -444,8 +450,10 @@ def main():
     floorplan_share = utilization(floorplan, sizes, outline)
     placed_share = utilization(placed, sizes, outline)
     target = float(settings["utilization"])
-    failures.check(abs(floorplan_share - target) <= args.utilization_margin,
-                   f"utilization of the L {floorplan_share:.4f} at the floorplan, target {target}")
+    band = float(settings["utilization_band"])
+    failures.check(abs(floorplan_share - target) <= band,
+                   f"utilization of the L {100 * floorplan_share:.2f}% at the floorplan, "
+                   f"outside {100 * (target - band):.0f}% to {100 * (target + band):.0f}%")
 
     macro_checks(failures, placed, sizes, classes, settings, outline)
     pin_sides(failures, placed, settings, outline)
@@ -454,7 +462,8 @@ def main():
 
     print(f"outline {outline['width']:.3f} x {outline['height']:.3f} um, notch corner "
           f"({outline['notch_x']:.3f}, {outline['notch_y']:.3f}), L core {outline['core_area']:.1f} um2")
-    print(f"utilization of the L: {100 * floorplan_share:.2f}% at the floorplan, {100 * placed_share:.2f}% placed")
+    print(f"utilization of the L: {100 * floorplan_share:.2f}% at the floorplan (band {100 * (target - band):.0f}% "
+          f"to {100 * (target + band):.0f}%), {100 * placed_share:.2f}% placed")
     print(f"scan chains: core_clk {lengths['core_clk']}, cfg_clk {lengths['cfg_clk']}")
     for item in failures.items:
         print(f"FAIL {item}")
