@@ -4,8 +4,9 @@ Gironde-SMU plan
 
 Gironde-SMU is the shadow-map depth backend and percentage-closer compare sampler of one shader
 cluster of an automotive display GPU. The GPU carries four instances, and this plan covers one.
-It is closed in ASAP7 at 1.0 GHz as one flat block (``gironde_smu``) of about 50,000 placed
-cells and eight SRAM macros.
+It is closed in ASAP7 at 1.0 GHz as one flat block (``gironde_smu``) of about 23,000 placed
+cells and eight SRAM macros. The specification's first estimate was 50,000 placed cells, and the
+trial synthesis corrected it (see "Cells and LANES" below).
 
 The block has two datapaths that share only the registers, the core clock and the core reset.
 The depth backend takes 2x2 quads from the rasterizer, tests them against a double-buffered
@@ -302,9 +303,13 @@ Sizes and margins
 Area and outline
 ----------------
 
+The outline was derived once, from the netlist frozen with the RTL (LANES = 3, 19,470 cells
+after synthesis), and is fixed from then on. The floorplan script takes it as numbers, and
+utilization is now a measured figure.
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 32 28
 
    * - Item
      - Arithmetic
@@ -316,28 +321,62 @@ Area and outline
      - 4 x 16.72 x 42.0
      - 2,809
    * - Macros
-     - 
+     -
      - 3,933
-   * - Standard cells with taps (estimate)
-     - 50,000 x 0.11
-     - 5,500
+   * - Standard cells, flops counted as their scan twins
+     - 19,470 cells, 0.179 each on average
+     - 3,494
+   * - Tap cells
+     -
+     - 49
    * - L-shaped core at 52% utilization
-     - (5,500 + 3,933) / 0.52
-     - 18,140
-   * - Bounding box
-     - 18,140 / (1 - 0.40 x 0.45)
-     - 22,120
+     - (3,494 + 49 + 3,933) / 0.52
+     - 14,377
 
-The average cell area of 0.11 um2 is an estimate for a mix of flops (about 0.29 um2) and small
-gates on the 0.054 x 0.27 um site. Utilization counts the standard cells with taps plus the
-macros over the L-shaped core, at the floorplan of the synthesized, scan-inserted netlist.
+Utilization counts the standard cells with taps plus the macros over the L-shaped core, at the
+floorplan of the synthesized netlist with its flops swapped for scan flops. The core is the die
+less a 2.16 um margin (eight rows) on every side, with the notch cut from the die's north-east
+corner.
 
-The box is W x H with W = 1.6 H, so H = sqrt(22,120 / 1.6) = 117.6 um and W = 188.1 um, about
-190 x 118 um. The notch is then 0.40 W = 75.2 um wide and 0.45 H = 52.9 um tall. The south part
-of the L is the full 188 um wide and 64.7 um tall, and the north-west arm is 112.9 um wide and
-52.9 um tall. Both take a 42.0 um cache bank standing upright, and the south part takes a pair of
-tile banks (33.6 um) with room for the resolve against the edge. Macros cover 3,933 / 18,140 =
-22% of the core.
+With W = 1.6 H and a notch of 0.40 W by 0.45 H, the L's core is
+(1.6 H - 4.32)(H - 4.32) - 0.288 H\ :sup:`2`, which reaches 14,377 um2 at H = 108.98 um, or
+403.6 rows. The height is then snapped to whole rows and the widths to four sites (0.216 um),
+and of the two row counts either side the one nearer 52% was taken:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 403 rows (taken)
+     - 404 rows
+   * - Box, W x H (um)
+     - 174.096 x 108.810
+     - 174.528 x 109.080
+   * - Notch corner (um)
+     - (104.544, 59.940)
+     - (104.760, 59.940)
+   * - L-shaped core (um2)
+     - 14,340.9
+     - 14,402.6
+   * - Utilization
+     - 52.13%
+     - 51.91%
+
+The outline is therefore a 174.096 x 108.810 um box (18,943 um2, aspect 1.600) with the notch
+corner at (104.544, 59.940) um, so the notch takes 39.95% of the width and 44.91% of the height.
+These four numbers are the floorplan's settings. The specification's limits hold the box to at
+most 18,950 um2.
+
+The floorplan check holds the utilization within 50% to 54%. Two points of the fixed core are
+287 um2, about 8% of the cell area, which covers ordinary repair and an ECO. A netlist change
+beyond that needs the outline derived again, which the RTL freeze does not allow without a
+reason.
+
+The south part of the L is the full 174 um wide and 59.9 um tall, and the north-west arm is
+104.5 um wide and 48.9 um tall. Both take a 42.0 um cache bank standing upright, and the south
+part takes a pair of tile banks (33.6 um) with room for the resolve against the edge. Macros
+cover 3,933 / 14,341 = 27% of the core.
 
 The L's centroid is at x = (0.5 - 0.18 x 0.8) / 0.82 = 0.43 W and y = (0.5 - 0.18 x 0.775) /
 0.82 = 0.44 H, which is where the clock tree's root is aimed.
@@ -448,7 +487,7 @@ Full load is of the order of 40 mW of standard cells at TT (an estimate from the
 plus 3 mW for each of the eight macros, 64 mW in all, or about 91 mA at 0.7 V. The
 specification's 3% of 0.7 V is 21 mV per rail, so the grid from the M9 pins to the farthest
 cell must behave like less than 21 mV / 91 mA = 0.23 ohm. The M1/M2 rails cannot do that over a
-190 um block, and the mesh therefore goes up to M9. The chip's own grid adds its drop on top of
+174 um block, and the mesh therefore goes up to M9. The chip's own grid adds its drop on top of
 this, and its share is the integrator's.
 
 Cells and LANES
@@ -478,7 +517,10 @@ LANES = 2 to about 50,000 placed cells, against about 39,500 and 60,800 for the 
 The trial synthesis came out far smaller than these estimates: 14,036, 16,782 and 19,597
 cells at LANES = 1, 2 and 3, with the depth backend at about 6,900 cells and each lane at about
 2,550. LANES = 3 is therefore the count nearest 50,000 placed cells (about 23,000 placed), and
-it was chosen. Nothing was added to reach a size. The two checks that the choice needs hold:
+it was chosen. The planned size is corrected to that trial synthesis, about 19,500 cells after
+synthesis and 23,000 placed, and the specification's 50,000 stands as its first estimate. The
+specification's size ceiling is twice the corrected figure, 40,000 cells after synthesis.
+Nothing was added to reach a size. The two checks that the choice needs hold:
 the worst hit is 10 cycles, and the depth-only power ratio falls as lanes are added, since a lane
 adds load to the full workload only. The run records give the measured figures.
 
