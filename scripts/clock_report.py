@@ -1,63 +1,105 @@
 #!/usr/bin/env python3
-"""Insertion delay, skew and port-register spread of each clock at every corner.
-
-Reads one arrival table a corner, as flow/clock_report.tcl writes them, and fails when a
-corner is missing or empty, or when a register on a port path lies further from its
-clock's mean arrival than the limit.
-"""
+"""Clock insertion delay, skew and port-register distance from the mean, at every corner."""
 import argparse
 import csv
 import pathlib
 import statistics
 import sys
 
+CORNERS = ("SS", "TT", "FF")
+COLUMNS = ("clock", "pin", "kind", "arrival_ps", "port")
+
 
 def read_table(path):
-    rows = {}
+    """Flop and SRAM clock pins by clock, and the faults found in the table."""
+    flops = {}
+    srams = {}
+    faults = []
     with open(path, newline="") as handle:
-        lines = [line for line in handle if not line.startswith("#")]
-        for row in csv.DictReader(lines, delimiter="\t"):
-            rows.setdefault(row["clock"], []).append((row["pin"], float(row["arrival_ps"]), row["port"] == "1"))
-    return rows
+        lines = []
+        for line in handle:
+            if line.startswith("# untimed port "):
+                faults.append(f"port {line.split()[-1]} reaches registers but has no timed path")
+            elif not line.startswith("#"):
+                lines.append(line)
+    reader = csv.DictReader(lines, delimiter="\t")
+    if tuple(reader.fieldnames or ()) != COLUMNS:
+        return flops, srams, faults + [f"columns are {reader.fieldnames}, not {list(COLUMNS)}"]
+    for number, row in enumerate(reader, start=2):
+        if row["arrival_ps"] == "none":
+            faults.append(f"{row['pin']} has no propagated clock")
+            continue
+        try:
+            entry = (row["pin"].replace("\\", ""), float(row["arrival_ps"]), {"0": False, "1": True}[row["port"]])
+        except (KeyError, TypeError, ValueError):
+            faults.append(f"line {number} can't be read: {row}")
+            continue
+        if row["kind"] == "flop":
+            flops.setdefault(row["clock"], []).append(entry)
+        elif row["kind"] == "sram":
+            srams.setdefault(row["clock"], []).append(entry)
+        else:
+            faults.append(f"line {number} has kind {row['kind']}")
+    return flops, srams, faults
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("tables", nargs="+", help="CORNER=PATH, one a corner")
+    parser.add_argument("tables", nargs="+", help="CORNER=PATH, one for each of SS, TT and FF")
     parser.add_argument("--port-limit-ps", type=float, default=30.0,
                         help="largest distance of a port register from its clock's mean arrival")
-    parser.add_argument("--output", type=pathlib.Path, help="also write the table here")
+    parser.add_argument("--output", type=pathlib.Path, help="also write the report here")
     args = parser.parse_args()
 
-    lines = [f"{'corner':6} {'clock':9} {'registers':>9} {'mean':>7} {'min':>7} {'max':>7} {'skew':>6} "
-             f"{'ports':>5} {'port spread':>11}  worst port register"]
-    failures = []
+    tables = {}
     for entry in args.tables:
         corner, _, path = entry.partition("=")
         if not path:
             sys.exit(f"clock_report: give each table as CORNER=PATH, not {entry}")
-        if not pathlib.Path(path).is_file():
+        tables[corner] = pathlib.Path(path)
+
+    # The mean, range and skew are taken over the flops alone. The SRAMs are clocked early on
+    # purpose and the clock gates sit up the tree, so neither belongs in them.
+    lines = [f"{'corner':6} {'clock':9} {'flops':>5} {'mean':>6} {'min':>6} {'max':>6} {'skew':>5} "
+             f"{'port flops':>10} {'furthest':>8}  furthest port flop"]
+    sram_lines = [f"{'corner':6} {'clock':9} {'SRAM pins':>9} {'min':>6} {'max':>6} {'lead on mean':>12}"]
+    failures = [f"{corner}: no table given" for corner in CORNERS if corner not in tables]
+    registers = {}
+    for corner, path in tables.items():
+        if not path.is_file():
             failures.append(f"{corner}: no arrival table at {path}")
             continue
-        clocks = read_table(path)
-        if not clocks:
+        flops, srams, faults = read_table(path)
+        failures += [f"{corner}: {fault}" for fault in faults]
+        if not flops:
             failures.append(f"{corner}: no register has a propagated clock")
             continue
-        for clock, registers in sorted(clocks.items()):
-            arrivals = [arrival for _, arrival, _ in registers]
+        registers[corner] = {clock: len(pins) for clock, pins in flops.items()}
+        for clock, pins in sorted(flops.items()):
+            arrivals = [arrival for _, arrival, _ in pins]
             mean = statistics.fmean(arrivals)
-            ports = [(abs(arrival - mean), pin) for pin, arrival, port in registers if port]
-            spread, worst = max(ports) if ports else (0.0, "-")
-            lines.append(f"{corner:6} {clock:9} {len(registers):9d} {mean:7.1f} {min(arrivals):7.1f} "
-                         f"{max(arrivals):7.1f} {max(arrivals) - min(arrivals):6.1f} {len(ports):5d} "
-                         f"{spread:11.1f}  {worst}")
-            if spread > args.port_limit_ps:
-                failures.append(f"{corner} {clock}: port register {worst} lies {spread:.1f} ps from the mean, "
+            ports = [(abs(arrival - mean), pin) for pin, arrival, port in pins if port]
+            if not ports:
+                failures.append(f"{corner} {clock}: no register on a port path")
+                continue
+            furthest, worst = max(ports)
+            lines.append(f"{corner:6} {clock:9} {len(pins):5d} {mean:6.1f} {min(arrivals):6.1f} {max(arrivals):6.1f} "
+                         f"{max(arrivals) - min(arrivals):5.1f} {len(ports):10d} {furthest:8.1f}  {worst}")
+            if furthest > args.port_limit_ps:
+                failures.append(f"{corner} {clock}: port register {worst} lies {furthest:.1f} ps from the mean, "
                                 f"over {args.port_limit_ps:.0f} ps")
+            macro_arrivals = [arrival for _, arrival, _ in srams.get(clock, [])]
+            if macro_arrivals:
+                sram_lines.append(f"{corner:6} {clock:9} {len(macro_arrivals):9d} {min(macro_arrivals):6.1f} "
+                                  f"{max(macro_arrivals):6.1f} {mean - max(macro_arrivals):5.1f} to "
+                                  f"{mean - min(macro_arrivals):4.1f}")
 
-    text = "\n".join(lines) + "\n"
-    if failures:
-        text += "".join(f"FAIL {failure}\n" for failure in failures)
+    # Every corner times the same registers
+    if len({tuple(sorted(counts.items())) for counts in registers.values()}) > 1:
+        failures.append(f"the corners' tables hold different registers: {registers}")
+
+    text = "\n".join(lines) + "\n\n" + "\n".join(sram_lines) + "\n"
+    text += "".join(f"FAIL {failure}\n" for failure in failures)
     print(text, end="")
     if args.output:
         args.output.write_text(text)
