@@ -188,7 +188,7 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
 CORNERS := SS TT FF
 CLOCK_TABLES := $(foreach corner,$(CORNERS),$(CLOCK_DIR)/arrival_$(corner).tsv)
 
-$(CLOCK_DIR)/arrival_%.tsv: $(FINAL_DB) flow/clock_report.tcl
+$(CLOCK_DIR)/arrival_%.tsv: $(FINAL_DB) flow/clock_report.tcl flow/settings.tcl flow/read_design.tcl $(SDC_FILES)
 	@mkdir -p $(CLOCK_DIR)
 	DB=$(FINAL_DB) ROUTED=1 SDC=$(FUNC_SDC) LIBS="$($*_LIBS)" CELL_LEFS="$(CELL_LEFS)" OUTPUT=$@ \
 	    $(call RUN_LAYOUT,flow/clock_report.tcl) > $(CLOCK_DIR)/log_$*.txt 2>&1
@@ -227,14 +227,22 @@ $(VIEWS_DIR)/$(TOP).v: $(FINAL_NETLIST)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-# Abstract, netlist and both modes' constraints as written by the layout tool
-$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc &: $(FINAL_DB) flow/views.tcl $(SDC_FILES)
+# Abstract, clipped to the L
+$(VIEWS_DIR)/$(TOP).lef: $(FINAL_DB) flow/views.tcl
 	@mkdir -p $(VIEWS_DIR)
 	VIEW=abstract DB=$(FINAL_DB) TOP=$(TOP) LIBS="$(SS_LIBS)" CELL_LEFS="$(CELL_LEFS)" OUT_DIR=$(VIEWS_DIR) \
 	    $(call RUN_LAYOUT,flow/views.tcl) > $(VIEWS_DIR)/log_abstract.txt 2>&1
 
-# Liberty and SPEF, one session a corner, since with several corners loaded the fast view
-# takes the slow clock-to-output
+# Each mode's constraints with the reference pins of the port budgets resolved, chosen on
+# the SS parasitics
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(FINAL_DB) flow/views.tcl $(SDC_FILES) $(VIEWS_DIR)/$(TOP)_SS.spef
+	@mkdir -p $(VIEWS_DIR)
+	VIEW=constraints MODE=$* DB=$(FINAL_DB) TOP=$(TOP) LIBS="$(SS_LIBS)" CELL_LEFS="$(CELL_LEFS)" \
+	    SPEF=$(VIEWS_DIR)/$(TOP)_SS.spef OUT_DIR=$(VIEWS_DIR) \
+	    $(call RUN_LAYOUT,flow/views.tcl) > $(VIEWS_DIR)/log_$*.txt 2>&1
+
+# Liberty and SPEF, one session a corner with only that corner's libraries, since with
+# several corners loaded the fast view takes the slow clock-to-output
 $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef &: $(FINAL_DB) flow/views.tcl $(SDC_FILES)
 	@mkdir -p $(VIEWS_DIR)
 	VIEW=timing CORNER=$* DB=$(FINAL_DB) TOP=$(TOP) LIBS="$($*_LIBS)" CELL_LEFS="$(CELL_LEFS)" OUT_DIR=$(VIEWS_DIR) \
@@ -243,16 +251,20 @@ $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef &: $(FINAL_DB) flow/views.t
 #
 # Sign-off: the whole block from a clean build to GDS, then every check
 #
+# The run holds the release bars, so nothing may stand open. SIGNOFF_FLAGS adds options
+# such as --record.
 
-.PHONY: signoff
+.PHONY: signoff release
 signoff:
 	$(MAKE) $(FINAL_GDS) $(SYNTH_NETLIST)
 	@mkdir -p build
 	status=0; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff.log || status=1; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) --release $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff.log || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
+
+release: signoff
 
 #
 # Checks
@@ -303,3 +315,6 @@ include mk/verify.mk
 
 # Checks of targets the sign-off command does not measure
 include mk/checks.mk
+
+# Read-back of the hand-off views
+include mk/handoff.mk
