@@ -5,45 +5,223 @@ Gironde-SMU integration notes
 Gironde-SMU is delivered as one routed, flat hard block (``gironde_smu``) in ASAP7, placed four
 times in the GPU, once per shader cluster. Every instance is the same block, with LANES fixed
 at 3 in its netlist (the ``id`` register reports it). Its behaviour at the ports is specified in
-Gironde-SMU interface, and its floorplan and budgets in Gironde-SMU plan.
+Gironde-SMU interface, and its floorplan and budgets are derived in Gironde-SMU plan. This note
+gives what the chip needs to place, power, clock, test and time the block.
+
+The figures come from the layout that passed sign-off in run ``signoff-whole-3`` and that
+``signoff-clean-1`` rebuilt unchanged from a clean checkout. Each figure names the run that gave
+it. They are to be taken again from the release run, and the clock figures are marked for it.
 
 
 Hand-off views
 ==============
 
 ``make views`` builds every view from a clean checkout into ``build/views/``. No view is
-committed to the repository.
+committed to the repository. Each Liberty and SPEF file is written in a session of its own
+with only that corner's libraries loaded, and each mode's constraints in another.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 38 44
+   :widths: 14 34 52
 
    * - View
      - File
      - Content
    * - GDS
      - ``gironde_smu.gds``
-     - Routed layout with the macro and cell layouts merged in.
+     - Routed layout with the standard cells' layouts merged in. The eight SRAMs are the
+       kit's ``fakeregfile_128x64`` and ``fakeram_256x64``, which have no layout, so their
+       cells are empty.
    * - LEF
      - ``gironde_smu.lef``
-     - Abstract: L-shaped outline, signal pins on their edges, supply pins on M9,
-       obstructions on M1 to M9.
+     - Abstract with the signal pins on their edges, the supply pins on M9 and obstructions
+       on every layer over the L. The notch carries none.
    * - Liberty
-     - ``gironde_smu_ss.lib``, ``gironde_smu_ff.lib``
-     - Timing model of the routed block at the SS and FF corners.
+     - ``gironde_smu_SS.lib``, ``gironde_smu_TT.lib``, ``gironde_smu_FF.lib``
+     - Timing model of the routed block with its parasitics, one for each corner that the
+       flow times (SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C).
    * - Netlist
      - ``gironde_smu.v``
-     - Routed netlist with scan chains and clock tree.
+     - Routed netlist with the clock tree, the scan chains, taps and fill.
    * - SPEF
-     - ``gironde_smu.spef``
-     - Parasitics extracted from the routed block.
+     - ``gironde_smu_SS.spef``, ``gironde_smu_TT.spef``, ``gironde_smu_FF.spef``
+     - Parasitics of the routed block, one file for each corner.
    * - SDC
      - ``gironde_smu_func.sdc``, ``gironde_smu_shift.sdc``
-     - Constraints of each mode, with the port budgets below.
+     - Constraints of each mode, with the flop that the port budgets count from written
+       out by name.
 
-The macro models behind the Liberty view are typical-only and are derated by 10%, so its macro
-arcs are estimates. Figures for timing, area, power and IR drop are taken from the run records
-under ``runs/`` and its table of runs, not from this note.
+The same folder also holds the log of each session: ``log_abstract.txt``, ``log_func.txt``,
+``log_shift.txt``, ``log_SS.txt``, ``log_TT.txt`` and ``log_FF.txt``.
+
+The layout tool extracts the SPEF with the kit's rules, which have one RC corner, so the three
+files hold one extraction and differ only in rounding. The sign-off runs its own extraction,
+which read 30.6 pF of wire capacitance against 33.3 pF in these files. The SRAM arcs in the
+Liberty views come from the macros' typical-only views with a 10% derate, so they are
+estimates. In each SPEF, 22 drivers have no parasitics. They are unused full-adder carry
+outputs, whose nets carry neither a load nor a wire.
+
+``make readback`` reads the views back as the chip would and compares the model with the
+block's own timing. The run record "Hand-off views read back" gives the method and the figures.
+
+
+Placement
+=========
+
+Outline and pins
+----------------
+
+The die is an L drawn as a polygon in a 174.096 x 108.810 um box. The texture pipe's notch
+takes the north-east corner, with its inner corner at (104.544, 59.940) um. LEF cannot describe
+an L, so the abstract's ``SIZE`` is the box and the notch is left without obstructions on every
+layer. A tool that takes a macro as its box must be told that the notch is free before the
+texture pipe is placed in it. The GDS and the routed DEF hold the true outline.
+
+Every signal pin is 0.2 um long, lies against its edge inside the die, and sits on a track of
+its layer. The counts come from the abstract of ``signoff-whole-3``'s layout, as ``make
+readback`` lists them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 8 8 28
+
+   * - Interface
+     - Edge
+     - Layer
+     - Pins
+     - Span along the edge (um)
+   * - Rasterizer link
+     - west
+     - M4
+     - 157
+     - y 4.5 to 52.1
+   * - Register port, ``cfg_clk``, ``cfg_rst_n``
+     - west
+     - M4
+     - 75
+     - y 65.5 to 99.9
+   * - Lookup requests
+     - notch, facing west (x = 104.544)
+     - M4
+     - 246
+     - y 62.0 to 106.7
+   * - Lookup results
+     - notch, facing south (y = 59.940)
+     - M5
+     - 78
+     - x 107.0 to 171.7
+   * - Resolve
+     - south
+     - M5
+     - 163
+     - x 5.4 to 85.1, on both sides of the clock group
+   * - ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - M5
+     - 21
+     - x 69.9 to 79.9, ``core_clk`` at 74.84
+   * - Cache fill
+     - south
+     - M5
+     - 163
+     - x 89.1 to 168.6
+
+That is 232 pins on M4 along the west edge, 347 on M5 along the south edge, and 246 on M4 and 78
+on M5 along the notch's two inner edges, 903 in all. The north and east edges carry no pins.
+
+Orientation
+-----------
+
+The block may be placed in R0, MY, MX or R180, and never turned by 90 degrees. Pins on the
+vertical edges are on M4, which runs east and west, and pins on the horizontal edges are on
+M5, which runs north and south, so every wire leaves its pin along the layer's own direction.
+A quarter turn would put each pin on a layer that runs along its edge. It would also turn the
+cells' gates and the M9 straps across the chip's own directions. The notch turns with the block,
+so the orientation follows the corner in which the texture pipe sits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 32 32
+
+   * - Orientation
+     - Notch
+     - Fabric, clock and scan pins
+     - Origin on the 0.048 um grid, x and y
+   * - R0
+     - north-east
+     - south edge
+     - 0 and 0
+   * - MY
+     - north-west
+     - south edge
+     - 0.024 and 0
+   * - MX
+     - south-east
+     - north edge
+     - 0 and 0.030
+   * - R180
+     - south-west
+     - north edge
+     - 0.024 and 0.030
+
+The block's M4 and M5 tracks start 0.012 um from its origin at a 0.048 um pitch. The last column
+gives the origin's offset, modulo 0.048 um, that keeps the mirrored pins on a chip track grid of
+the same start and pitch.
+
+
+Power
+=====
+
+The supply pins ``VDD`` and ``VSS`` are the M9 straps of the block's mesh. Each rail has 16
+straps, 1.6 um wide at a 10.8 um pitch, running north and south. ``VDD`` straps are centred at
+x = 6.92 + 10.8k um and ``VSS`` straps at x = 4.32 + 10.8k um (k = 0 to 15). West of the notch
+they run from y = 2.15 to 106.66 um, and under it they stop at 58.94 um. Signals never use
+M8 or M9.
+
+Below the pins the mesh steps down to the cell rails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 20 50
+
+   * - Layer
+     - Direction
+     - Width, pitch (um)
+     - Note
+   * - M9
+     - north-south
+     - 1.6, 10.8
+     - the supply pins, 16 a rail
+   * - M8
+     - east-west
+     - 1.6, 10.8
+     - 10 a rail
+   * - M7
+     - north-south
+     - 0.544, 21.6
+     - 
+   * - M6
+     - east-west
+     - 0.288, 5.4
+     - 
+   * - M5
+     - north-south
+     - 0.12, 5.4
+     - 0.12 at 2.16 over each SRAM, to reach its M4 supply pins
+   * - M1, M2
+     - east-west
+     - 0.018
+     - rails along the cell rows
+
+The specification allows 3% of static drop on each rail, from the chip's supply to the
+farthest cell, and the block and chip drops add. In ``signoff-whole-3`` the block's own drop was
+2.67% (18.7 mV of 0.7 V) on ``VDD`` and 2.42% (17.0 mV) on ``VSS``, with every M9 strap held at
+the supply over its whole length. The chip's grid, from its supply to these straps, may
+therefore drop at most 0.33% (2.3 mV) on ``VDD`` and 0.58% (4.1 mV) on ``VSS``. It must reach
+each strap along its length, as sign-off assumed, and not only at its ends. Both block figures
+are estimates, because the SRAMs have typical-only views. Sign-off counted each SRAM at its
+view's power on the workload with the specification's 3 mW added, 8.6 mW for a tile bank and
+5.8 mW for a cache bank.
 
 
 Clocks
@@ -51,100 +229,253 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 20 18 46
+   :widths: 14 16 16 54
 
    * - Clock
      - ``func``
      - ``shift``
-     - Note
+     - Pin and domain
    * - ``core_clk``
      - 1.0 GHz
      - 100 MHz
-     - Enters on the south edge at 0.43 of the box width, below the L's centroid.
+     - South edge at x = 74.84 um, below the L's centroid. Both datapaths, the registers,
+       the core end of the register handshake and all eight SRAMs.
    * - ``cfg_clk``
      - 250 MHz
      - 100 MHz
-     - Asynchronous to ``core_clk``, beside the register port on the west edge.
+     - West edge at y = 65.53 um, beside the register port. The configuration end of the
+       register handshake only.
 
-Neither clock is derived from the other, and the block has no divided clock. The register port
-is the only crossing, and it is handled inside the block.
+The two clocks are asynchronous, and the block has no divided clock. The register handshake is
+the only functional crossing, and it lies inside the block. Uncertainty is 30 ps for setup and
+8 ps for hold.
+
+The table gives the rising arrival at the block's flops from its clock pins, midway between the
+early and late arrival with the 5% derates. It comes from the project's clock report on the
+layout of ``signoff-whole-3`` (run record "Clock report against the sign-off clocks check"),
+and is to be refreshed from the release run. Skew is the spread from the earliest to the latest
+flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 18 24 14 18
+
+   * - Clock
+     - Corner
+     - Mean arrival (ps)
+     - Earliest to latest (ps)
+     - Skew (ps)
+     - Flops
+   * - ``core_clk``
+     - SS
+     - 207.8
+     - 195.1 to 222.7
+     - 27.7
+     - 5,009
+   * - ``core_clk``
+     - TT
+     - 152.3
+     - 140.9 to 164.7
+     - 23.8
+     - 5,009
+   * - ``core_clk``
+     - FF
+     - 121.3
+     - 110.7 to 134.4
+     - 23.6
+     - 5,009
+   * - ``cfg_clk``
+     - SS
+     - 76.6
+     - 74.4 to 80.8
+     - 6.4
+     - 117
+   * - ``cfg_clk``
+     - TT
+     - 55.7
+     - 54.0 to 58.5
+     - 4.5
+     - 117
+   * - ``cfg_clk``
+     - FF
+     - 43.8
+     - 41.8 to 45.9
+     - 4.1
+     - 117
+
+The twelve SRAM clock pins are clocked 46 to 68 ps ahead of the mean at SS on purpose. The
+sign-off's own mean arrival on the same layout was 206.9, 151.8 and 121.0 ps for ``core_clk``.
+
+
+Port budgets and timing
+=======================
+
+Every port is registered at the block's boundary. A budget is the delay outside the block,
+counted from the mean clock arrival at the block's flops. The neighbour's launching and
+capturing flops are therefore clocked as late as the block's own, and the chip's tree sees the
+block's clock pin as a sink with the mean arrival above as its insertion delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 38
+
+   * - Interface
+     - Budget in ``func``
+     - Clock
+   * - Rasterizer link
+     - 400 ps
+     - ``core_clk``
+   * - Lookup requests and results
+     - 350 ps
+     - ``core_clk``
+   * - Resolve and cache fill
+     - 550 ps
+     - ``core_clk``
+   * - Register port
+     - 1.6 ns
+     - ``cfg_clk``
+   * - ``core_rst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 400 ps
+     - ``core_clk``
+   * - ``cfg_rst_n``, ``scan_in[8]``, ``scan_out[8]``
+     - 400 ps
+     - ``cfg_clk``
+
+In ``shift`` every port's budget is 4 ns of the 10 ns period. The minimum delay is 0 on every
+port, so an input must hold until the mean arrival, and every output holds until then. Outputs are taken at 5 fF, and the
+resolve and fill request outputs at 10 fF. ``rsv_ready`` and ``fill_req_ready`` go to the load
+enables of their links' output registers in the same cycle, so the fabric must meet their 550 ps
+budget without exception. They are the tightest inputs, with 122.6 ps of setup slack through
+the SS model for ``rsv_ready`` (run ``handoff-readback``).
+
+The chip times the block through its Liberty model as follows.
+
+* Use the SS model for setup and the SS and FF models for hold. Clocks must be propagated, since
+  the model's arcs count from its clock pins and hold the block's own tree.
+* Derate the model as every other cell. Its clock-to-output arcs carry no derate, while its
+  setup and hold arcs already hold the block's 5%.
+* The model leaves out the clock path that a launching flop shares with the budget's reference
+  flop inside the block, so its output paths read up to 14.2 ps worse at SS and 8.3 ps worse at
+  FF than the block's own timing. Input paths agree to 0.1 ps (run ``handoff-readback``).
+* The block's crossing exceptions are not in the model. Paths from a ``core_clk`` port to a
+  ``cfg_clk`` flop, such as ``scan_en`` to the register port's clock gates, appear in it as
+  ordinary paths between the two clocks.
+
+The views were written without a driving cell at the inputs, so the chip's own drivers and
+wires count once.
 
 
 Resets
 ======
 
-``core_rst_n`` and ``cfg_rst_n`` are active low and synchronous to their own clocks. The chip
-must release each one in step with its clock, since the block has no reset synchronizer. Each
-reset is held for at least 4 edges of its clock, and at power-up both are asserted together,
-with both clocks running, for at least 8 ``cfg_clk`` cycles.
+``core_rst_n`` and ``cfg_rst_n`` are active low and synchronous to their own clocks, and the
+block has no reset synchronizer. The chip must assert and release each one in step with its
+clock, within the 400 ps budget above. Each reset is held for at least 4 edges of its own
+clock. At power-up both are asserted together, with both clocks running, for at least 8
+``cfg_clk`` cycles. Either domain may later be reset alone, and neither reset alone disturbs the
+other domain's traffic.
 
-The block's neighbours on ``core_clk`` are reset with ``core_rst_n``:
-
-* the rasterizer drops a partly sent tile and restarts at a tile's first quad,
-* the texture pipe releases every result slot it reserved,
-* the resolve receiver drops a partly received tile,
-* the fabric's fill end drops any fill it owes, because the fill link carries no request number
-  and a late beat would be taken as the answer to the next request.
-
-``cfg_rst_n`` resets only the configuration end of the register port. An access cut by it gets
-no acknowledge, and the host repeats it if it matters. After a core reset every register is back
-at its reset value and must be programmed again.
-
-
-Port budgets and pins
-=====================
-
-Every port is registered at the block's boundary. Budgets are external delays, counted from the
-mean clock arrival at the block's port registers.
+A core reset empties both pipelines, drops a tile being resolved and an outstanding fill,
+clears the cache and returns every register to its reset value. From its second edge on, the
+block's ready and valid outputs on ``core_clk`` are 0. No transfer takes place at an edge at
+which ``core_rst_n`` is low, and the first edge at which it is high may already carry one. The
+block's neighbours on ``core_clk`` are reset with ``core_rst_n``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 34 30
+   :widths: 24 76
 
-   * - Interface
-     - Edge
-     - Budget
-   * - Rasterizer link
-     - west, lower half
-     - 400 ps
-   * - Register port, ``cfg_clk``, ``cfg_rst_n``
-     - west, upper part
-     - 1.6 ns on ``cfg_clk``
-   * - Lookup requests
-     - inner edge of the notch, facing west
-     - 350 ps
-   * - Lookup results
-     - inner edge of the notch, facing south
-     - 350 ps
-   * - Resolve
-     - south, west half
-     - 550 ps
-   * - Cache fill
-     - south, east half
-     - 550 ps
-   * - ``core_clk``, ``core_rst_n``, scan
-     - south, at 0.43 of the width
-     - 400 ps in ``func``, 4 ns in ``shift``
+   * - Neighbour
+     - On a core reset
+   * - Rasterizer
+     - Drops a partly sent tile and starts again at a tile's first quad. The next tile opens
+       in slot 0.
+   * - Texture pipe
+     - Releases every result slot it reserved. A lookup accepted before the reset gets no
+       result.
+   * - Resolve receiver
+     - Drops a partly received tile.
+   * - Fabric's fill end
+     - Drops any fill it owes and sends no beat for a request accepted before the reset,
+       because the fill link carries no request number and a late beat would be taken as the
+       answer to the next request.
+   * - Host on the register port
+     - Reprograms the registers once the reset has ended. An access in progress is neither
+       withdrawn nor repeated, and a request raised during the reset is performed after it.
 
-``rsv_ready`` and ``fill_req_ready`` go to the load enables of their links' output registers in
-the same cycle, so the fabric must meet their 550 ps budget without exception. The texture-pipe
-pins sit in the notch, and the texture pipe is expected to occupy it.
+``cfg_rst_n`` resets only the configuration end of the register handshake. An access cut by it
+gets no acknowledge, and whether the core performed it is free, so the host repeats it if it
+matters. A request raised in the first cycle after the reset is performed exactly once. The
+registers and the core traffic are not affected.
 
 
 Scan
 ====
 
-The block has nine scan chains. Chains 0 to 7 (``scan_in[7:0]``, ``scan_out[7:0]``) are on
-``core_clk`` and chain 8 is on ``cfg_clk``. No chain crosses a clock, so chaining them at the
-chip needs a lockup latch wherever the clock changes. ``scan_en`` must be 0 in functional
-operation, and the block needs both resets after shifting.
+The block has nine scan chains, each on one clock, so none needs a lockup latch inside the
+block. Chaining them at the chip needs a lockup latch wherever the clock changes. ``scan_en`` is
+1 for the whole shift and 0 in functional operation. It has its own buffer tree and also drives
+the test enable of every clock gate, so the gated flops shift, and it holds the SRAMs' enables
+off. Both clocks shift at 100 MHz. The state after shifting is not defined, so both resets are
+applied before functional traffic.
+
+The kit's scan flop has only an inverting output, so each flop inverts the bit that it passes
+on. A chain of odd length gives its input back inverted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 16 16 32
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flops
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 6
+     - ``scan_in[0:6]``, ``scan_out[0:6]``
+     - ``core_clk``
+     - 626 each
+     - not inverted
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``core_clk``
+     - 627
+     - inverted
+   * - 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``cfg_clk``
+     - 117
+     - inverted
+
+A load takes 627 shift cycles, 6.27 us at 100 MHz. The lengths come from the placement of
+``signoff-whole-3``'s layout, and the shift of all nine chains through the routed netlist
+passed ``make checks`` in ``signoff-clean-1``.
 
 
-Power
-=====
+Power figures
+=============
 
-The supply pins ``VDD`` and ``VSS`` are on M9, on the block's M8/M9 mesh, and signals use M1
-to M7 only. The block's limit is the specification's 3% static IR drop, measured from its M9
-pins. The chip grid's own drop
-adds to that and must be budgeted at the chip level. For IR analysis each of the eight SRAM
-macros is taken at 3 mW.
+The standard-cell power ratios were measured by ``make checks`` in ``signoff-clean-1``, at TT
+with the testbench's activity and the routed block's parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run of the testbench
+     - Standard-cell power
+     - Share of full load (limit)
+   * - Sustained workload (full load)
+     - 13.38 mW
+     - 
+   * - Depth pass at full rate, sampler idle
+     - 5.50 mW
+     - 41.1% (50%)
+   * - Clocks running, no valid input
+     - 1.86 mW
+     - 13.9% (15%)
+
+The ratios count the standard cells only, so they do not rest on the SRAM views. Every figure
+that includes the SRAMs does, and is an estimate. These are the SRAMs' power (57.5 of the
+70.8 mW that sign-off gave for the workload in ``signoff-whole-3``, the specification's 3 mW a
+macro included), the static drop under Power, and the SRAM arcs in the Liberty views.
