@@ -94,29 +94,37 @@ proc read_parasitics {} {
             puts "eco: parasitics at $corner from $path"
         }
     } else {
+        # The extraction reaches the timer only through a SPEF read back, at both corners
+        set spef $::env(STAGE_DIR)/extracted.spef
         extract_parasitics -ext_model_file $rules
+        write_spef $spef
+        foreach corner {ss ff} {
+            read_spef -corner $corner $spef
+        }
         puts "eco: parasitics from our own extraction"
     }
 }
 read_parasitics
 corner_slack "eco start"
 
+# Failing limits, and path groups under the margins that the round repairs to
 proc violations {} {
+    upvar #0 eco_setup_margin setup_margin eco_hold_margin hold_margin
     set count 0
     foreach kind {-max_slew -max_capacitance -max_fanout} {
         with_output_to_variable text { report_check_types $kind -violators }
         incr count [llength [regexp -all -inline -line {\(VIOLATED\)} $text]]
     }
-    foreach side {max min} {
+    foreach {side margin} [list max $setup_margin min $hold_margin] {
         with_output_to_variable text { report_checks -path_delay $side -format slack_only }
         foreach {line slack} [regexp -all -inline -line {^\S.*?\s+(-?[0-9.]+)$} $text] {
-            if {$slack < 0} { incr count }
+            if {$slack < $margin} { incr count }
         }
     }
     return $count
 }
 set found [violations]
-puts "eco: $found failing path groups and limits"
+puts "eco: $found path groups and limits failing or under the margins"
 
 if {$found} {
     remove_fillers

@@ -26,7 +26,13 @@ check_placement -verbose
 write_db $::env(STAGE_DIR)/route.odb
 write_def $::env(STAGE_DIR)/route.def
 
+# The extraction reaches the timer only through a SPEF read back, at both corners
+set spef $::env(STAGE_DIR)/extracted.spef
 extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
+write_spef $spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+}
 corner_slack "routed"
 report_checks -path_delay max -group_path_count 10 -format end -digits 1 > $::env(STAGE_DIR)/endpoints.txt
 report_checks -path_delay min -group_path_count 10 -format end -digits 1 > $::env(STAGE_DIR)/hold.txt

@@ -86,5 +86,7 @@ set macro_pin_reach 0.1
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # ECO, in ps
-set eco_setup_margin 5
-set eco_hold_margin 5
+# Setup keeps the margin of the first signed-off layout. Flat timing at a parent reads hold
+# inside a block 4 to 6 ps worse than the block alone, so hold keeps that much in hand.
+set eco_setup_margin 65
+set eco_hold_margin 8

@@ -2,10 +2,14 @@
 include = "signoff/gironde_smu.limits.toml"
 design = "design.json"
 
+# Build folder, which a trial run may point elsewhere (-D build=DIR)
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/gironde_smu.v"
-def = "build/final/gironde_smu.def"
-gds = "build/final/gironde_smu.gds"
+synth = "$build/synth/gironde_smu.v"
+def = "$build/final/gironde_smu.def"
+gds = "$build/final/gironde_smu.gds"
 
 [[mode]]
 name = "func"
