@@ -21,3 +21,10 @@ input-hold-cells,2026-12-20,signoff,64.1,0,6.0,,,7812,22887,"LANES=3; hold cell 
 signoff-whole-2,2026-12-20,signoff,64.1,0,6.0,0,0,3830,22887,"LANES=3; make signoff with the input hold cells: SIGNOFF FAIL on drc and lvs only, GDS older than the final DEF; own checks all passed (runs/signoff-pass.rst)"
 signoff-whole-3,2026-12-20,signoff,64.1,0,6.0,0,0,3830,22887,"LANES=3; whole run with --record on the same database and a fresh GDS: SIGNOFF PASS, 28 checks passed (runs/signoff-pass.rst)"
 signoff-clean-1,2026-12-20,signoff,64.1,0,6.0,0,0,3830,22887,"LANES=3; make signoff on a clean checkout: SIGNOFF PASS, 29 checks passed including record; every own check passed; 31 minutes on eight cores (runs/signoff-pass.rst)"
+outline-fixed,2026-12-20,place,,,,,,,,"LANES=3; outline taken as numbers (174.096 x 108.810 um, notch corner at 104.544, 59.940); floorplan and placement DEFs byte-identical to signoff-whole-3's; 52.13% at the floorplan"
+clock-report-wires,2026-12-20,signoff,,,,,,,,"LANES=3; layout of signoff-whole-3; clock report with its extraction read back: port register 14.9 ps from the mean at SS (26.5 before, 15.2 by sign-off); skew 27.7 ps (runs/clock-report.rst)"
+handoff-readback,2026-12-20,views,,,,,,,,"LANES=3; layout of signoff-whole-3; views read back through LEF and Liberty at SS and FF: inputs within 0.1 ps of the block, outputs up to 14.2 ps worse; 22 unloaded drivers without parasitics (runs/handoff-readback.rst)"
+signoff-release-trial-1,2026-12-20,signoff,64.1,0,6.0,0,0,3830,22887,"LANES=3; layout of signoff-whole-3 under the new limits with --release: SIGNOFF PASS, 29 checks passed including record"
+eco-wires,2026-12-20,eco,59.6,0,5.5,0,0,,23055,"LANES=3; routed stage and ECO round timed with their SPEF read back; nothing to repair at 5/5 ps margins (runs/eco-parasitics.rst)"
+eco-hold-8,2026-12-20,eco,59.6,0,7.0,0,0,,23691,"LANES=3; ECO hold margin 8 ps: 637 hold buffers, 46 cells resized"
+eco-setup-65,2026-12-20,eco,75.3,0,7.0,0,0,,23692,"LANES=3; ECO setup margin 65 ps and hold 8 ps: 48 cells resized, 637 hold buffers; idle 13.9%, depth-only 41.1%; port skew 15.2 ps (runs/eco-parasitics.rst)"
