@@ -179,7 +179,10 @@ model``), the four-state reset simulation, placed timing, or a sign-off check.
        first write of a flagged word still see the flag set and would start from clear
        values.
      - medium
-     - That first write covers all four banks, and its D3 or D4 entry replaces the whole word
-       of every bank for the two quads behind it, so they see the written texels.
-     - ``test=depth_cases`` (same-word quads at distances 1 to 4 in flagged words). The
-       pipeline model follows the plan's flag timing and does not cover this change.
+     - Fixed. That first write covers all four banks, and its D3 or D4 entry replaces the whole
+       word of every bank for the two quads behind it, so they see the written texels. The
+       plan now gives the RTL's flag timing cycle by cycle.
+     - ``test=depth_cases`` (same-word quads at distances 1 to 4 in flagged words, and the
+       flagged word at distance three in ``depth_traces``), ``make model`` (pipeline model at
+       the RTL's flag timing, no error in 3,205,460 states, and variants 6 and 7, which drop
+       the flag a cycle late or read it a cycle early, caught)

@@ -5,7 +5,7 @@ Two parts of the block have ordering rules that are easy to get wrong and hard t
 simulation: the fill link with the register handshake, which meet at the cache invalidate and
 at the core reset, and the depth pipeline, which reads the tile banks two cycles before it
 writes them. Each has a small Murphi model in ``model/``, checked exhaustively with rumur. The
-models follow the plan cycle by cycle at the smallest size where requests collide, and every
+models follow the RTL cycle by cycle at the smallest size where requests collide, and every
 message or read that a state does not expect is an error.
 
 Running the models
@@ -77,21 +77,29 @@ synchronisers make them several cycles apart.
 Depth pipeline
 --------------
 
-The model follows D0 to D4 of the plan cycle by cycle. D0 takes a quad unless the slot it would
-open is still busy or the resolve claims the cycle. Opening a slot sets its clear flags. D1
-reads the banks of the covered lanes. D2 compares each lane against its word built from the read
-(or the clear depth if the word is flagged), replaced by the D4 entry and then by the D3 entry
-where they hold a write of the same slot and word, and writes the whole word with its own texel
-on top. A first write of a flagged word writes every bank and clears the flag. D3 writes the
-banks, and the D3 and D4 entries take their per-bank write bits every cycle but their data only
-when their quad writes. A word read at the edge where it is written is undefined, and any use
-of it is an error, so only forwarding can make such a read safe.
+The model follows D0 to D4 of the RTL cycle by cycle. D0 takes a quad unless the slot it would
+open is still busy or the resolve claims the cycle. Opening a slot sets its clear flags at the
+edge where its first quad enters D1. D1 reads the banks of the covered lanes and the clear flag
+of the quad's word. D2 compares each lane against its word built from the read (or the clear
+depth if the flag was set in D1), replaced by the D4 entry and then by the D3 entry where they
+hold a write of the same slot and word, and writes the whole word with its own texel on top. A
+quad that passes with the flag set writes every bank. D3 writes the banks, and the same edge
+drops the flag of the word it writes. The D3 and D4 entries take their per-bank write bits every
+cycle but their data only when their quad writes. A word read at the edge where it is written
+is undefined, and any use of it is an error, so only forwarding can make such a read safe.
 
-A closed tile is resolved once none of its quads is left in D1 to D4. The resolve reads in a
-cycle where the quad in D1 reads neither bank, and while a tile waits it holds D0 in one cycle
-of every ``resolve_share``. The slot is busy until the resolve has read its last word, and D0
-sees it free from the next edge. The fabric takes a beat from the output buffer whenever it
-likes.
+The flag is therefore still set for the two quads behind the first write of a word. If that
+write passes in D2 in cycle n, the quads one and two behind read the flag in cycles n and
+n + 1, before it drops at the end of n + 1, and they rely on the D3 or D4 entry of that write,
+which holds all four banks. The quad three behind reads it clear in cycle n + 2 and takes the
+word from the bank.
+
+The resolve of a closed tile starts in the cycle after its closing quad has left D4, as the
+RTL's start register has it. It reads in a cycle where the quad in D1 reads neither bank. While
+it has started and its buffer has room, it holds D0 in one cycle of every ``resolve_share``. The
+count runs only in those cycles and keeps its value in between, so no quad is held while a tile
+drains. The slot is busy until the resolve has read its last word, and D0 sees it free from the
+next edge. The fabric takes a beat from the output buffer whenever it likes.
 
 The tile is cut down to two banks (one lane each, standing for the four), one word per slot and
 two texels per word, so every quad collides with every other quad of its tile. Depths are 0 and
@@ -105,23 +113,33 @@ The checks are:
 - a tile, once drained, equals the reference in every texel (flagged words read as the clear
   depth), and so does every resolve read;
 - no compare or merge uses an undefined read or a texel never written in its tile;
-- the resolve never waits more than ``resolve_share`` cycles for a read cycle while it has room
-  in its buffer, and no state is stuck (rumur's deadlock check).
+- the resolve never waits more than ``resolve_share`` cycles for a read cycle while it has
+  started and has room in its buffer, and no state is stuck (rumur's deadlock check).
 
 Tiles are resolved from a queue in the order they close, so the order of tiles holds by
 construction, and the data check shows that each resolve reads its own tile. To keep the state
 count down, a drained tile is replaced by a canonical tile after its check, and the check
 repeats every cycle until its slot reopens, so a stray write into a closed slot still fails.
+Entry data behind a clear write bit, which the RTL keeps but never uses, is dropped from the
+state for the same reason.
 
 Left out: the FP32 conversion, LEQUAL, the ``clear_depth`` register and its capture, resolve
 addresses and beat order within a tile, the skid buffer and ``rast_ready`` timing, the four-entry
-output buffer, and the word-index compare of the forwarding entries (with one word per slot only
-the slot compare is exercised). With depths 0 to 2 (clear depth 2) the checker was still
-exploring after 160 s at 5.2 million states and growing by about 30,000 states a second, so
-the depths were cut to 0 and 1. A texel then passes at most once per tile, and the priority of
-the D3 entry over the D4 entry is seen only through the other texel of the word, which variant
-4 shows to be enough. A liveness property took 207 s of a 244 s run at this size, so it was
-replaced by the bound on resolve waiting and the deadlock check.
+output buffer and the resolve's fetch register, and the word-index compare of the forwarding
+entries (with one word per slot only the slot compare is exercised). Without the fetch register
+the model frees a slot a cycle earlier than the RTL, which only widens what is checked.
+
+The sizes were cut to fit the five-minute limit. With depths 0 to 2 (clear depth 2) the first
+version of the model, which read the flag in D2 and counted the resolve share in every cycle a
+tile waited, was still exploring after 160 s at 5.2 million states, so the depths were cut to 0
+and 1. A texel then passes at most once per tile. The priority of the D3 entry over the D4
+entry still shows on one texel, because the first write of a flagged word fills every bank of
+its entry, and variant 4 reaches that case. A liveness property took 207 s of a 244 s run of
+the first version, so it was replaced by the bound on resolve waiting and the deadlock check.
+Following the RTL's share count lets quads come back to back while a tile drains, which the
+first version held apart, and the model grew. Before idle entry data was dropped it took 965 s
+for 9,124,734 states on two threads. It now takes 136 s for 3,205,460 states on four (see
+Results).
 
 Decisions
 ---------
@@ -148,15 +166,20 @@ The models settle the following points, which the interface and the RTL follow.
   both clocks running, which empties the synchronisers and clears the acknowledge level. The
   models start from that state.
 - The forwarding entries take their write bits every cycle, including cycles without a quad.
-  D0 sees a slot free from the edge after the resolve has read its last word. A tile is drained
-  when none of its quads is in D1 to D4, and its closing quad may itself write.
-- The ``resolve_share`` count runs in every cycle a closed tile waits, drain cycles included.
+  A tile is drained when its closing quad has left D4, and that quad may itself write.
+- The clear flag is read in D1 and dropped at the edge where the word's first write leaves D3,
+  which keeps it off the compare path. A quad that passes with the flag read as set writes all
+  four banks, so the entry of the first write covers every bank for the two quads behind it
+  that still read the flag as set.
+- The ``resolve_share`` count runs only while the resolve has started and has room in its
+  buffer, and it keeps its value between tiles.
 
 Results
 -------
 
-Each figure below comes from one run of the model's checker, built as shown above and run with
-four threads. The time is the checker's wall time.
+Each figure below comes from one run of ``make model``, which builds every checker as shown
+above and runs it with four threads. The time is the checker's own wall time, which it gives
+in whole seconds. The whole target took 4 min 10 s.
 
 .. list-table::
    :header-rows: 1
@@ -170,70 +193,81 @@ four threads. The time is the checker's wall time.
      - 0, as designed
      - no error, liveness proved
      - 8,450
-     - 0.5 s
+     - under 1 s
    * - handshake, part 2
      - 0, as designed
      - no error, liveness proved
      - 241,940
-     - 5.3 s
+     - 5 s
    * - depth_pipe
      - 0, as designed
      - no error
-     - 1,279,556
-     - 41 s
+     - 3,205,460
+     - 136 s
    * - handshake, part 1
      - 1, fabric keeps owed beats over a core reset
      - fill beat out of order
-     - 3,194
-     - 0.04 s
+     - 2,830
+     - under 1 s
    * - handshake, part 2
      - 2, core end drops its acknowledge on a core reset
      - register access performed twice
-     - 837
-     - 0.01 s
+     - 591
+     - under 1 s
    * - handshake, part 1
      - 3, invalidate does not mark the fill stale
      - hit returns a block of a stale base
-     - 3,763
-     - 0.07 s
+     - 1,562
+     - under 1 s
    * - handshake, part 2
      - 4, one ``core_clk`` edge per ``cfg_clk`` cycle allowed
      - acknowledge for an access not performed
-     - 8,546
-     - 0.05 s
+     - 16,283
+     - 1 s
    * - depth_pipe
      - 1, entry write bits load only on writes
-     - pass differs from the reference
-     - 138,306
-     - 1.0 s
+     - resolve beat differs from the reference
+     - 392,949
+     - 9 s
    * - depth_pipe
      - 2, no D4 entry
-     - compare uses an undefined read
-     - 10,421
-     - 0.07 s
+     - pass differs from the reference
+     - 9,371
+     - under 1 s
    * - depth_pipe
      - 3, entries match the word but not the slot
      - pass differs from the reference
-     - 578
-     - 0.02 s
+     - 2,693
+     - under 1 s
    * - depth_pipe
      - 4, D4 entry over the D3 entry
      - pass differs from the reference
-     - 16,729
-     - 0.16 s
+     - 82,552
+     - 1 s
    * - depth_pipe
      - 5, no resolve share
      - invariant "resolve starved of read cycles" fails
-     - 199,256
-     - 2.1 s
+     - 606,921
+     - 15 s
+   * - depth_pipe
+     - 6, flag dropped when the write leaves D4
+     - pass differs from the reference
+     - 77,313
+     - 1 s
+   * - depth_pipe
+     - 7, flag read at acceptance in D0
+     - pass differs from the reference
+     - 66,248
+     - under 1 s
 
 A broken variant stops at its first error. With four threads the number of states explored by
 then changes from run to run, and the trace need not be the shortest one.
 
 The coverage points of the models are all reached in the runs as designed. Among them are a
-read latched at the edge its word is written (49,776 states), a flagged word read while a D4
-write bit is set, both slots closed and waiting, a fill outstanding at a core reset, a stale
-fill that completes, and an abandoned register request that is still performed.
+read latched at the edge its word is written (544,752 states), a flagged word read while a D4
+write bit is set, a flag read as set one and two behind the first write of its word, both slots
+closed and waiting, a fill outstanding at a core reset, a stale fill that completes, and an
+abandoned register request that is still performed.
 
 A first version of the handshake model held both parts together. It was still exploring at
 60 million states after 900 s, so the file was split into the two parts, which share the core
@@ -252,12 +286,14 @@ case-file format of the interface (depths as FP32, 0.25 is ``3E800000`` and 0.5 
    * - trace
      - bench run
      - stimulus and expected outcome
-   * - depth_pipe 1: tile A writes a word, tile B writes nothing, tile C reopens slot 0
+   * - depth_pipe 1: a write bit outlives its quad (tile A writes a word, tile B writes
+       nothing, tile C reopens slot 0)
      - ``+test=depth_cases``
      - ``Q 0 0 2 1 0 0 3E800000 0 0``, ``G 200``, ``Q 0 0 0 1 1 0 0 0 0``,
        ``Q 0 0 2 1 2 0 3E800000 0 0``. Texel (1, 0) resolves to ``4000`` in tiles 0 and 2, and
        every other texel of the three tiles to ``FFFF``.
-   * - depth_pipe 2 and 4: same word at distance two, and D3 against D4
+   * - depth_pipe 2 and 4: same word at distance two, and D3 against D4, both in a word whose
+       flag the later quads still read as set
      - ``+test=depth_cases``
      - ``Q 0 0 0 0 0 0 0 0 0``, ``Q 0 0 3 0 0 3E800000 3E800000 0 0``, ``G 1``,
        ``Q 0 0 1 1 0 3F000000 0 0 0``: texels (0, 0) and (1, 0) resolve to ``4000``. And
@@ -267,6 +303,11 @@ case-file format of the interface (depths as FP32, 0.25 is ``3E800000`` and 0.5 
      - ``+test=depth_cases``
      - ``Q 1 0 2 0 0 0 3E800000 0 0``, ``Q 0 0 1 1 0 3E800000 0 0 0``,
        ``Q 0 0 1 1 1 3E800000 0 0 0`` back to back: tile 1's texel (0, 0) resolves to ``4000``.
+   * - depth_pipe 6 and 7: flagged word at distance three
+     - ``+test=depth_cases``
+     - ``Q 0 0 3 0 0 3E800000 3E800000 0 0``, ``G 2``, ``Q 0 0 1 1 7 3F000000 0 0 0``: texels
+       (0, 0) and (1, 0) resolve to ``4000``. A quad that still read the flag as set would pass
+       against the clear depth, leaving ``8000`` at (0, 0) and ``FFFF`` at (1, 0).
    * - depth_pipe 5: resolve starved by covered quads
      - ``+test=resolve``
      - Close a tile, then send quads with mask ``F`` every cycle for 1,500 cycles with
@@ -300,3 +341,8 @@ case-file format of the interface (depths as FP32, 0.25 is ``3E800000`` and 0.5 
        raise a read of ``bias`` in the first cycle after the reset. The read gets exactly one
        ``reg_ack`` and returns either the old or the new value, and a second read returns the
        same value. The run keeps ``core_clk`` at 1.0 ns and ``cfg_clk`` at 4.0 ns.
+
+The flag case was checked against faulty copies of the RTL. With the flag dropped when the write
+leaves D4, or read when the quad is accepted, ``+test=depth_cases`` fails on this case at its
+first resolve beat, and also on the flagged words at distance three and four of
+``depth_forward``. The RTL as it is passes the same run.

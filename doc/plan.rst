@@ -72,21 +72,22 @@ Section III.A.
      - Two-entry input buffer, tile sequencing and slot choice, the resolve's share of cycles,
        accept.
    * - D1
-     - Bank read issue for covered lanes, first half of the FP32 to D16 conversion, resolve
-       arbitration.
+     - Bank read issue for covered lanes, clear flag read, first half of the FP32 to D16
+       conversion, resolve arbitration.
    * - D2
      - Read data, second half of the conversion, forwarding select, clear substitution,
-       compare, pass mask, clear flag update.
+       compare, pass mask.
    * - D3
-     - Write ports driven (the word is written at the end of D3), D3 forwarding entry.
+     - Write ports driven (the word is written and its clear flag dropped at the end of D3),
+       D3 forwarding entry.
    * - D4
      - D4 forwarding entry for the word written at the last edge.
 
 The pipeline never stalls after D0. Every quad is a read-modify-write of one word per bank, and
 a read latched at the same edge as a write to that word returns an undefined word. D2 therefore
 builds the whole 64-bit word of each bank: the bank's read word (or clear values if the word's
-flag is set), replaced by the D4 entry's word if that entry wrote the same slot and word, then
-by the D3 entry's, and finally the quad's own passing texels. The merged word is written whole
+flag was set in D1), replaced by the D4 entry's word if that entry wrote the same slot and word,
+then by the D3 entry's, and finally the quad's own passing texels. The merged word is written whole
 and becomes the D3 entry, which moves to D4 a cycle later. Each entry keeps the slot, the word
 index, a write bit per bank and the four 64-bit words, and its write bits are updated in every
 cycle, so an entry whose quad wrote nothing never matches. This is the forward buffer of a
@@ -99,17 +100,48 @@ afterwards. The pass bit is the late enable of the write data registers, and thi
 mux away from them.
 
 A tile starts at the clear depth by a fast clear. Each slot has 64 flags, one per word index,
-and opening a slot sets all of them and captures ``clear_depth`` for that slot. The first quad
-that passes in a flagged word writes the word in all four banks (its own texels, clear values
-elsewhere) and clears the flag at the end of D2. Flags are set only when a slot opens, which is
-never while one of its quads is in flight.
+and opening a slot sets all of them and captures ``clear_depth`` for that slot. A quad reads
+its word's flag in D1, and D2 starts from clear values in every bank if the flag was set. A quad
+that passes with the flag set writes the word in all four banks (its own texels, clear values
+elsewhere). The flag is dropped when that write leaves D3, at the edge where the banks are
+written, which keeps the flag off the compare path. Flags are set only when a slot opens, which
+is never while one of its quads is in flight.
+
+The two quads behind the first write of a word therefore still read its flag as set. Say the
+first write passes in D2 in cycle n. Its word is written and its flag dropped at the end of
+cycle n + 1, and the quads behind it on the same word see the following:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Quad
+     - Flag read in D1
+     - Word used in D2
+   * - First write
+     - cycle n - 1, set
+     - clear values in all four banks
+   * - One behind
+     - cycle n, set
+     - the D3 entry, the first write
+   * - Two behind
+     - cycle n + 1, set
+     - the D3 entry if the quad one behind wrote this word, otherwise the D4 entry
+   * - Three behind
+     - cycle n + 2, clear
+     - the bank's read word, with the entries on top as usual
+
+Because the first write covers all four banks, its entry replaces the clear values of every bank
+for the two quads behind it. If one of them passes it writes all four banks again, from the
+merged word, which is harmless.
 
 ``rast_last`` closes a tile, and ``rast_tile`` and ``resolve_base`` are captured with it. Once
 the tile's last quad has left D4, its resolve reads one 128-bit beat per cycle from banks
 ``{r[0], 0}`` and ``{r[0], 1}`` at the same word index and sends it through a four-entry
 buffer. The depth test has priority on the read ports. The resolve takes a cycle whenever its
-two banks are free, and while a tile waits it also wins one cycle in every ``resolve_share`` by
-holding the next quad in D0, as long as its buffer has room. A slot is free for a new tile once
+two banks are free, and once the resolve has started it also wins one cycle in every
+``resolve_share`` by holding the next quad in D0, as long as its buffer has room. The count
+keeps its value from one tile to the next. A slot is free for a new tile once
 the resolve has read its last word.
 
 

@@ -11,7 +11,8 @@ MODEL_CC := cc -O2 -mcx16
 # broken variant.
 MODEL_RUNS := handshake:1:0 handshake:2:0 depth_pipe:0:0
 MODEL_BROKEN := handshake:1:1 handshake:1:3 handshake:2:2 handshake:2:4 \
-    depth_pipe:0:1 depth_pipe:0:2 depth_pipe:0:3 depth_pipe:0:4 depth_pipe:0:5
+    depth_pipe:0:1 depth_pipe:0:2 depth_pipe:0:3 depth_pipe:0:4 depth_pipe:0:5 \
+    depth_pipe:0:6 depth_pipe:0:7
 
 model:
 	@command -v rumur >/dev/null || { echo "rumur is not installed (apt-get install rumur)"; exit 1; }

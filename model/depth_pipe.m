@@ -3,7 +3,8 @@
 const
   -- 0 as designed, 1 forwarding write bits load only on writes,
   -- 2 no D4 forwarding entry, 3 forwarding matches the word index but not the slot,
-  -- 4 the D4 entry takes priority over the D3 entry, 5 no resolve share
+  -- 4 the D4 entry takes priority over the D3 entry, 5 no resolve share,
+  -- 6 a clear flag drops when its write leaves D4, 7 the clear flag is read at acceptance
   VARIANT: 0;
 
   WORDS: 1;
@@ -31,6 +32,8 @@ type
     lane: array [bank_t] of lane_t;
     last: boolean;
     pass: array [bank_t] of boolean;
+    -- clear flag as read in D1, or at acceptance in variant 7
+    flag: boolean;
   end;
 
   entry_t: record
@@ -66,6 +69,7 @@ var
 
   -- closed tiles waiting for their resolve, oldest first
   waiting: 0..2;
+  resolve_active: boolean;
   resolve_slot: slot_t;
   resolve_word: word_t;
   buffered: 0..BUFFER;
@@ -76,6 +80,11 @@ function in_flight(s: slot_t): boolean;
 begin
   return (d1_valid & d1.slot = s) | (d2_valid & d2.slot = s)
        | (d3_valid & d3_slot = s) | (d4_valid & d4_slot = s);
+end;
+
+function resolve_wants(): boolean;
+begin
+  return resolve_active & buffered < BUFFER;
 end;
 
 function entry_hits(e: entry_t; s: slot_t; w: word_t; b: bank_t): boolean;
@@ -91,6 +100,21 @@ procedure clear_entry(var e: entry_t);
 begin
   undefine e;
   for b: bank_t do e.write[b] := false; endfor;
+end;
+
+-- Data behind a clear write bit is never used, so it is dropped to keep the state space
+-- small. The RTL keeps it in its registers.
+procedure drop_idle(var e: entry_t);
+begin
+  for b: bank_t do
+    if !e.write[b] then
+      undefine e.data[b];
+    endif;
+  endfor;
+  if !(e.write[0] | e.write[1]) then
+    undefine e.slot;
+    undefine e.word;
+  endif;
 end;
 
 startstate "after reset"
@@ -115,6 +139,7 @@ begin
   clear_entry(d4);
 
   waiting := 0;
+  resolve_active := false;
   undefine resolve_slot;
   undefine resolve_word;
   buffered := 0;
@@ -128,12 +153,13 @@ ruleset offer: 0..WORDS*LANE_CODES*4; ready: boolean do
 rule "core_clk edge"
   (ready -> buffered > 0)
   & (offer != 0 -> (tile_open | !busy[next_slot])
-                   & !(VARIANT != 5 & waiting > 0 & share_count = SHARE - 1)) ==>
+                   & !(VARIANT != 5 & resolve_wants() & share_count = SHARE - 1)) ==>
 var
   q: quad_t;
   accept: boolean;
-  hold: boolean;
   slot: slot_t;
+  wants: boolean;
+  start: boolean;
   resolve_read: boolean;
   reads_bank: boolean;
   written: array [bank_t] of boolean;
@@ -147,7 +173,7 @@ var
   new_d3_valid: boolean;
   new_d3_slot: slot_t;
   read_undefined: array [bank_t] of boolean;
-  drained: boolean;
+  read_flag: boolean;
 begin
   -- decode the offer
   undefine q;
@@ -158,12 +184,17 @@ begin
     q.texel := (code / LANE_CODES) % 2;
     q.last := (code / (LANE_CODES * 2)) % 2 = 1;
     q.word := code / (LANE_CODES * 4);
+    -- variant 7: the flag as D0 sees it
+    if VARIANT = 7 & tile_open then
+      q.flag := flags[next_slot][q.word];
+    endif;
   endif;
 
-  -- resolve read, when the quad in D1 reads neither bank
+  -- resolve start once the closing quad has left D4, read when the quad in D1 reads neither bank
+  start := !resolve_active & waiting > 0 & !in_flight(resolve_slot);
   reads_bank := d1_valid & (d1.lane[0] != 0 | d1.lane[1] != 0);
-  drained := waiting > 0 & !in_flight(resolve_slot);
-  resolve_read := drained & buffered < BUFFER & !reads_bank;
+  wants := resolve_wants();
+  resolve_read := wants & !reads_bank;
   if resolve_read then
     for b: bank_t do
       for t: texel_t do
@@ -216,13 +247,23 @@ begin
     endfor;
   endif;
 
+  -- D1 flag read, before this edge's flag updates
+  undefine read_flag;
+  if d1_valid then
+    if VARIANT = 7 then
+      read_flag := d1.flag;
+    else
+      read_flag := flags[d1.slot][d1.word];
+    endif;
+  endif;
+
   -- D2 merge: read or clear, then D4, then D3, then the own texel
   new_d3_valid := d2_valid;
   undefine new_d3_slot;
   clear_entry(new_d3);
   if d2_valid then
     new_d3_slot := d2.slot;
-    flagged := flags[d2.slot][d2.word];
+    flagged := d2.flag;
     any_pass := false;
     for b: bank_t do
       written[b] := false;
@@ -246,9 +287,10 @@ begin
       endif;
     endfor;
 
+    -- A flag read as set writes every bank, also behind the first write of the word,
+    -- whose entry then holds the whole word
     if any_pass & flagged then
       for b: bank_t do written[b] := true; endfor;
-      flags[d2.slot][d2.word] := false;
     endif;
 
     if any_pass then
@@ -281,12 +323,18 @@ begin
     endif;
   endif;
 
-  -- D3 write at this edge
+  -- D3 write at this edge, which also drops the word's clear flag
   for b: bank_t do
     if d3.write[b] then
       banks[d3.slot][b][d3.word] := d3.data[b];
     endif;
   endfor;
+  if VARIANT != 6 & (d3.write[0] | d3.write[1]) then
+    flags[d3.slot][d3.word] := false;
+  endif;
+  if VARIANT = 6 & (d4.write[0] | d4.write[1]) then
+    flags[d4.slot][d4.word] := false;
+  endif;
 
   -- D4 takes the D3 entry
   d4_valid := d3_valid;
@@ -306,6 +354,7 @@ begin
       d4.data := d3.data;
     endif;
   endif;
+  drop_idle(d4);
 
   -- D3 takes the D2 result
   d3_valid := new_d3_valid;
@@ -325,14 +374,18 @@ begin
       d3.data := new_d3.data;
     endif;
   endif;
+  drop_idle(d3);
 
-  -- D2 takes D1 and its read data
+  -- D2 takes D1, its read data and its flag
   d2_valid := d1_valid;
   d2 := d1;
+  if d1_valid then
+    d2.flag := read_flag;
+  endif;
   d2_undefined := read_undefined;
 
   -- the resolve may wait for the read ports at most SHARE cycles
-  if drained & buffered < BUFFER & !resolve_read then
+  if wants & !resolve_read then
     starved := starved + 1;
   else
     starved := 0;
@@ -342,9 +395,13 @@ begin
   if ready & buffered > 0 then
     buffered := buffered - 1;
   endif;
+  if start then
+    resolve_active := true;
+  endif;
   if resolve_read then
     buffered := buffered + 1;
     if resolve_word = WORDS - 1 then
+      resolve_active := false;
       busy[resolve_slot] := false;
       undefine banks[resolve_slot];
       undefine expected[resolve_slot];
@@ -362,17 +419,13 @@ begin
     endif;
   endif;
 
-  -- D0: the resolve wins one cycle in every SHARE while a tile waits
-  hold := false;
-  if waiting > 0 then
+  -- D0: the resolve wins one cycle in every SHARE that it wants, the count holding in between
+  if wants then
     if share_count = SHARE - 1 then
-      hold := true;
       share_count := 0;
     else
       share_count := share_count + 1;
     endif;
-  else
-    share_count := 0;
   endif;
 
   accept := offer != 0;
@@ -380,6 +433,9 @@ begin
   undefine d1;
   if accept then
     if !tile_open then
+      if VARIANT = 7 then
+        q.flag := true;
+      endif;
       tile_open := true;
       busy[next_slot] := true;
       for w: word_t do
@@ -420,7 +476,13 @@ cover "read latched at the edge its word is written"
   d2_valid & d2.lane[0] != 0 & d2_undefined[0];
 
 cover "flagged word read while a D4 write bit is set"
-  d2_valid & flags[d2.slot][d2.word] & (d4.write[0] | d4.write[1]);
+  d2_valid & d2.flag & (d4.write[0] | d4.write[1]);
+
+cover "flag read as set one behind the first write of its word"
+  d2_valid & d2.flag & d3.write[0] & d3.write[1] & d3.slot = d2.slot & d3.word = d2.word;
+
+cover "flag read as set two behind the first write of its word"
+  d2_valid & d2.flag & !flags[d2.slot][d2.word];
 
 cover "resolve read while a tile is open"
   waiting > 0 & buffered > 0 & tile_open;

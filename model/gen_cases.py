@@ -342,7 +342,7 @@ def depth_slot_reuse():
     return case
 
 
-# depth_traces: the pipeline model's forwarding counterexamples at full size
+# depth_traces: the pipeline model's forwarding and clear flag counterexamples at full size
 
 def depth_traces():
     case = Case()
@@ -370,6 +370,13 @@ def depth_traces():
     case.quad(1, 0, 0x2, [0, quarter, 0, 0])
     case.quad(0, 0, 0x1, [quarter, 0, 0, 0], last=1, tile=5)
     case.quad(0, 0, 0x1, [quarter, 0, 0, 0], last=1, tile=6)
+    case.gap(200)
+
+    # The first write's entries have left, so only a dropped flag keeps the clear value out
+    case.comment("flagged word at distance three")
+    case.quad(0, 0, 0x3, [quarter, quarter, 0, 0])
+    case.gap(2)
+    case.quad(0, 0, 0x1, [half, 0, 0, 0], last=1, tile=7)
     return case
 
 
