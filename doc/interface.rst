@@ -434,6 +434,30 @@ for every lookup it issues, so it must take a result in any cycle. The block ret
 result for every accepted lookup, on the lane that accepted it and in acceptance order within
 that lane. Across lanes the order is free, and the tag identifies the lookup.
 
+Between results a lane's ``tex_rsp_vis`` and ``tex_rsp_tag`` do not change, except at a core
+reset. A result shown in the cycle before a core reset's first edge counts as shown here,
+although no transfer takes place at that edge.
+
+.. list-table:: ``tex_rsp_vis`` and ``tex_rsp_tag`` of one lane
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Cycle
+     - Value
+   * - ``tex_rsp_valid`` is 1
+     - The result.
+   * - ``tex_rsp_valid`` is 0, no core reset since the lane's last result
+     - The last result's visibility and tag.
+   * - From the first edge at which ``core_rst_n`` is low until the lane's next result
+     - Either the last result's values or those of the lane's oldest lookup that had not shown
+       its result when the reset came. The lane shows one of the two from that first edge on
+       and holds it.
+   * - From power-up until the lane's first result, and after a core reset that comes before it
+     - Not defined.
+
+The second choice after a core reset is a result that was about to be shown when the reset
+came. It is never shown with ``tex_rsp_valid`` at 1, and only its values reach the two outputs.
+
 The fabric sends exactly eight beats for every accepted fill request, block rows 0 to 7 in
 order. Any number of idle cycles may come between the request's transfer edge and the first
 beat, and between beats. No beat comes at or before the edge at which its request is accepted.

@@ -604,7 +604,65 @@ def sampler_miss():
     return case
 
 
-GENERATORS = (depth_convert, depth_forward, depth_slot_reuse, depth_regs, depth_traces, sampler_basic, sampler_miss)
+# sampler_tags
+
+def sampler_tags():
+    """Blocks of tag 41 on every index, then blocks of other tags on the same indexes.
+
+    A fill that writes its tag into another entry lets a later lookup hit the older block held
+    there, and the single tap of that lookup is chosen so that the two blocks disagree.
+    """
+    case = Case()
+    rng = random.Random(1607)
+    base = 0x00A00000
+
+    case.write(5, base)
+    case.write(3, 0x0000)
+    case.write(1, 0x800 | LEQUAL << 4)
+
+    def corner_lookups(lane_offset):
+        for index, (cy, cx) in enumerate(itertools.product(range(0, 8, 2), repeat=2)):
+            u = coordinate(8 * (8 + cx) + 7, rng.randrange(1, 256))
+            v = coordinate(8 * (8 + cy) + 7, rng.randrange(1, 256))
+            reference = fp32_for_d16(median(case.sampler.texels(u, v)))
+            case.lookup((index + lane_offset) & 1, u, v, reference)
+
+    # Fractions 0 leave only tap t0, and the reference passes exactly one of the two texels.
+    def telling_lookup(lane, block, held_block):
+        while True:
+            x = rng.randrange(7)
+            y = rng.randrange(7)
+            wanted = case.memory.texel(model.texel_address(base, 8 * block[0] + x, 8 * block[1] + y))
+            held = case.memory.texel(model.texel_address(base, 8 * held_block[0] + x, 8 * held_block[1] + y))
+            if held != wanted:
+                break
+        u = coordinate(8 * block[0] + x, 0)
+        v = coordinate(8 * block[1] + y, 0)
+        case.lookup(lane, u, v, fp32_for_d16(max(held, wanted)))
+
+    case.comment("footprints over four blocks fill all 64 indexes with blocks of tag 41")
+    corner_lookups(0)
+    case.sync()
+    case.comment("the same footprints again, hits from the filled blocks")
+    corner_lookups(1)
+    case.sync()
+
+    case.comment("a block of tag 2 on every index, each after a tag-2 fill on another index")
+    for index in range(64):
+        column = index & 7
+        row = index >> 3
+        telling_lookup(index & 1, (16 + column, row), (8 + column, 8 + row))
+    case.sync()
+
+    case.comment("block (25,0) of tag 3 on index 1, then block (24,0) of tag 3 on index 0")
+    telling_lookup(1, (25, 0), (17, 0))
+    case.sync()
+    telling_lookup(0, (24, 0), (16, 0))
+    return case
+
+
+GENERATORS = (depth_convert, depth_forward, depth_slot_reuse, depth_regs, depth_traces, sampler_basic, sampler_miss,
+              sampler_tags)
 
 
 def generate():

@@ -332,6 +332,43 @@ class Sampler:
         return visibility
 
 
+class ResultPort:
+    """tex_rsp_vis and tex_rsp_tag of one lane, also in the cycles without a result.
+
+    Values are (visibility, tag) pairs. None stands for a value that is not defined.
+    """
+
+    def __init__(self):
+        self.held = None
+        self.waiting = []
+        self.choices = None
+
+    def accept(self, visibility, tag):
+        self.waiting.append((visibility, tag))
+
+    def show(self):
+        """The lane shows its next result, transferred or not."""
+        self.held = self.waiting.pop(0)
+        self.choices = None
+        return self.held
+
+    def core_reset(self):
+        """The lane may keep its last result or take the oldest waiting one's values."""
+        if self.held is not None:
+            self.choices = [self.held] + self.waiting[:1]
+        self.waiting = []
+
+    def idle(self, values):
+        """Judge the values of a cycle without a result: False breaks the rule."""
+        if self.choices is not None:
+            allowed = values in self.choices
+            if allowed:
+                self.held = values
+            self.choices = None
+            return allowed
+        return self.held is None or values == self.held
+
+
 class Block:
     def __init__(self, lanes=2):
         self.registers = Registers(lanes)

@@ -28,3 +28,4 @@ signoff-release-trial-1,2026-12-20,signoff,64.1,0,6.0,0,0,3830,22887,"LANES=3; l
 eco-wires,2026-12-20,eco,59.6,0,5.5,0,0,,23055,"LANES=3; routed stage and ECO round timed with their SPEF read back; nothing to repair at 5/5 ps margins (runs/eco-parasitics.rst)"
 eco-hold-8,2026-12-20,eco,59.6,0,7.0,0,0,,23691,"LANES=3; ECO hold margin 8 ps: 637 hold buffers, 46 cells resized"
 eco-setup-65,2026-12-20,eco,75.3,0,7.0,0,0,,23692,"LANES=3; ECO setup margin 65 ps and hold 8 ps: 48 cells resized, 637 hold buffers; idle 13.9%, depth-only 41.1%; port skew 15.2 ps (runs/eco-parasitics.rst)"
+function-mutants-1,2026-12-20,function,,,,,,,,"LANES=3; result fields between results checked, sampler_tags case; mutants 28 of 30 and 19 of 20 (27 and 16 in signoff-whole-3); 3, 14 and 96 survive, power only; coverage 100% and 100% (runs/mutant-tests.rst)"

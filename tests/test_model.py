@@ -317,6 +317,55 @@ class CoreReset(unittest.TestCase):
         self.assertTrue(all(beat.data == (1 << 128) - 1 for beat in beats))
 
 
+class ResultFields(unittest.TestCase):
+    """tex_rsp_vis and tex_rsp_tag in cycles without a result."""
+
+    def port(self, count):
+        port = model.ResultPort()
+        for n in range(count):
+            port.accept(0x1000 * (n + 1), n)
+        return port
+
+    def test_not_defined_before_first_result(self):
+        port = self.port(2)
+        self.assertTrue(port.idle((0x1FFFF, 0xFF)))
+        port.core_reset()
+        self.assertTrue(port.idle((0x12345, 0x67)))
+        self.assertIsNone(port.held)
+
+    def test_held_between_results(self):
+        port = self.port(3)
+        self.assertEqual(port.show(), (0x1000, 0))
+        self.assertTrue(port.idle((0x1000, 0)))
+        self.assertFalse(port.idle((0x2000, 1)))
+        self.assertFalse(port.idle((0x1000, 1)))
+        self.assertEqual(port.show(), (0x2000, 1))
+        self.assertTrue(port.idle((0x2000, 1)))
+
+    def test_core_reset_choices(self):
+        for values, allowed in (((0x1000, 0), True), ((0x2000, 1), True), ((0x3000, 2), False)):
+            with self.subTest(values=values):
+                port = self.port(3)
+                port.show()
+                port.core_reset()
+                self.assertEqual(port.idle(values), allowed)
+                if allowed:
+                    self.assertTrue(port.idle(values))
+                    self.assertFalse(port.idle((0x1000, 0) if values == (0x2000, 1) else (0x2000, 1)))
+
+    def test_core_reset_with_nothing_waiting(self):
+        port = self.port(1)
+        port.show()
+        port.core_reset()
+        self.assertFalse(port.idle((0x2000, 1)))
+        port = self.port(1)
+        port.show()
+        port.core_reset()
+        self.assertTrue(port.idle((0x1000, 0)))
+        port.accept(0x5000, 9)
+        self.assertEqual(port.show(), (0x5000, 9))
+
+
 # Case files
 
 def load(name):
@@ -510,6 +559,22 @@ class DirectMappedCache:
         return entry[1][rest // 2]
 
 
+class TagFollowingCache(DirectMappedCache):
+    """One entry whose tag is rewritten by every fill of another index, its data kept."""
+
+    def __init__(self, registers, memory, entry):
+        super().__init__(registers, memory)
+        self.entry = entry
+
+    def texel(self, address):
+        before = dict(self.blocks)
+        value = super().texel(address)
+        for index, block in self.blocks.items():
+            if before.get(index) is not block and index != self.entry and self.entry in self.blocks:
+                self.blocks[self.entry] = (block[0], self.blocks[self.entry][1])
+        return value
+
+
 def plain_lookup(registers, memory, u, v, reference):
     return model.Sampler(registers, memory).lookup(u, v, reference)
 
@@ -549,7 +614,7 @@ def float32_d16(bits):
 
 class CaseFiles(unittest.TestCase):
     NAMES = ("depth_convert.txt", "depth_forward.txt", "depth_slot_reuse.txt", "depth_regs.txt", "depth_traces.txt",
-             "sampler_basic.txt", "sampler_miss.txt")
+             "sampler_basic.txt", "sampler_miss.txt", "sampler_tags.txt")
 
     def test_files_are_current(self):
         generated = gen_cases.generate()
@@ -609,7 +674,7 @@ class CaseFiles(unittest.TestCase):
         self.assertNotEqual(got, expectations(records, "B"))
 
     def test_cache_is_transparent(self):
-        for name in ("sampler_basic.txt", "sampler_miss.txt"):
+        for name in ("sampler_basic.txt", "sampler_miss.txt", "sampler_tags.txt"):
             records = load(name)
             self.assertEqual(replay_sampler(records, plain_lookup, DirectMappedCache),
                              expectations(records, "R"))
@@ -620,6 +685,16 @@ class CaseFiles(unittest.TestCase):
         for options in ({"use_tags": False}, {"obey_invalidate": False}):
             with self.subTest(**options):
                 factory = lambda registers, memory: DirectMappedCache(registers, memory, **options)
+                self.assertNotEqual(replay_sampler(records, plain_lookup, factory), wanted)
+
+    def test_tags_case_sees_a_tag_in_the_wrong_entry(self):
+        records = load("sampler_tags.txt")
+        wanted = expectations(records, "R")
+        without_tags = lambda registers, memory: DirectMappedCache(registers, memory, use_tags=False)
+        self.assertNotEqual(replay_sampler(records, plain_lookup, without_tags), wanted)
+        for entry in range(64):
+            with self.subTest(entry=entry):
+                factory = lambda registers, memory: TagFollowingCache(registers, memory, entry)
                 self.assertNotEqual(replay_sampler(records, plain_lookup, factory), wanted)
 
     def test_sampler_cases_see_wrong_lookups(self):
