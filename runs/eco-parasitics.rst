@@ -4,10 +4,8 @@ ECO round timed with its extraction read back
 The clock report's wire-less arrivals (run record "Clock report against the sign-off clocks
 check") led us to the same fault in two flow stages. The routed stage and the ECO round each
 ran the extraction and then timed the block, but the layout tool gives an extraction to the
-timer only through a SPEF that is written and read back. Its log says so right after the
-extraction::
-
-   [INFO LPN-0014] Timing and power see no wires until write_spef and read_spef bring them this extraction
+timer only through a SPEF that is written and read back. Its log says so right after each
+extraction, and the tool layer keeps those lines with its other log excerpts.
 
 On a clean build the ECO round starts from the routed database with its own extraction, so
 it repaired a block that it saw without wires. In the rebuild after the outline was fixed
@@ -35,10 +33,9 @@ That layout (run ``eco-wires``) lost 4.5 ps of setup at SS and 0.5 ps of hold at
 group as failing when it is under the margin the round repairs to, and the margins were set
 from what the block has to keep. Setup is repaired to 65 ps at SS, the margin of the first
 signed-off layout. Hold is repaired to 8 ps, because flat timing at a parent reads hold inside
-an ASAP7 block 4 to 6 ps worse than the block alone. The round then read::
+an ASAP7 block 4 to 6 ps worse than the block alone. The round inserted 637 hold buffers and then read::
 
    eco: 2 path groups and limits failing or under the margins
-   [INFO RSZ-0032] Inserted 637 hold buffers.
    eco: 48 cells resized
    eco end: setup ss 70.10 hold ss 30.74 setup ff 242.13 hold ff 11.17
 
