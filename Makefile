@@ -251,8 +251,8 @@ $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef &: $(FINAL_DB) flow/views.t
 #
 # Sign-off: the whole block from a clean build to GDS, then every check
 #
-# The run holds the release bars, so nothing may stand open. SIGNOFF_FLAGS adds options
-# such as --record.
+# The run holds the release bars, so nothing may stand open, and compares its figures with
+# runs/signoff.csv. SIGNOFF_FLAGS adds options of the command's own.
 
 .PHONY: signoff release
 signoff:
@@ -265,6 +265,13 @@ signoff:
 	exit $$status
 
 release: signoff
+
+# The record of figures is written in a run of its own, since a release run compares with it
+.PHONY: record
+record:
+	$(MAKE) $(FINAL_GDS) $(SYNTH_NETLIST)
+	@mkdir -p build
+	signoff run signoff/$(TOP).toml -j $(THREADS) --record 2>&1 | tee build/signoff-record.log
 
 #
 # Checks

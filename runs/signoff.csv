@@ -5,17 +5,17 @@ gironde_smu,bench_lanes,3
 gironde_smu,bench_lookups_per_cycle,3
 gironde_smu,bench_power_end_ns,1295
 gironde_smu,bench_power_start_ns,271
-gironde_smu,cell_area_um2,3830.01
+gironde_smu,cell_area_um2,3896.36
 gironde_smu,core_area_um2,17739.9
 gironde_smu,die_area_um2,18943.4
 gironde_smu,excepted_endpoints,912
 gironde_smu,exceptions,5
-gironde_smu,hold_slack_ns,0.005957
+gironde_smu,hold_slack_ns,0.007041
 gironde_smu,lookups_per_lane_cycle,1
 gironde_smu,max_delays_ns,1
 gironde_smu,period_ns,1
-gironde_smu,power_mw,70.7639
-gironde_smu,setup_slack_ns,0.064108
+gironde_smu,power_mw,70.848
+gironde_smu,setup_slack_ns,0.075315
 gironde_smu,synth_cells,19470
 gironde_smu,timed_endpoints,29680
-gironde_smu,wire_length_um,197523
+gironde_smu,wire_length_um,200319
