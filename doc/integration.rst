@@ -8,9 +8,9 @@ at 3 in its netlist (the ``id`` register reports it). Its behaviour at the ports
 Gironde-SMU interface, and its floorplan and budgets are derived in Gironde-SMU plan. This note
 gives what the chip needs to place, power, clock, test and time the block.
 
-The figures come from the layout that passed sign-off in run ``signoff-whole-3`` and that
-``signoff-clean-1`` rebuilt unchanged from a clean checkout. Each figure names the run that gave
-it. They are to be taken again from the release run, and the clock figures are marked for it.
+The figures come from the release run ``release-1``, a ``make signoff`` on a clean checkout of
+release 1.0, unless another run is named. The views were read back in ``handoff-readback-2``
+on the same layout.
 
 
 Hand-off views
@@ -56,7 +56,7 @@ The same folder also holds the log of each session: ``log_abstract.txt``, ``log_
 
 The layout tool extracts the SPEF with the kit's rules, which have one RC corner, so the three
 files hold one extraction and differ only in rounding. The sign-off runs its own extraction,
-which read 30.6 pF of wire capacitance against 33.3 pF in these files. The SRAM arcs in the
+which read 31.2 pF of wire capacitance against 33.3 pF in these files. The SRAM arcs in the
 Liberty views come from the macros' typical-only views with a 10% derate, so they are
 estimates. In each SPEF, 22 drivers have no parasitics. They are unused full-adder carry
 outputs, whose nets carry neither a load nor a wire.
@@ -78,8 +78,7 @@ layer. A tool that takes a macro as its box must be told that the notch is free 
 texture pipe is placed in it. The GDS and the routed DEF hold the true outline.
 
 Every signal pin is 0.2 um long, lies against its edge inside the die, and sits on a track of
-its layer. The counts come from the abstract of ``signoff-whole-3``'s layout, as ``make
-readback`` lists them.
+its layer. The counts come from the abstract, as ``make readback`` lists them.
 
 .. list-table::
    :header-rows: 1
@@ -214,7 +213,7 @@ Below the pins the mesh steps down to the cell rails.
      - rails along the cell rows
 
 The specification allows 3% of static drop on each rail, from the chip's supply to the
-farthest cell, and the block and chip drops add. In ``signoff-whole-3`` the block's own drop was
+farthest cell, and the block and chip drops add. In ``release-1`` the block's own drop was
 2.67% (18.7 mV of 0.7 V) on ``VDD`` and 2.42% (17.0 mV) on ``VSS``, with every M9 strap held at
 the supply over its whole length. The chip's grid, from its supply to these straps, may
 therefore drop at most 0.33% (2.3 mV) on ``VDD`` and 0.58% (4.1 mV) on ``VSS``. It must reach
@@ -251,9 +250,9 @@ the only functional crossing, and it lies inside the block. Uncertainty is 30 ps
 8 ps for hold.
 
 The table gives the rising arrival at the block's flops from its clock pins, midway between the
-early and late arrival with the 5% derates. It comes from the project's clock report on the
-layout of ``signoff-whole-3`` (run record "Clock report against the sign-off clocks check"),
-and is to be refreshed from the release run. Skew is the spread from the earliest to the latest
+early and late arrival with the 5% derates. It comes from the project's clock report in
+``release-1`` (``make clock-report``, described in the run record "Clock report against the
+sign-off clocks check"). Skew is the spread from the earliest to the latest
 flop.
 
 .. list-table::
@@ -269,20 +268,20 @@ flop.
    * - ``core_clk``
      - SS
      - 207.8
-     - 195.1 to 222.7
+     - 195.1 to 222.8
      - 27.7
      - 5,009
    * - ``core_clk``
      - TT
      - 152.3
-     - 140.9 to 164.7
-     - 23.8
+     - 141.2 to 164.8
+     - 23.6
      - 5,009
    * - ``core_clk``
      - FF
      - 121.3
-     - 110.7 to 134.4
-     - 23.6
+     - 111.0 to 134.2
+     - 23.3
      - 5,009
    * - ``cfg_clk``
      - SS
@@ -303,8 +302,8 @@ flop.
      - 4.1
      - 117
 
-The twelve SRAM clock pins are clocked 46 to 68 ps ahead of the mean at SS on purpose. The
-sign-off's own mean arrival on the same layout was 206.9, 151.8 and 121.0 ps for ``core_clk``.
+The twelve SRAM clock pins are clocked 46.5 to 68.0 ps ahead of the mean at SS on purpose. The
+sign-off's own mean arrival on the same layout was 207.1, 152.0 and 121.1 ps for ``core_clk``.
 
 
 Port budgets and timing
@@ -345,8 +344,8 @@ In ``shift`` every port's budget is 4 ns of the 10 ns period. The minimum delay 
 port, so an input must hold until the mean arrival, and every output holds until then. Outputs are taken at 5 fF, and the
 resolve and fill request outputs at 10 fF. ``rsv_ready`` and ``fill_req_ready`` go to the load
 enables of their links' output registers in the same cycle, so the fabric must meet their 550 ps
-budget without exception. They are the tightest inputs, with 122.6 ps of setup slack through
-the SS model for ``rsv_ready`` (run ``handoff-readback``).
+budget without exception. They are the tightest inputs, with 117.3 ps of setup slack through
+the SS model for ``rsv_ready`` (run ``handoff-readback-2``).
 
 The chip times the block through its Liberty model as follows.
 
@@ -355,8 +354,8 @@ The chip times the block through its Liberty model as follows.
 * Derate the model as every other cell. Its clock-to-output arcs carry no derate, while its
   setup and hold arcs already hold the block's 5%.
 * The model leaves out the clock path that a launching flop shares with the budget's reference
-  flop inside the block, so its output paths read up to 14.2 ps worse at SS and 8.3 ps worse at
-  FF than the block's own timing. Input paths agree to 0.1 ps (run ``handoff-readback``).
+  flop inside the block, so its output paths read up to 19.9 ps worse at SS and 11.3 ps worse at
+  FF than the block's own timing. Input paths agree to 0.1 ps (run ``handoff-readback-2``).
 * The block's crossing exceptions are not in the model. Paths from a ``core_clk`` port to a
   ``cfg_clk`` flop, such as ``scan_en`` to the register port's clock gates, appear in it as
   ordinary paths between the two clocks.
@@ -447,15 +446,14 @@ on. A chain of odd length gives its input back inverted.
      - 117
      - inverted
 
-A load takes 627 shift cycles, 6.27 us at 100 MHz. The lengths come from the placement of
-``signoff-whole-3``'s layout, and the shift of all nine chains through the routed netlist
-passed ``make checks`` in ``signoff-clean-1``.
+A load takes 627 shift cycles, 6.27 us at 100 MHz. The lengths come from the placement, and the shift
+of all nine chains through the routed netlist passed ``make checks`` in ``release-1``.
 
 
 Power figures
 =============
 
-The standard-cell power ratios were measured by ``make checks`` in ``signoff-clean-1``, at TT
+The standard-cell power ratios were measured by ``make checks`` in ``release-1``, at TT
 with the testbench's activity and the routed block's parasitics.
 
 .. list-table::
@@ -466,16 +464,16 @@ with the testbench's activity and the routed block's parasitics.
      - Standard-cell power
      - Share of full load (limit)
    * - Sustained workload (full load)
-     - 13.38 mW
+     - 13.47 mW
      - 
    * - Depth pass at full rate, sampler idle
-     - 5.50 mW
+     - 5.53 mW
      - 41.1% (50%)
    * - Clocks running, no valid input
-     - 1.86 mW
+     - 1.87 mW
      - 13.9% (15%)
 
 The ratios count the standard cells only, so they do not rest on the SRAM views. Every figure
 that includes the SRAMs does, and is an estimate. These are the SRAMs' power (57.5 of the
-70.8 mW that sign-off gave for the workload in ``signoff-whole-3``, the specification's 3 mW a
+70.8 mW that sign-off gave for the workload in ``release-1``, the specification's 3 mW a
 macro included), the static drop under Power, and the SRAM arcs in the Liberty views.

@@ -254,8 +254,26 @@ Not checked
 The TT Liberty is written and its SPEF is read, but TT is not timed through the model. Only
 one bit of each vector port and lane 0 are reported, not every port. The views' SPEF is the
 layout tool's extraction, not the sign-off's, so the block's own slacks here differ from
-sign-off's by a few ps (``func`` setup at SS 54.7 ps here, 64.1 ps in ``signoff-whole-3``). The
+sign-off's by a few ps (``func`` setup at SS 54.7 ps here against 64.1 ps in ``signoff-whole-3``, and 70.1 against 75.3 on the release layout). The
 model leaves out the crossing exceptions (the tool warns of it), and the paths from a
 ``core_clk`` port to ``cfg_clk`` flops were not compared against the block's bounded crossing.
 The GDS view was only seen to exist, and the abstract was not checked against it. No chip-level
 placement, routing or power grid was tried with the views.
+
+On the release layout
+---------------------
+
+The ECO round was later timed with its wires (run record "ECO round timed with its extraction
+read back"), which added 637 hold buffers and 48 resized cells. The views of that layout were
+built and read back again in run ``handoff-readback-2`` (``make views clock-report readback``
+in a build of the same DEF as ``release-1``), and READBACK PASS held::
+
+   largest difference at SS: 19.9 ps
+   largest difference at FF: 11.3 ps
+   SS: 22 unannotated (22 drive nothing), 0 partly annotated
+   func: setup 70.1, hold 25.5
+
+Inputs still agree with the block to 0.1 ps. The outputs read 6.4 to 19.9 ps worse through the
+SS model, the largest on the fill request outputs, and the tightest input is still
+``rsv_ready``, at 117.3 ps of setup slack through the SS model. The pins and the M9 straps are
+as above.

@@ -1,0 +1,129 @@
+=========================
+Gironde-SMU release 1.0
+=========================
+
+Release 1.0 hands the Gironde-SMU block to chip integration as a routed hard block in ASAP7,
+signed off at 1.0 GHz. It is one flat level, ``gironde_smu``, with three sampler lanes
+(LANES = 3), eight SRAM macros and an L-shaped outline of 174.096 x 108.810 um with the
+texture pipe's notch at the north-east. The GPU places four instances, one per shader cluster.
+
+The figures here come from run ``release-1``, a ``make signoff`` on a clean checkout of the
+release commit. The build reads nothing that changed after commit b3be866.
+
+
+Delivered
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Content
+   * - RTL and testbench
+     - SystemVerilog, one module per file, frozen since the RTL freeze, with the
+       self-checking testbench, its twelve runs and the cases from the reference model.
+   * - Constraints
+     - SDC by clock and interface for the ``func`` and ``shift`` modes.
+   * - Flow
+     - Synthesis, scan, floorplan, power grid, placement, clock tree, routing, fill and ECO
+       scripts under make. ``make signoff`` rebuilds the block from a clean checkout.
+   * - Hand-off views
+     - ``make views``: GDS, LEF, Liberty and SPEF at SS, TT and FF, the routed netlist and the
+       SDC of each mode. ``make readback`` reads them back through a parent netlist.
+   * - Documents
+     - The plan, the interface specification, the design review table, the protocol models
+       and the integration notes.
+   * - Records
+     - The table of runs and a record of each run that decided something.
+
+
+Figures
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 30 26
+
+   * - Target
+     - Measured in ``release-1``
+     - Specification
+   * - Setup at SS, ``func`` and ``shift``
+     - +75.3 ps, +540.5 ps
+     - met, every mode
+   * - Hold at SS and FF, every mode
+     - +25.3 ps, +7.0 ps
+     - met
+   * - Fragments per cycle
+     - 4.000
+     - 4
+   * - Lookups per cycle
+     - 3.000 (LANES = 3)
+     - 1 per lane
+   * - Worst hit, accepted to result
+     - 10 cycles
+     - at most 10
+   * - SLVT share of cells
+     - 0.00%
+     - at most 25%
+   * - Flops behind clock gates
+     - 96.00%
+     - at least 90%
+   * - Idle standard-cell power
+     - 13.9% of full load (1.87 of 13.47 mW)
+     - at most 15%
+   * - Depth pass, sampler idle
+     - 41.1% of full load (5.53 mW)
+     - at most 50%
+   * - Operand isolation
+     - no input toggles without a valid operand
+     - none
+   * - Static IR drop (estimate)
+     - 2.67% on VDD, 2.42% on VSS
+     - at most 3% per rail
+   * - Clock insertion at SS, TT, FF
+     - 207.8, 152.3, 121.3 ps
+     -
+   * - Clock skew at SS, TT, FF
+     - 27.7, 23.6, 23.3 ps
+     -
+   * - Port registers from the mean
+     - 15.0 ps (sign-off 15.2 ps)
+     - at most 30 ps
+   * - Cells
+     - 19,470 synthesized, 23,692 placed
+     - at most 40,000 synthesized
+   * - Outline
+     - 174.096 x 108.810 um box, 18,943 um2
+     - at most 18,950 um2
+   * - Coverage of lines and branches
+     - 100%, 100%
+     - 90%
+   * - Mutants caught
+     - 28 of 30, 19 of 20 in control
+     - 85%, 70%
+
+Every check of the sign-off command passed with the release bars, and so did the project's own
+checks of gating, threshold flavours, power ratios, operand isolation, scan shift and the
+four-state reset.
+
+
+Known limits
+============
+
+* The SRAMs have typical-only timing views, derated by 10%. Every timing, power and IR
+  figure that includes them is an estimate, and so are the SRAM arcs in the Liberty views.
+  The IR analysis takes the specification's 3 mW per macro on top of the views' own power.
+* The worst hit takes exactly 10 cycles, the specification's limit, with lanes that never
+  pair at LANES = 3. No queueing can be added without breaking it.
+* The idle power ratio has 1.1 points of margin and hold at FF has 7.0 ps.
+* Mutants 3, 14 and 96 survive the testbench. They change when a unit clock runs or a bank is
+  read, which no port shows. A long differential simulation found no port difference, but no
+  proof was run.
+* The Liberty views read output paths up to 20 ps worse than the block's own timing and leave
+  out the block's crossing exceptions. The chip derates the model's clock-to-output arcs as
+  the integration notes say.
+* The LEF abstract's size is the bounding box, with the notch left free of obstructions, since
+  LEF cannot draw an L. The GDS and the routed DEF hold the true outline.
+* The block uses 2.67% on VDD and 2.42% on VSS of the specification's 3% static drop, which leaves the chip's
+  grid the rest (see the integration notes, "Power").
