@@ -7,8 +7,9 @@ signed off at 1.0 GHz. It is one flat level, ``gironde_smu``, with three sampler
 (LANES = 3), eight SRAM macros and an L-shaped outline of 174.096 x 108.810 um with the
 texture pipe's notch at the north-east. The GPU places four instances, one per shader cluster.
 
-The figures here come from run ``release-1``, a ``make signoff`` on a clean checkout of the
-release commit. The build reads nothing that changed after commit b3be866.
+The figures here come from run ``release-1``, a ``make signoff`` on a clean checkout of commit
+0953e9d. The build reads nothing that changed after commit b3be866, so the release commit
+builds the same layout.
 
 
 Delivered
@@ -100,7 +101,7 @@ Figures
      - 100%, 100%
      - 90%
    * - Mutants caught
-     - 28 of 30, 19 of 20 in control
+     - 27 of 30, 19 of 20 in control
      - 85%, 70%
 
 Every check of the sign-off command passed with the release bars, and so did the project's own
@@ -117,9 +118,10 @@ Known limits
 * The worst hit takes exactly 10 cycles, the specification's limit, with lanes that never
   pair at LANES = 3. No queueing can be added without breaking it.
 * The idle power ratio has 1.1 points of margin and hold at FF has 7.0 ps.
-* Mutants 3, 14 and 96 survive the testbench. They change when a unit clock runs or a bank is
-  read, which no port shows. A long differential simulation found no port difference, but no
-  proof was run.
+* Mutants 3, 14, 29 and 96 survive the testbench. They change when a unit clock runs or a
+  bank is read, which no port shows. A long differential simulation found no port difference,
+  but no proof was run. The sign-off command sets mutant 29 aside in some runs, which gives 28
+  of 30.
 * The Liberty views read output paths up to 20 ps worse than the block's own timing and leave
   out the block's crossing exceptions. The chip derates the model's clock-to-output arcs as
   the integration notes say.

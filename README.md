@@ -12,12 +12,13 @@ three sampler lanes (`LANES = 3`).
 <img src="runs/layout.png" alt="Routed layout of the L-shaped block" width="420">
 
 **Release 1.0, signed off at SIGNOFF PASS.** The figures below come from one run,
-`release-1`: `make signoff` on a clean checkout of the release commit, the one that brings
-this text. It rebuilt the block from the RTL to GDS and gave `SIGNOFF PASS` with the release
-bars (29 checks passed, none open), and every one of the project's own checks passed on the
-same layout. The build reads nothing that changed after commit b3be866, and later commits
-change only run records. The RTL is frozen (see "RTL freeze") and the outline is fixed. The
-release note (doc/release.rst) lists what is delivered and its known limits.
+`release-1`: `make signoff` on a clean checkout of commit 0953e9d, which rebuilt the block from
+the RTL to GDS and gave `SIGNOFF PASS` with the release bars (29 checks passed, none open),
+and every one of the project's own checks passed on the same layout. The build reads nothing
+that changed after commit b3be866, so every later commit, the release commit among them,
+builds the same layout; they change only documents and run records. The RTL is frozen (see
+"RTL freeze") and the outline is fixed. The release note (doc/release.rst) lists what is
+delivered and its known limits.
 
 ## Targets and results
 
@@ -43,7 +44,7 @@ Every figure is from `release-1` unless the row names another run; the runs are 
 | size | about 19,500 synthesized and 23,000 placed cells, corrected by the trial synthesis (first estimate 50,000 placed); at most 40,000 synthesized | 19,470 synthesized, 23,692 placed, at LANES = 3 | release-1 | met |
 | clock insertion and skew | port registers within 30 ps of the mean | insertion 207.8 ps at SS, 152.3 at TT, 121.3 at FF; skew 27.7, 23.6, 23.3 ps; furthest port register 15.0 ps from the mean (15.2 by sign-off) | `make clock-report` | met |
 | coverage | 90% of lines and branches | 100% and 100% | release-1 | met |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | release-1 | met |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (28 of 30 where the command sets mutant 29 aside, as in record-1) | release-1 | met |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks | release-1 | met |
 
 The records in `runs/` give the paths and reasons behind these figures:
@@ -58,9 +59,10 @@ checks).
 
 Open and weak points:
 
-- Mutants 3, 14 and 96 survive. They keep a unit clock running or a tile bank reading, which
-  changes power only. 8 million cycles of differential simulation showed no port difference,
-  but no proof was run.
+- Mutants 3, 14, 29 and 96 survive. They keep a unit clock running or a tile bank reading,
+  which changes power only. 8 million cycles of differential simulation showed no port
+  difference, but no proof was run. The command sets mutant 29 aside by its own rule in some
+  runs and not in others, so the score is 27 or 28 of 30.
 - The hit latency sits exactly on its 10-cycle limit at LANES = 3 with lanes that never pair,
   the idle power ratio has 1.1 points of margin, and hold at FF has 7.0 ps of margin.
 - The SRAM timing, power and IR figures rest on typical-only views and are estimates.
