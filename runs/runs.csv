@@ -32,3 +32,5 @@ function-mutants-1,2026-12-20,function,,,,,,,,"LANES=3; result fields between re
 record-1,2026-12-20,signoff,75.3,0,7.0,0,0,3896,23692,"LANES=3; clean checkout of e1b5b9c: make signoff stopped at once (--release refuses --record), clock report and own checks passed; then signoff run --record: SIGNOFF PASS, 27 passed (lock not applicable outside the project's folder); IR 2.67%; idle 13.9%, depth-only 41.1%"
 handoff-readback-2,2026-12-20,views,,,,,,,,"LANES=3; layout of record-1 (same DEF): READBACK PASS, inputs within 0.1 ps, outputs up to 19.9 ps worse at SS and 11.3 ps at FF (runs/handoff-readback.rst)"
 release-1,2026-12-20,signoff,75.3,0,7.0,0,0,3896,23692,"LANES=3; make signoff on a clean clone of 0953e9d with --release: SIGNOFF PASS, 29 passed, record 22 of 22; own checks all passed; mutants 27 of 30 (29 survived) and 19 of 20; 29 min 39 s on eight cores (runs/release-1.rst)"
+release-2,2026-12-20,signoff,75.3,0,7.0,0,0,3896,23692,"LANES=3; make signoff on a clean clone of the release commit 271309a with --release: SIGNOFF PASS, 29 passed, final DEF identical to release-1's, same figures (mutants 27 of 30 and 19 of 20); every own check passed; 32 min 10 s on eight cores"
+ci-2,2026-12-20,ci,,,,,,,,"make ci on a clean clone of 271309a with an empty home and four threads: 3 passed, 0 failed, 14 min 30 s beside a sign-off run"
