@@ -325,3 +325,4 @@ include mk/checks.mk
 
 # Read-back of the hand-off views
 include mk/handoff.mk
+include mk/eco1.mk

@@ -1,0 +1,40 @@
+# ECO 1: GREATER and GEQUAL depth functions on the released layout
+#
+# The release's sources stay as they are. The ECO's RTL, bench, model and case changes are
+# patches in eco/eco1/, applied here to a copy of the sources in the build folder.
+
+ECO1_DIR := $(BUILD)/eco1
+ECO1_SRC := $(ECO1_DIR)/src
+ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+ECO1_BASE := $(RTL) $(wildcard macros/*.sv tb/*.sv model/*.py model/*.m tests/*.py tests/*/*.*)
+ECO1_RTL = $(sort $(wildcard $(ECO1_SRC)/rtl/*.sv))
+
+.PHONY: eco1-source eco1-model-test eco1-bench
+
+# Patched copy of the sources
+$(ECO1_SRC)/inputs.stamp: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(ECO1_BASE) $(ECO1_PATCHES)
+
+$(ECO1_SRC)/applied.txt: $(ECO1_SRC)/inputs.stamp
+	rm -rf $(ECO1_SRC)/rtl $(ECO1_SRC)/macros $(ECO1_SRC)/tb $(ECO1_SRC)/model $(ECO1_SRC)/tests
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl macros tb model tests $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do \
+	    echo "== $$patch"; \
+	    patch -p1 --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch || exit 1; \
+	done > $@.part
+	mv $@.part $@
+
+eco1-source: $(ECO1_SRC)/applied.txt
+
+# Patched reference model and its cases
+eco1-model-test: eco1-source
+	cd $(ECO1_SRC) && $(PYTHON) -m unittest tests/test_model.py
+	cd $(ECO1_SRC) && $(PYTHON) model/gen_cases.py --check
+
+# Patched bench on the patched RTL, by the sign-off command
+eco1-bench: eco1-source
+	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench --out $(BUILD)/signoff-eco1-bench -j $(THREADS)
+
+eco1-function: eco1-source
+	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-eco1-function -j $(THREADS)
