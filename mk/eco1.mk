@@ -38,3 +38,21 @@ eco1-bench: eco1-source
 
 eco1-function: eco1-source
 	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-eco1-function -j $(THREADS)
+
+# Patched RTL through the release's synthesis, for the equivalence checks and the ECO's
+# synthesized netlist
+ECO1_SYNTH_DIR := $(ECO1_DIR)/synth
+ECO1_SYNTH_NETLIST := $(ECO1_SYNTH_DIR)/$(TOP).v
+
+$(ECO1_SYNTH_DIR)/inputs.stamp: $(ECO1_SRC)/applied.txt FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(sort $(wildcard $(ECO1_SRC)/rtl/*.sv)) $(SDC_FILES) $(SYNTH_SCRIPT) $(SS_LIBS) \
+	    --word "LANES=$(LANES)" --word "$(VT_LIST)"
+
+$(ECO1_SYNTH_NETLIST): $(ECO1_SYNTH_DIR)/inputs.stamp
+	rm -rf $(ECO1_SYNTH_DIR)/stages $(ECO1_SYNTH_DIR)/hints
+	SYNTH_DIR=$(ECO1_SYNTH_DIR) SYNTH_LIBS="$(SS_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" \
+	    RTL_FILES="$(sort $(wildcard $(ECO1_SRC)/rtl/*.sv))" SYNTH_SDC=$(FUNC_SDC) \
+	    $(call MEASURE,$(ECO1_SYNTH_DIR)) $(RUN_SYNTHESIS) 2>&1 | tee $(ECO1_SYNTH_DIR)/log.txt
+
+.PHONY: eco1-synth
+eco1-synth: $(ECO1_SYNTH_NETLIST)
