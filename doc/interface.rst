@@ -10,7 +10,8 @@ two paths share only the registers, the core clock and the core reset.
 
 This document is what the testbench and the reference model are written from. Everything here is
 seen at the block's ports. Where it says that an order is free, the testbench must accept every
-outcome that the text allows.
+outcome that the text allows. It describes release 1.1, which adds the GREATER and GEQUAL depth
+functions to release 1.0. Nothing else differs between the two releases.
 
 ``L`` stands for the parameter ``LANES`` (legal 1 to 3; this block is built with 3). Vectors over lanes are
 packed with lane 0 in the low bits, so lane ``n`` of ``tex_req_u`` is ``tex_req_u[20n+19:20n]``.
@@ -332,7 +333,7 @@ value on ``core_rst_n``. ``cfg_rst_n`` leaves them alone.
      - 11:0
      - RW
      - ``0x00000830``
-     - ``[0]`` depth function, ``[6:4]`` compare function, ``[11:8]`` resolve share. Other bits
+     - ``[1:0]`` depth function, ``[6:4]`` compare function, ``[11:8]`` resolve share. Other bits
        read 0.
    * - 2
      - ``clear_depth``
@@ -380,8 +381,9 @@ value on ``core_rst_n``. ``cfg_rst_n`` leaves them alone.
      - Bits
      - Meaning
    * - ``control``
-     - 0
-     - Depth function: 0 LESS, 1 LEQUAL. Reset 0.
+     - 1:0
+     - Depth function, codes in the table under `Depth functions`_. Reset 0 (LESS). Bit 1 is
+       new in release 1.1. In release 1.0 it is reserved, reads 0 and ignores writes.
    * - ``control``
      - 6:4
      - Compare function, codes in the table under `Compare functions`_. Reset 3 (LEQUAL).
@@ -686,21 +688,88 @@ tile's current value at the texel:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 16 16 48 20
 
-   * - ``control[0]``
+   * - ``control[1:0]``
      - Function
      - Lane passes when
+     - Release
    * - 0
      - LESS
      - covered and ``new < stored``
+     - 1.0
    * - 1
      - LEQUAL
      - covered and ``new <= stored``
+     - 1.0
+   * - 2
+     - GREATER
+     - covered and ``new > stored``
+     - 1.1
+   * - 3
+     - GEQUAL
+     - covered and ``new >= stored``
+     - 1.1
 
 A passing lane writes ``new`` to its texel. A lane that fails or is not covered leaves the texel
 as it was. For example, with the reset ``clear_depth`` of 65535 and LESS, a depth of 1.0 or more
 never passes on a fresh texel, while under LEQUAL it passes and writes 65535.
+
+Equal depths are the only case in which LEQUAL differs from LESS, or GEQUAL from GREATER, and a
+lane that passes there writes the value that its texel already holds. So the two functions of
+each pair give the same tile and the same resolve beats.
+
+GREATER and GEQUAL serve a reversed depth buffer, in which ``clear_depth`` is written to 0 and
+each texel keeps the largest depth offered. As an example, quad (0, 0) with mask 0xF is sent
+twice into a fresh tile, and the second one closes the tile. The first quad carries 0.0, 0.25,
+1.0 and a NaN (D16 0, 16384, 65535 and 0 in lanes 0 to 3), and the second carries 0.5, 0.25,
+0.75 and 0.25 (32768, 16384, 49151 and 16384). Texels (0, 0) and (1, 0) are in
+``rsv_data[31:0]`` of resolve beat 0, and texels (0, 1) and (1, 1) in the same bits of beat 1.
+
+.. list-table:: Example: GREATER and GEQUAL on tiles cleared to 0 and to 65535
+   :header-rows: 1
+   :widths: 12 12 14 14 24 24
+
+   * - ``clear_depth``
+     - Function
+     - First quad passes
+     - Second quad passes
+     - Texels (0, 0), (1, 0), (0, 1), (1, 1)
+     - Resolve
+   * - 0
+     - GREATER
+     - lanes 1, 2
+     - lanes 0, 3
+     - 32768, 16384, 65535, 16384
+     - beat 0 ``rsv_data`` 0x40008000, beat 1 0x4000FFFF, all other texels 0
+   * - 0
+     - GEQUAL
+     - lanes 0 to 3
+     - lanes 0, 1, 3
+     - 32768, 16384, 65535, 16384
+     - the same as under GREATER
+   * - 65535
+     - GREATER
+     - none
+     - none
+     - 65535 in all four
+     - all texels 65535
+   * - 65535
+     - GEQUAL
+     - lane 2
+     - none
+     - 65535 in all four
+     - all texels 65535
+
+On the tile cleared to 0 the lanes at 0 (lanes 0 and 3 of the first quad) fail under GREATER
+and pass under GEQUAL, but they write 0 over 0. On the tile cleared to 65535 no depth is
+greater than the clear depth, so GREATER never passes on a fresh texel, and GEQUAL passes only
+at 1.0 or more and writes 65535 again.
+
+Both bits of the field are loaded by the same register write. Release 1.0 stores no bit 1, so
+codes 2 and 3 written there select LESS and LEQUAL and read back as 0 and 1. The ``id``
+register is the same in both releases, and software that needs GREATER or GEQUAL can write
+``control[1]`` and read it back to find which release it has.
 
 When the rasterizer offers a quad in every cycle the block accepts one quad per cycle (four
 fragments) except in the cycles listed under `Requests that meet`_ (a slot still being resolved,
@@ -978,8 +1047,9 @@ Register writes and traffic
 ---------------------------
 
 A register write applies to quads and lookups accepted after its ``reg_ack``. For those
-accepted earlier the order is free, but every quad uses one depth function for all its lanes,
-and every lookup uses one compare function and one bias. Three registers have stronger rules:
+accepted earlier the order is free, but every quad uses one depth function (``control[1:0]``,
+the old value or the new) for all its lanes, and every lookup uses one compare function and one
+bias. Three registers have stronger rules:
 
 * ``clear_depth`` is captured per slot when a tile opens there. A write applies to every tile
   whose first quad is accepted after the acknowledge. A tile whose first quad was accepted

@@ -129,6 +129,12 @@ output buffer and the resolve's fetch register, and the word-index compare of th
 entries (with one word per slot only the slot compare is exercised). Without the fetch register
 the model frees a slot a cycle earlier than the RTL, which only widens what is checked.
 
+Release 1.1 adds the GREATER and GEQUAL depth functions. Mapping every depth ``d`` to ``1 - d``
+turns GREATER with a clear depth of 0 into LESS with a clear depth of 1, which is the case the
+model checks, so GREATER needs no model of its own. GEQUAL maps to LEQUAL in the same way and is
+left out with it. The RTL forms both by inverting the LEQUAL and LESS compares, so the
+forwarding and clear flag logic is the same under every function.
+
 The sizes were cut to fit the five-minute limit. With depths 0 to 2 (clear depth 2) the first
 version of the model, which read the flag in D2 and counted the resolve share in every cycle a
 tile waited, was still exploring after 160 s at 5.2 million states, so the depths were cut to 0
