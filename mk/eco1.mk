@@ -56,3 +56,6 @@ $(ECO1_SYNTH_NETLIST): $(ECO1_SYNTH_DIR)/inputs.stamp
 
 .PHONY: eco1-synth
 eco1-synth: $(ECO1_SYNTH_NETLIST)
+
+# Layout edit on the released final database
+include mk/eco1_layout.mk
