@@ -59,3 +59,6 @@ eco1-synth: $(ECO1_SYNTH_NETLIST)
 
 # Layout edit on the released final database
 include mk/eco1_layout.mk
+
+# Equivalence of the ECO layout's netlist with the patched RTL
+include tools/eco1.mk
