@@ -62,3 +62,28 @@ include mk/eco1_layout.mk
 
 # Equivalence of the ECO layout's netlist with the patched RTL
 include tools/eco1.mk
+
+# Views, clock report, checks and read-back of the ECO layout. Each is the release's own
+# target in a make call whose final layout, sources and output folders are the ECO's. The
+# call takes the layout as signed off (SIGNED_OFF), so it can never rebuild it.
+ECO1_LAYOUT = SIGNED_OFF=1 FINAL_DIR=$(ECO1_DIR)/final CLOCK_DIR=$(ECO1_DIR)/clocks VIEWS_DIR=$(ECO1_DIR)/views \
+    CHECK_DIR=$(ECO1_DIR)/checks READBACK_DIR=$(ECO1_DIR)/readback CHECK_SCAN_RECORD=$(ECO1_DIR)/final/log.txt \
+    RTL="$(ECO1_RTL)" CHECK_BENCH=$(ECO1_SRC)/tb/gironde_smu_tb.sv
+
+.PHONY: eco1-views eco1-clock-report eco1-checks eco1-readback eco1-record eco1-signoff
+
+eco1-views: eco1
+	$(MAKE) $(ECO1_LAYOUT) views
+
+eco1-clock-report: eco1
+	$(MAKE) $(ECO1_LAYOUT) clock-report
+
+eco1-checks: eco1
+	$(MAKE) $(ECO1_LAYOUT) checks
+
+eco1-readback: eco1-views
+	$(MAKE) $(ECO1_LAYOUT) readback
+
+# The ECO configuration's figures for runs/signoff.csv, in a run of its own
+eco1-record: eco1 eco1-synth
+	signoff run signoff/$(TOP)_eco1.toml -j $(THREADS) --record 2>&1 | tee build/signoff-eco1-record.log

@@ -18,6 +18,9 @@ ECO1_THREADS := 4
 .PHONY: eco1
 eco1: $(ECO1_FINAL_GDS)
 
+# After its sign-off run the ECO layout is only read, as the release's is
+ifndef SIGNED_OFF
+
 $(ECO1_FINAL_DIR)/inputs.stamp: $(FINAL_DB) $(ECO1_SYNTH_NETLIST) FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(FINAL_DB) $(FINAL_NETLIST) $(FINAL_DEF) $(ECO1_SYNTH_NETLIST) $(FLOW_SCRIPTS_ECO1) \
 	    $(ECO1_SCRIPTS) $(SDC_FILES) $(SS_LIBS) $(FF_LIBS) $(CELL_LEFS) --word "THREADS=$(ECO1_THREADS)"
@@ -42,3 +45,4 @@ $(ECO1_FINAL_GDS): $(ECO1_FINAL_DEF) scripts/merge_gds.py
 	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(ECO1_FINAL_DEF) --top $(TOP) --lyt $(PLATFORM_DIR)/KLayout/$(notdir $(PLATFORM_DIR)).lyt \
 	    $(foreach lef,$(TECH_LEF) $(CELL_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) \
 	    --allow-empty 'fake.*' --output $@ 2>&1 | tee $(ECO1_FINAL_DIR)/gds.log
+endif

@@ -348,6 +348,9 @@ class Plan:
         return name
 
     def add_cell(self, name, master, pins):
+        # A cell may not share its name with a net, which netlist readers refuse
+        if name in self.nets:
+            name = name + "_gate"
         self.cells.append((name, master, dict(pins)))
         return name
 

@@ -60,3 +60,20 @@ scheme = "qualified"
 from = ["u_regs.read_hold"]
 to = ["u_regs.reg_rdata"]
 reason = "read data held by the core end while the acknowledge level is high; the cfg end loads reg_rdata only once the synchronised acknowledge has risen"
+
+# The ECO starts from release 1.0's final database and keeps its layout
+[frozen]
+start = "$build/final/gironde_smu.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_regs.cfg_depth_greater$_SDFFE_PP0P_"]
+reason = "the new control bit's flop is the one added sink of the clock tree, on the leaf net of cfg_depth_leq's flop beside it; the edit removes no cell"
+
+# No start cell moves, and the edit with its repair stays a small change
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_removed + cells_resized"
+max = 250
