@@ -157,20 +157,16 @@ $(ROUTE_DB): $(ROUTE_DIR)/inputs.stamp
 	STAGE_DIR=$(ROUTE_DIR) GLOBAL_ROUTE_DB=$(GLOBAL_ROUTE_DB) SDC=$(FUNC_SDC) LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" CELL_LEFS="$(CELL_LEFS)" \
 	    $(call MEASURE,$(ROUTE_DIR)) $(call RUN_LAYOUT,flow/route.tcl) 2>&1 | tee $(ROUTE_DIR)/log.txt
 
-# ECO round. It starts from the routed database with its own extraction, or from the last
-# round's result with the sign-off run's parasitics when that run has extracted the result.
-SIGNOFF_OUT := build/signoff/$(TOP)
-SPEF_SS ?= $(SIGNOFF_OUT)/parasitics/SS.spef
-SPEF_FF ?= $(SIGNOFF_OUT)/parasitics/FF.spef
-
+# ECO round on the routed database, with the repair rounds and their extractions inside the
+# stage. It reads committed inputs only, so make reruns it on a change of their content and
+# never on the sign-off's files or on a date.
+ifndef SIGNED_OFF
 $(FINAL_DIR)/inputs.stamp: $(ROUTE_DB) FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(ROUTE_DB) $(FLOW_SCRIPTS_ECO) $(SDC_FILES) $(SS_LIBS) $(FF_LIBS) $(CELL_LEFS) \
-	    $(wildcard $(SPEF_SS) $(SPEF_FF))
+	@$(PYTHON) scripts/stamp.py $@ $(ROUTE_DB) $(FLOW_SCRIPTS_ECO) $(SDC_FILES) $(SS_LIBS) $(FF_LIBS) $(CELL_LEFS)
 
 $(FINAL_DB): $(FINAL_DIR)/inputs.stamp
 	STAGE_DIR=$(FINAL_DIR) ROUTE_DB=$(ROUTE_DB) TOP=$(TOP) SDC=$(FUNC_SDC) LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" \
-	    CELL_LEFS="$(CELL_LEFS)" SPEF_SS=$(SPEF_SS) SPEF_FF=$(SPEF_FF) \
-	    $(call MEASURE,$(FINAL_DIR)) $(call RUN_LAYOUT,flow/eco.tcl) 2>&1 | tee $(FINAL_DIR)/log.txt
+	    CELL_LEFS="$(CELL_LEFS)" $(call MEASURE,$(FINAL_DIR)) $(call RUN_LAYOUT,flow/eco.tcl) 2>&1 | tee $(FINAL_DIR)/log.txt
 # As for the placement's side files
 $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_DB)
 	@:
@@ -183,6 +179,12 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
 	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(FINAL_DEF) --top $(TOP) --lyt $(PLATFORM_DIR)/KLayout/$(notdir $(PLATFORM_DIR)).lyt \
 	    $(foreach lef,$(TECH_LEF) $(CELL_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) \
 	    --allow-empty 'fake.*' --output $@ 2>&1 | tee $(FINAL_DIR)/gds.log
+else
+# After the sign-off run the final layout is only read. Without prerequisites make never
+# remakes these files, and it stops if one is missing.
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS):
+	@echo "$@ is missing, and the signed-off layout is not rebuilt"; exit 1
+endif
 
 # Clock arrival at every register, one session a corner, and its judgement
 CORNERS := SS TT FF
@@ -253,15 +255,24 @@ $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef &: $(FINAL_DB) flow/views.t
 #
 # The run holds the release bars, so nothing may stand open, and compares its figures with
 # runs/signoff.csv. SIGNOFF_FLAGS adds options of the command's own.
+# The clock report and the checks read the signed-off layout as it is (SIGNED_OFF), and the
+# run fails if the final DEF has changed between the start of the sign-off and the end of the
+# checks, since the figures would then belong to another layout.
 
 .PHONY: signoff release
 signoff:
 	$(MAKE) $(FINAL_GDS) $(SYNTH_NETLIST)
 	@mkdir -p build
 	status=0; \
+	signed=$$(sha256sum < $(FINAL_DEF)) || status=1; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) --release $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff.log || status=1; \
-	$(MAKE) clock-report || status=1; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) SIGNED_OFF=1 clock-report || status=1; \
+	$(MAKE) SIGNED_OFF=1 checks || status=1; \
+	checked=$$(sha256sum < $(FINAL_DEF)) || status=1; \
+	if [ -z "$$signed" ] || [ "$$checked" != "$$signed" ]; then \
+	    echo "FAIL: $(FINAL_DEF) changed during the sign-off run and the checks ($${signed%% *} before, $${checked%% *} after)"; \
+	    status=1; \
+	fi; \
 	exit $$status
 
 release: signoff

@@ -3,37 +3,9 @@ set flow [file dirname [info script]]
 source [file join $flow settings.tcl]
 source [file join $flow read_design.tcl]
 
-# A round starts from the routed database, or from the last round's result when a sign-off
-# run has extracted that result since, from the same routed database. Only then do the
-# sign-off SPEF files describe the layout that the round edits.
-set final $::env(STAGE_DIR)/$::env(TOP).odb
-set source_record $::env(STAGE_DIR)/source.txt
-set route_digest [lindex [exec sha256sum $::env(ROUTE_DB)] 0]
-set spef_files {}
-foreach corner {ss ff} variable {SPEF_SS SPEF_FF} {
-    if {[info exists ::env($variable)] && [file exists $::env($variable)]} { dict set spef_files $corner $::env($variable) }
-}
-set start $::env(ROUTE_DB)
-if {[dict size $spef_files] == 2 && [file exists $final] && [file exists $source_record]} {
-    set record [open $source_record]
-    set recorded [string trim [read $record]]
-    close $record
-    set fresh 1
-    dict for {corner path} $spef_files {
-        if {[file mtime $path] <= [file mtime $final]} { set fresh 0 }
-    }
-    if {$recorded eq $route_digest && $fresh} { set start $final }
-}
-if {$start eq $::env(ROUTE_DB)} {
-    set spef_files {}
-    set round_start "the routed database"
-} else {
-    file copy -force $final $::env(STAGE_DIR)/previous.odb
-    set start $::env(STAGE_DIR)/previous.odb
-    set round_start "the last round's result"
-}
-puts "eco: round on $round_start"
-read_db $start
+# The stage always starts from the routed database and reads nothing of a later run, so it
+# gives the same layout wherever and whenever it is rebuilt
+read_db $::env(ROUTE_DB)
 source [file join $flow strict_sdc.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -43,69 +15,19 @@ source [file join $flow corner_slack.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 source [file join $flow pin_access.tcl]
-set rules [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
 
-# Parasitics: the sign-off run's SPEF of each corner, if it holds exactly the routed nets
-# of the database, else our own extraction
-proc spef_nets {path} {
-    set names {}
-    set map {}
-    set file [open $path]
-    while {[gets $file line] >= 0} {
-        if {[regexp {^(\*\d+)\s+(\S+)} $line -> key name]} {
-            dict set map $key $name
-        } elseif {[regexp {^\*D_NET\s+(\S+)} $line -> name]} {
-            if {[dict exists $map $name]} { set name [dict get $map $name] }
-            dict set names [string map {\\ {}} $name] 1
-        }
-    }
-    close $file
-    return $names
-}
-proc same_nets {path} {
-    upvar #0 block block
-    set routed {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-        dict set routed [string map {\\ {}} [$net getName]] 1
-    }
-    set extracted [spef_nets $path]
-    foreach name [dict keys $extracted] {
-        if {![dict exists $routed $name]} { return 0 }
-    }
-    foreach name [dict keys $routed] {
-        if {![dict exists $extracted $name]} { return 0 }
-    }
-    return 1
-}
-set signoff_spef {}
-dict for {corner path} $spef_files {
-    if {[same_nets $path]} {
-        dict set signoff_spef $corner $path
-    } else {
-        puts "eco: $path was extracted from other nets, so it is not read"
-    }
-}
+# Parasitics of the layout as it stands. The extraction reaches the timer only through a SPEF
+# read back, at both corners.
+set rules [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
+set spef $::env(STAGE_DIR)/extracted.spef
 proc read_parasitics {} {
-    upvar #0 rules rules signoff_spef signoff_spef
-    if {[dict size $signoff_spef] == 2} {
-        dict for {corner path} $signoff_spef {
-            read_spef -corner $corner $path
-            puts "eco: parasitics at $corner from $path"
-        }
-    } else {
-        # The extraction reaches the timer only through a SPEF read back, at both corners
-        set spef $::env(STAGE_DIR)/extracted.spef
-        extract_parasitics -ext_model_file $rules
-        write_spef $spef
-        foreach corner {ss ff} {
-            read_spef -corner $corner $spef
-        }
-        puts "eco: parasitics from our own extraction"
+    upvar #0 rules rules spef spef
+    extract_parasitics -ext_model_file $rules
+    write_spef $spef
+    foreach corner {ss ff} {
+        read_spef -corner $corner $spef
     }
 }
-read_parasitics
-corner_slack "eco start"
 
 # Failing limits, and path groups under the margins that the round repairs to
 proc violations {} {
@@ -123,10 +45,23 @@ proc violations {} {
     }
     return $count
 }
+
+proc write_result {} {
+    write_db $::env(STAGE_DIR)/$::env(TOP).odb
+    write_def $::env(STAGE_DIR)/$::env(TOP).def
+    write_verilog $::env(STAGE_DIR)/$::env(TOP).v
+}
+
+read_parasitics
+corner_slack "eco start"
 set found [violations]
 puts "eco: $found path groups and limits failing or under the margins"
 
-if {$found} {
+# Repair rounds, each timed again with its own extraction
+set round 0
+set rounds_allowed 3
+while {$found && $round < $rounds_allowed} {
+    incr round
     remove_fillers
     global_route -start_incremental
 
@@ -156,7 +91,7 @@ if {$found} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    puts "eco: $resized cells resized"
+    puts "eco: round $round, $resized cells resized"
 
     global_route -end_incremental
     set strips [block_pin_vias]
@@ -165,21 +100,21 @@ if {$found} {
     filler_placement $filler_cells
     global_connect
     check_placement -verbose
-}
 
-# Saved before extraction, which drops the router's patches
-write_db $::env(STAGE_DIR)/$::env(TOP).odb
-write_def $::env(STAGE_DIR)/$::env(TOP).def
-write_verilog $::env(STAGE_DIR)/$::env(TOP).v
-set record [open $source_record w]
-puts $record $route_digest
-close $record
-
-if {$found} {
-    set signoff_spef {}
+    # Saved before extraction, which drops the router's patches
+    write_result
     read_parasitics
-    corner_slack "eco end"
+    corner_slack "eco round $round"
+    set found [violations]
+    puts "eco: round $round leaves $found path groups and limits failing or under the margins"
 }
+if {!$round} {
+    write_result
+}
+if {$found} {
+    puts "eco: $found path groups and limits still failing or under the margins after $round rounds"
+}
+
 report_checks -path_delay max -group_path_count 10 -format end -digits 1 > $::env(STAGE_DIR)/endpoints.txt
 report_checks -path_delay min -group_path_count 10 -format end -digits 1 > $::env(STAGE_DIR)/hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $::env(STAGE_DIR)/limits.txt
