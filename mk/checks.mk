@@ -20,6 +20,9 @@ GATED_LIMIT_PCT := 90
 IDLE_POWER_LIMIT_PCT := 15
 DEPTH_POWER_LIMIT_PCT := 50
 
+# The specification's throughput: a quad of four fragments and one lookup a lane, every cycle
+FULL_FRAGMENTS := 4
+
 # Chain count as the flow's settings give it
 SCAN_CHAINS := $(shell awk '/^set scan_chains_(core|cfg) / { count += $$3 } END { print count }' flow/settings.tcl)
 
@@ -64,6 +67,7 @@ $(POWER_DIR)/%.power.txt: $(POWER_DIR)/%.vcd $(CHECK_SPEF) tests/power/report_po
 check-power: $(POWER_REPORTS) scripts/check_power.py
 	$(PYTHON) scripts/check_power.py $(foreach run,$(POWER_RUNS),--run $(run) $(POWER_DIR)/$(run).power.txt $(POWER_DIR)/$(run).log) \
 	    --full workload --limit idle $(IDLE_POWER_LIMIT_PCT) --limit depth_only $(DEPTH_POWER_LIMIT_PCT) \
+	    --traffic workload $(FULL_FRAGMENTS) $(LANES) --traffic depth_only $(FULL_FRAGMENTS) 0 --traffic idle 0 0 \
 	    | tee $(POWER_DIR)/result.txt
 
 # The whole workload run adds its warm-up, its misses and the lanes that never pair, so cycles

@@ -19,7 +19,7 @@ point them at another stage.
    * - ``check-gating``
      - Share of flip-flops whose clock pin traces back through buffers and inverters to a clock gate's output (at least 90%)
    * - ``check-power``
-     - Standard-cell power (total less macros) of the idle and depth-only runs as shares of the workload run's (at most 15% and 50%)
+     - Standard-cell power (total less macros) of the idle and depth-only runs as shares of the workload run's (at most 15% and 50%), and the port traffic that each run's window holds
    * - ``check-isolation``
      - Changes of the operand registers of the four depth converters and of each lane's filter multipliers in cycles whose stage holds no valid operand
    * - ``check-scan``
@@ -42,6 +42,30 @@ and cuts the dump before ``$dumpoff``, because the unknown values written there 
 time stamps would stretch the window and count as switching. OpenSTA reads the TT Liberty,
 the netlist, the functional constraints, the SPEF and the dump (``read_vcd -scope``) and
 reports power. At least 95% of the pins must have activity.
+
+The harness also counts the traffic at the block's ports in each window, so that a run's
+power can be read against what the block did in it. Every valid and ready is sampled half a
+cycle before the rising edge that takes the transfer, and the transfer counts when that edge
+lies inside the window, which gives the same 1,024 edges as the dump. A lookup result counts
+as a hit when no fill was requested or answered between the lookup's acceptance and its result,
+and as a miss otherwise, as the bench times its hits. Results return in order within a lane, so
+a count of awaited lookups per lane is enough to pair them. An unknown valid or ready, a core
+reset inside the window or a result with no lookup awaited stops the simulation with an error.
+The harness prints one ``POWER TRAFFIC`` line, and ``check_power.py`` fails when that line is
+missing or not understood, when its cycles do not fill the window, or when a window does not
+hold the traffic that its run stands for:
+
+==============  =================  ========================
+Run             Fragments a cycle  Lookups, results a cycle
+==============  =================  ========================
+``workload``    4                  ``LANES`` (3)
+``depth_only``  4                  0
+``idle``        0                  0
+==============  =================  ========================
+
+No window may hold a miss, a resolve beat or a fill request or beat. The rates are the
+specification's throughput, four fragments and one lookup per lane in every cycle, with no
+bank conflict, miss or resolve collision.
 
 The isolation check finds each operand register by its RTL name, which synthesis keeps ahead
 of the ``$`` suffix, and reads its value as the complement of the scan flop's QN. The valid
@@ -230,6 +254,12 @@ folder from the placed LANES = 2 design and are not kept.
    * - ``check-power``
      - the workload's report given as the idle run
      - FAIL, idle at 100.0% of full load
+   * - ``check-power``
+     - the idle log of run ``final-stage-dates`` given as the workload's, a window with no workload traffic
+     - FAIL, 0 fragments, 0 lookups and 0 results in 1,024 cycles
+   * - ``check-power``
+     - a workload log of the same layout from the harness as released, which does not count
+     - FAIL, no window traffic line
    * - ``check-isolation``
      - the whole workload run itself
      - FAIL, 1 change without valid
@@ -342,6 +372,51 @@ Target                 Figure                                         Limit     
 ``check-reset-x``      80 control outputs checked, none unknown                   pass
 =====================  =============================================  ==========  =========
 
-The power figures are 1.860 mW idle, 5.496 mW depth-only and 13.380 mW for the workload,
+The power figures were 1.860 mW idle, 5.496 mW depth-only and 13.380 mW for the workload,
 standard cells only, from the bench's power windows. The idle margin is 1.1 points, and most
 of what is left there is the clock tree's top and the input registers of ``fill_rsp_data``.
+
+What the power windows hold
+---------------------------
+
+Run ``final-stage-dates`` rebuilt the release from synthesis and ran ``check-power`` and
+``check-isolation`` on its final netlist with the TT SPEF of its views (run record "Final
+stage from committed inputs only"). The final DEF is the release's byte for byte. Counts over
+each window, with the rate per cycle in parentheses:
+
+==================  ================  ================  ================
+Counted             ``workload``      ``depth_only``    ``idle``
+==================  ================  ================  ================
+window, ns          271 to 1,295      116 to 1,140      192 to 1,216
+cycles              1,024             1,024             1,024
+quads accepted      1,024 (1.000)     1,024 (1.000)     0
+fragments           4,096 (4.000)     4,096 (4.000)     0
+lookups accepted    3,072 (3.000)     0                 0
+lookup results      3,072 (3.000)     0                 0
+hits, misses        3,072, 0          0, 0              0, 0
+resolve beats       0                 0                 0
+fill requests       0                 0                 0
+fill beats          0                 0                 0
+standard cells      13.465 mW         5.534 mW          1.872 mW
+share of workload                     41.1%             13.9%
+==================  ================  ================  ================
+
+The workload window is the sustained state. Every cycle takes a fully covered quad and one
+lookup in each of the three lanes, the results leave at the same rate, every one of them a
+hit, and neither the resolve nor the fill link moves. The four fills of the warm-up are over
+before the window opens, and the tile is closed only after it ends, so the window holds no
+miss and no resolve collision. We therefore kept the bench's window, which the sign-off's own
+power check also reads (271 to 1,295 ns). The depth-only window is the depth pass at the same
+full rate with the sampler idle, and the idle window holds no transfer at all.
+
+The ratios are the released ones, 13.9% and 41.1%, and ``check-isolation`` passed with no
+operand change without a valid operand. The milliwatt figures differ from those above because
+they come from the released layout, with the ECO round's 637 hold buffers (run record "ECO
+round timed with its extraction read back"). The counting does not disturb the simulation.
+The same three runs with the harness as released gave dumps identical byte for byte and the
+same 13.4654, 5.5335 and 1.8721 mW.
+
+The hit and miss split was also compared with the bench's once. A scratch copy of the harness
+that counts from reset to the end of the workload run gave 4,576 lookups, 4,572 hits and 4
+misses, 4 fill requests and 32 fill beats, 128 resolve beats and 1,225 quads, which agrees
+with the bench's own count of 4,572 timed hits among 4,576 lookups. That copy is not kept.

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Standard-cell power of the idle and depth-only runs as shares of the sustained workload's."""
+"""Standard-cell power of the idle and depth-only runs as shares of the sustained workload's,
+and the port traffic that each run's window holds."""
 
 import argparse
 import re
@@ -31,8 +32,12 @@ def read_report(path):
     return powers, parasitics.group(1), share
 
 
+TRAFFIC = ("cycles", "quads", "fragments", "lookups", "results", "hits", "misses", "resolve_beats", "fill_requests",
+           "fill_beats")
+
+
 def read_run(path):
-    """Window of a simulation log, which must end in a passing bench."""
+    """Window and port traffic of a simulation log, which must end in a passing bench."""
     try:
         lines = [line.strip() for line in open(path)]
     except OSError as error:
@@ -43,7 +48,39 @@ def read_run(path):
     if "BENCH PASS" not in lines or any(line.startswith("BENCH FAIL") for line in lines):
         fail(f"the bench did not pass in {path}")
     start, end = (float(value) for value in window[-1].split()[2:4])
-    return start, end
+
+    counts = [line for line in lines if line.startswith("POWER TRAFFIC ")]
+    if len(counts) != 1:
+        fail(f"{path} has {len(counts)} lines of window traffic, not one")
+    words = counts[0].split()[2:]
+    if len(words) != 2 * len(TRAFFIC) or tuple(words[0::2]) != TRAFFIC:
+        fail(f"the window traffic line of {path} is not understood: {counts[0]}")
+    try:
+        traffic = {name: int(value) for name, value in zip(words[0::2], words[1::2])}
+    except ValueError:
+        fail(f"the window traffic line of {path} is not understood: {counts[0]}")
+    periods = [match.group(1) for line in lines for match in [re.search(r"core period (\S+) ns", line)] if match]
+    if len(periods) != 1:
+        fail(f"{path} does not give the core period once")
+    if traffic["cycles"] != round((end - start) / float(periods[0])):
+        fail(f"{path} counts {traffic['cycles']} cycles in a window of {end - start:.3f} ns")
+    if traffic["hits"] + traffic["misses"] != traffic["results"]:
+        fail(f"{path}: hits and misses do not add up to the results")
+    return start, end, traffic
+
+
+def traffic_misses(name, traffic, fragments_per_cycle, lookups_per_cycle):
+    """Ways in which a window's traffic is not the steady state that the run stands for."""
+    cycles = traffic["cycles"]
+    misses = []
+    for field, rate in (("fragments", fragments_per_cycle), ("lookups", lookups_per_cycle),
+                        ("results", lookups_per_cycle)):
+        if traffic[field] != rate * cycles:
+            misses.append(f"{traffic[field]} {field} in {cycles} cycles, not {rate:g} a cycle")
+    for field in ("misses", "resolve_beats", "fill_requests", "fill_beats"):
+        if traffic[field]:
+            misses.append(f"{traffic[field]} {field}")
+    return [f"run {name}: {text}" for text in misses]
 
 
 def main():
@@ -54,25 +91,51 @@ def main():
     parser.add_argument("--limit", nargs=2, action="append", metavar=("NAME", "PERCENT"), required=True,
                         help="largest share of full load for a run")
     parser.add_argument("--annotated", type=float, default=95.0, help="smallest share of pins with activity, in percent")
+    parser.add_argument("--traffic", nargs=3, action="append", default=[], metavar=("NAME", "FRAGMENTS", "LOOKUPS"),
+                        help="fragments and lookups a cycle that a run's window must hold, with no miss and no "
+                             "resolve or fill beat")
     arguments = parser.parse_args()
 
     runs = {}
     for name, report, log in arguments.run:
         powers, parasitics, annotated = read_report(report)
-        start, end = read_run(log)
+        start, end, traffic = read_run(log)
         cells = powers["Total"] - powers["Macro"] - powers["Pad"]
-        runs[name] = (cells, powers, parasitics, annotated, start, end)
+        runs[name] = (cells, powers, parasitics, annotated, start, end, traffic)
         if annotated < arguments.annotated:
             fail(f"run {name}: only {annotated:.1f}% of pins have activity, under {arguments.annotated:g}%")
     if arguments.full not in runs:
         fail(f"no run named {arguments.full}")
 
     print(f"{'run':12} {'window ns':>17} {'cells mW':>9} {'seq':>8} {'comb':>8} {'clock':>8} {'macros':>8}  parasitics")
-    for name, (cells, powers, parasitics, annotated, start, end) in runs.items():
+    for name, (cells, powers, parasitics, annotated, start, end, _traffic) in runs.items():
         print(f"{name:12} {start:8.1f}-{end:8.1f} {cells:9.4f} {powers['Sequential']:8.4f} {powers['Combinational']:8.4f} "
               f"{powers['Clock']:8.4f} {powers['Macro']:8.4f}  {parasitics}")
     for name, (cells, *_rest) in runs.items():
         print(f"FIGURE power_cells_{name}_mw {cells:.4f}")
+
+    # Port traffic in each window, as counts and per cycle
+    print()
+    print(f"{'window':14}" + "".join(f"{name:>22}" for name in runs))
+    for field in TRAFFIC:
+        cells = []
+        for run in runs.values():
+            traffic = run[6]
+            rate = "" if field == "cycles" else f"{traffic[field] / traffic['cycles']:.3f}"
+            cells.append(f"{traffic[field]:>12d} {rate:>9}")
+        print(f"{field:14}" + "".join(cells))
+    print()
+
+    traffic_faults = []
+    for name, fragments, lookups in arguments.traffic:
+        if name not in runs:
+            fail(f"no run named {name}")
+        traffic_faults += traffic_misses(name, runs[name][6], float(fragments), float(lookups))
+    if traffic_faults:
+        fail("windows that do not hold the traffic they stand for: " + "; ".join(traffic_faults))
+    for name, fragments, lookups in arguments.traffic:
+        print(f"run {name}: {float(fragments):g} fragments and {float(lookups):g} lookups a cycle, no miss, "
+              f"no resolve or fill beat")
 
     full = runs[arguments.full][0]
     if full <= 0:
