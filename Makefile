@@ -251,26 +251,36 @@ $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef &: $(FINAL_DB) flow/views.t
 	    $(call RUN_LAYOUT,flow/views.tcl) > $(VIEWS_DIR)/log_$*.txt 2>&1
 
 #
-# Sign-off: the whole block from a clean build to GDS, then every check
+# Sign-off: release 1.0 and ECO 1 from a clean build to GDS, then every check of both
 #
-# The run holds the release bars, so nothing may stand open, and compares its figures with
+# Each run holds the release bars, so nothing may stand open, and compares its figures with
 # runs/signoff.csv. SIGNOFF_FLAGS adds options of the command's own.
-# The clock report and the checks read the signed-off layout as it is (SIGNED_OFF), and the
-# run fails if the final DEF has changed between the start of the sign-off and the end of the
+# The clock reports and the checks read the signed-off layouts as they are (SIGNED_OFF), and
+# the run fails if a final DEF has changed between the start of the sign-off and the end of the
 # checks, since the figures would then belong to another layout.
 
 .PHONY: signoff release
 signoff:
 	$(MAKE) $(FINAL_GDS) $(SYNTH_NETLIST)
+	$(MAKE) eco1 eco1-synth
 	@mkdir -p build
 	status=0; \
 	signed=$$(sha256sum < $(FINAL_DEF)) || status=1; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) --release $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff.log || status=1; \
+	eco1_signed=$$(sha256sum < $(ECO1_FINAL_DEF)) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) -D build=$(BUILD) --release $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff.log || status=1; \
 	$(MAKE) SIGNED_OFF=1 clock-report || status=1; \
 	$(MAKE) SIGNED_OFF=1 checks || status=1; \
+	signoff run signoff/$(TOP)_eco1.toml -j $(THREADS) -D build=$(BUILD) --release $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-eco1.log || status=1; \
+	$(MAKE) $(ECO1_LAYOUT) clock-report || status=1; \
+	$(MAKE) $(ECO1_LAYOUT) checks || status=1; \
 	checked=$$(sha256sum < $(FINAL_DEF)) || status=1; \
+	eco1_checked=$$(sha256sum < $(ECO1_FINAL_DEF)) || status=1; \
 	if [ -z "$$signed" ] || [ "$$checked" != "$$signed" ]; then \
-	    echo "FAIL: $(FINAL_DEF) changed during the sign-off run and the checks ($${signed%% *} before, $${checked%% *} after)"; \
+	    echo "FAIL: $(FINAL_DEF) changed during the sign-off runs and the checks ($${signed%% *} before, $${checked%% *} after)"; \
+	    status=1; \
+	fi; \
+	if [ -z "$$eco1_signed" ] || [ "$$eco1_checked" != "$$eco1_signed" ]; then \
+	    echo "FAIL: $(ECO1_FINAL_DEF) changed during the sign-off runs and the checks ($${eco1_signed%% *} before, $${eco1_checked%% *} after)"; \
 	    status=1; \
 	fi; \
 	exit $$status
@@ -282,7 +292,7 @@ release: signoff
 record:
 	$(MAKE) $(FINAL_GDS) $(SYNTH_NETLIST)
 	@mkdir -p build
-	signoff run signoff/$(TOP).toml -j $(THREADS) --record 2>&1 | tee build/signoff-record.log
+	signoff run signoff/$(TOP).toml -j $(THREADS) -D build=$(BUILD) --record 2>&1 | tee build/signoff-record.log
 
 #
 # Checks

@@ -9,6 +9,7 @@ CHECK_NETLIST ?= $(FINAL_NETLIST)
 CHECK_DEF ?= $(FINAL_DEF)
 CHECK_SPEF ?= $(VIEWS_DIR)/$(TOP)_TT.spef
 CHECK_SCAN_RECORD ?= $(PLACE_DIR)/log.txt
+CHECK_BENCH ?= tb/gironde_smu_tb.sv
 CHECK_LEFS := $(foreach vt,SL L R,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 MACRO_MODELS := $(foreach macro,$(MACROS),macros/$(macro).sv)
@@ -51,9 +52,9 @@ POWER_DUMPS := $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).vcd)
 POWER_REPORTS := $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).power.txt)
 
 # The bench runs at the sign-off period, and the harness dumps its power window only
-$(POWER_DIR)/%.vcd: $(CHECK_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) tb/gironde_smu_tb.sv tests/power/power_harness.sv scripts/check_activity.py
+$(POWER_DIR)/%.vcd: $(CHECK_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) $(CHECK_BENCH) tests/power/power_harness.sv scripts/check_activity.py
 	@mkdir -p $(POWER_DIR)
-	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(CHECK_NETLIST) tb/gironde_smu_tb.sv tests/power/power_harness.sv > $(POWER_DIR)/$*.f
+	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(CHECK_NETLIST) $(CHECK_BENCH) tests/power/power_harness.sv > $(POWER_DIR)/$*.f
 	$(call SIMULATE_NETLIST,$(POWER_DIR)/$*.f,power_harness,+test=$* +period_ns=1 +vcd=$(POWER_DIR)/$*.dump.vcd) \
 	    > $(POWER_DIR)/$*.log 2>&1 || { tail -n 25 $(POWER_DIR)/$*.log; exit 1; }
 	$(PYTHON) scripts/check_activity.py --log $(POWER_DIR)/$*.log --dump $(POWER_DIR)/$*.dump.vcd --output $@
@@ -72,9 +73,9 @@ check-power: $(POWER_REPORTS) scripts/check_power.py
 
 # The whole workload run adds its warm-up, its misses and the lanes that never pair, so cycles
 # without a valid operand come up between valid ones
-$(POWER_DIR)/workload_run.vcd: $(CHECK_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) tb/gironde_smu_tb.sv tests/power/power_harness.sv
+$(POWER_DIR)/workload_run.vcd: $(CHECK_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) $(CHECK_BENCH) tests/power/power_harness.sv
 	@mkdir -p $(POWER_DIR)
-	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(CHECK_NETLIST) tb/gironde_smu_tb.sv tests/power/power_harness.sv > $(POWER_DIR)/workload_run.f
+	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(CHECK_NETLIST) $(CHECK_BENCH) tests/power/power_harness.sv > $(POWER_DIR)/workload_run.f
 	$(call SIMULATE_NETLIST,$(POWER_DIR)/workload_run.f,power_harness,+test=workload +period_ns=1 +whole_run +vcd=$@.part) \
 	    > $(POWER_DIR)/workload_run.log 2>&1 || { tail -n 25 $(POWER_DIR)/workload_run.log; exit 1; }
 	grep -x 'BENCH PASS' $(POWER_DIR)/workload_run.log

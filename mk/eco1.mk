@@ -86,4 +86,4 @@ eco1-readback: eco1-views
 
 # The ECO configuration's figures for runs/signoff.csv, in a run of its own
 eco1-record: eco1 eco1-synth
-	signoff run signoff/$(TOP)_eco1.toml -j $(THREADS) --record 2>&1 | tee build/signoff-eco1-record.log
+	signoff run signoff/$(TOP)_eco1.toml -j $(THREADS) -D build=$(BUILD) --record 2>&1 | tee build/signoff-eco1-record.log
