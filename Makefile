@@ -273,6 +273,7 @@ signoff:
 	signoff run signoff/$(TOP)_eco1.toml -j $(THREADS) -D build=$(BUILD) --release $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-eco1.log || status=1; \
 	$(MAKE) $(ECO1_LAYOUT) clock-report || status=1; \
 	$(MAKE) $(ECO1_LAYOUT) checks || status=1; \
+	$(MAKE) eco1-check-floorplan || status=1; \
 	checked=$$(sha256sum < $(FINAL_DEF)) || status=1; \
 	eco1_checked=$$(sha256sum < $(ECO1_FINAL_DEF)) || status=1; \
 	if [ -z "$$signed" ] || [ "$$checked" != "$$signed" ]; then \

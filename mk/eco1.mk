@@ -70,7 +70,7 @@ ECO1_LAYOUT = SIGNED_OFF=1 FINAL_DIR=$(ECO1_DIR)/final CLOCK_DIR=$(ECO1_DIR)/clo
     CHECK_DIR=$(ECO1_DIR)/checks READBACK_DIR=$(ECO1_DIR)/readback CHECK_SCAN_RECORD=$(ECO1_DIR)/final/log.txt \
     RTL="$(ECO1_RTL)" CHECK_BENCH=$(ECO1_SRC)/tb/gironde_smu_tb.sv
 
-.PHONY: eco1-views eco1-clock-report eco1-checks eco1-readback eco1-record eco1-signoff
+.PHONY: eco1-views eco1-clock-report eco1-checks eco1-readback eco1-check-floorplan eco1-record
 
 eco1-views: eco1
 	$(MAKE) $(ECO1_LAYOUT) views
@@ -83,6 +83,14 @@ eco1-checks: eco1
 
 eco1-readback: eco1-views
 	$(MAKE) $(ECO1_LAYOUT) readback
+
+# Outline, pins, macros, routing layers and chains of the ECO layout against the floorplan.
+# It reads the layout as it stands and builds nothing. At the final DEF the placed share
+# counts the fill cells too.
+eco1-check-floorplan:
+	test -s $(ECO1_FINAL_DEF)
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN_DIR)/floorplan.def --placed $(ECO1_FINAL_DEF) \
+	    --settings flow/settings.tcl --lef $(CELL_LEFS)
 
 # The ECO configuration's figures for runs/signoff.csv, in a run of its own
 eco1-record: eco1 eco1-synth
