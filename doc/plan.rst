@@ -603,3 +603,55 @@ The self-checking testbench is written from the interface document. Its runs are
      - Random traffic and backpressure on every link.
 
 The design review (Gironde-SMU design review) names the run that covers each of its findings.
+
+
+ECO 1: reversed depth functions
+===============================
+
+Release 1.1 adds the two depth functions that a reversed depth buffer needs, GREATER and
+GEQUAL, as a functional ECO on the released layout. Release 1.0 stays as it is. Its RTL and
+scripts are unchanged, so ``make`` keeps rebuilding its layout bit for bit, and the ECO is a
+script on that layout with its own sign-off configuration (``signoff/gironde_smu_eco1.toml``).
+
+``control[1:0]`` now selects the function (0 LESS, 1 LEQUAL, 2 GREATER, 3 GEQUAL). GREATER is
+NOT LEQUAL and GEQUAL is NOT LESS, so the depth test keeps its sixteen compares. A new register
+bit (``cfg_depth_greater``) beside ``cfg_depth_leq`` is loaded by the same ``control`` write,
+``leq XOR greater`` takes the place of ``cfg_depth_leq`` as the LEQUAL select, and the greater
+bit inverts each lane's selected compare before coverage and valid. Everything after the pass
+bit (write bits, merged words, the gate enables of the D3 registers) follows unchanged. The RTL
+change and the bench, model and case changes are patches in ``eco/eco1/``, which make applies to
+a copy of the sources in ``build/eco1/src``.
+
+The layout edit (``make eco1``) starts from the released final database, the output of the
+release's own repair round, and never from the routed stage before it. Copying the changed
+registers' fan-in cones is not used: the 256 D3 data registers would bring in hundreds of
+cells, and the gate enables of their groups lie outside those cones. The edit is found by
+query from named registers and by function:
+
+* the new scan flop, on ``cfg_depth_leq``'s clock net, with that bit's reset and load logic
+  repeated for ``held_wdata[1]``, and stitched into scan chain 1 right after it;
+* one XNOR for the compare select, which the depth unit's compares read while the read-back
+  keeps ``cfg_depth_leq``;
+* one NOR3 and one XOR per lane on the pass bit;
+* one gate that puts the new bit into ``read_hold[1]`` at the ``control`` address.
+
+Synthesis flattened the D2 logic, so no net carries a lane's selected compare on its own. Each
+lane has an OR whose output is ``!pass``, but the OR's inputs also reach merged-word and
+gate-enable logic directly. The edit first moves each such reader onto the OR's output, and a
+small exhaustive proof over the surrounding logic shows that no value a few gates on changes.
+That net then carries every use of the pass bit, and it is inverted where the greater bit,
+``d2_valid_q`` and the lane's mask bit are all set. Since ``pass`` is 0 whenever the lane is
+not valid and covered, ``pass XOR (greater AND valid AND mask)`` equals the new pass bit.
+
+Every start cell is locked while the new cells go into free sites near their cone. Routing is
+incremental, then fill, a repair round timed on the stage's own extraction with the start cells
+still locked, and the GDS, all in one scripted stage that runs on four threads and repeats
+exactly. The stage logs every chain's length as the placement does, for the scan check, and
+writes a change record (cells added, removed, resized and moved, nets rerouted).
+
+The ECO's sign-off configuration includes the block's limits unchanged. Its ``[frozen]`` table
+starts at the released final DEF and keeps ports, pins, pin order, outline, placement and the
+clock tree, with the new flop as the only exception (it is one more sink of the tree). Its own
+goals are that no start cell moves and that at most 250 cells are added, removed or resized
+together, about 1% of the placed cells. The project's own checks run again on the ECO's
+netlist, DEF, parasitics and chain log. ``make signoff`` signs off both configurations.

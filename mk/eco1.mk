@@ -95,3 +95,8 @@ eco1-check-floorplan:
 # The ECO configuration's figures for runs/signoff.csv, in a run of its own
 eco1-record: eco1 eco1-synth
 	signoff run signoff/$(TOP)_eco1.toml -j $(THREADS) -D build=$(BUILD) --record 2>&1 | tee build/signoff-eco1-record.log
+
+# The ECO's routed block, small enough for the README
+runs/layout-eco1.png: $(ECO1_FINAL_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO1_FINAL_DEF) IMAGE=$@ RESOLUTION=0.3 TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+	    openroad -no_init -exit flow/picture.tcl > $(ECO1_DIR)/picture.log 2>&1

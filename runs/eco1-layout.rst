@@ -30,20 +30,25 @@ onto lane 1's ``!pass`` fails its proof at ``d3_data_q[0]``. From the stage log:
    lane 1: !pass is u_depth.u_test._1319_ from u_depth.u_test._3905_ (OR3x2_ASAP7_75t_L), 0 pins moved onto it, proved within 0 fanout levels
    read-back: u_regs._0680_ pin A2 (u_regs._0276_, inverted read data), control address from u_regs._0269_
 
-=======================================  ============  ===============================================
-Cell                                     Master        Function
-=======================================  ============  ===============================================
-``u_regs.cfg_depth_greater$_SDFFE_...``  SDFHx1        new register bit, on ``cfg_depth_leq``'s clock
-                                                       net and scan enable
-``u_regs.eco1_greater_next0`` to ``3``   INVx1 (2),    copy of ``cfg_depth_leq``'s reset and load
-                                         AO32x1,       logic, reading ``held_wdata[1]`` and the new
-                                         OA211x2       bit
-``u_depth.u_test.eco1_compare_leq_n``    XNOR2x1       LEQUAL select of the sixteen compares
-                                                       (``leq XOR greater``), two pins moved
-``u_depth.u_test.eco1_invert_lane0..3``  NOR3x1 (4)    ``greater AND valid AND mask`` per lane
-``u_depth.u_test.eco1_fail_lane0..3``    XOR2x2 (4)    inverted ``!pass`` per lane
-``u_regs.eco1_read_greater``             OA21x2        ``read_hold[1]`` takes the bit at address 1
-=======================================  ============  ===============================================
+==========================================  ============  ===========================================
+Cell                                        Master        Function
+==========================================  ============  ===========================================
+``u_regs.cfg_depth_greater$_SDFFE_PP0P_``   SDFHx1        new register bit, on ``cfg_depth_leq``'s
+                                                          clock net and scan enable
+``u_regs.eco1_greater_next0_gate`` to       INVx1 (2),    copy of ``cfg_depth_leq``'s reset and load
+``u_regs.eco1_greater_next3_gate``          AO32x1,       logic, reading ``held_wdata[1]`` and the
+                                            OA211x2       new bit
+``u_depth.u_test.eco1_compare_leq_n_gate``  XNOR2x1       LEQUAL select of the sixteen compares
+                                                          (``leq XOR greater``), two pins moved
+``u_depth.u_test.eco1_invert_lane0_gate``   NOR3x1 (4)    ``greater AND valid AND mask`` per lane
+to ``..._lane3_gate``
+``u_depth.u_test.eco1_fail_lane0_gate``     XOR2x2 (4)    inverted ``!pass`` per lane
+to ``..._lane3_gate``
+``u_regs.eco1_read_greater_gate``           OA21x2        ``read_hold[1]`` takes the bit at address 1
+==========================================  ============  ===========================================
+
+Each new gate's name is its output net's with ``_gate`` added, since a netlist reader refuses a
+cell and a net of the same name (the first sign-off attempt, ``eco1-try1``, stopped there).
 
 The new flop follows ``cfg_depth_leq`` in scan chain 1, which grows to 627 flops. The stage
 logs every chain's length in the placement log's form.
@@ -91,7 +96,7 @@ with a difference at ``reg_rdata[1]``, and the ECO netlist with lane 2's XOR tur
 XNOR gives ``NOT-EQUIVALENT (exit 1)`` at bank 2's write enable.
 
 Two runs of ``make eco1 THREADS=4`` from an empty ``build/eco1/final`` wrote the same DEF
-(sha256 ``4a1c30f155b6...``) and netlist. The stage always runs on four threads, and a run with
+(sha256 ``4a1c30f155b6...``, before the gates were renamed; ``4bb8abb8b0b0...`` after) and netlist. The stage always runs on four threads, and a run with
 ``THREADS=8`` wrote the same DEF again. The GDS differs between runs only in the library and
 structure dates that the GDS writer stamps.
 
