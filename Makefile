@@ -84,7 +84,7 @@ FLOW_SCRIPTS_PLACE := flow/settings.tcl flow/read_design.tcl flow/strict_sdc.tcl
 FLOW_SCRIPTS_CTS := flow/settings.tcl flow/read_design.tcl flow/strict_sdc.tcl flow/corner_slack.tcl flow/cts.tcl
 FLOW_SCRIPTS_GLOBAL_ROUTE := flow/settings.tcl flow/read_design.tcl flow/strict_sdc.tcl flow/corner_slack.tcl flow/global_route.tcl
 FLOW_SCRIPTS_ROUTE := flow/settings.tcl flow/read_design.tcl flow/strict_sdc.tcl flow/corner_slack.tcl flow/pin_access.tcl flow/route.tcl
-FLOW_SCRIPTS_ECO := flow/settings.tcl flow/read_design.tcl flow/strict_sdc.tcl flow/corner_slack.tcl flow/pin_access.tcl flow/eco.tcl
+FLOW_SCRIPTS_ECO := flow/settings.tcl flow/read_design.tcl flow/strict_sdc.tcl flow/corner_slack.tcl flow/pin_access.tcl flow/eco.tcl flow/eco_timing.tcl
 
 export THREADS LANES PLATFORM_DIR TECH_LEF
 

@@ -16,35 +16,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 source [file join $flow pin_access.tcl]
 
-# Parasitics of the layout as it stands. The extraction reaches the timer only through a SPEF
-# read back, at both corners.
-set rules [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
+# Parasitics of the layout as it stands
+source [file join $flow eco_timing.tcl]
 set spef $::env(STAGE_DIR)/extracted.spef
-proc read_parasitics {} {
-    upvar #0 rules rules spef spef
-    extract_parasitics -ext_model_file $rules
-    write_spef $spef
-    foreach corner {ss ff} {
-        read_spef -corner $corner $spef
-    }
-}
-
-# Failing limits, and path groups under the margins that the round repairs to
-proc violations {} {
-    upvar #0 eco_setup_margin setup_margin eco_hold_margin hold_margin
-    set count 0
-    foreach kind {-max_slew -max_capacitance -max_fanout} {
-        with_output_to_variable text { report_check_types $kind -violators }
-        incr count [llength [regexp -all -inline -line {\(VIOLATED\)} $text]]
-    }
-    foreach {side margin} [list max $setup_margin min $hold_margin] {
-        with_output_to_variable text { report_checks -path_delay $side -format slack_only }
-        foreach {line slack} [regexp -all -inline -line {^\S.*?\s+(-?[0-9.]+)$} $text] {
-            if {$slack < $margin} { incr count }
-        }
-    }
-    return $count
-}
 
 proc write_result {} {
     write_db $::env(STAGE_DIR)/$::env(TOP).odb
@@ -52,7 +26,7 @@ proc write_result {} {
     write_verilog $::env(STAGE_DIR)/$::env(TOP).v
 }
 
-read_parasitics
+read_extraction $spef
 corner_slack "eco start"
 set found [violations]
 puts "eco: $found path groups and limits failing or under the margins"
@@ -103,7 +77,7 @@ while {$found && $round < $rounds_allowed} {
 
     # Saved before extraction, which drops the router's patches
     write_result
-    read_parasitics
+    read_extraction $spef
     corner_slack "eco round $round"
     set found [violations]
     puts "eco: round $round leaves $found path groups and limits failing or under the margins"

@@ -13,6 +13,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set db [ord::get_db]
 set block [ord::get_db_block]
 source [file join $flow pin_access.tcl]
+source [file join $flow eco_timing.tcl]
 source [file join $flow eco1_procs.tcl]
 
 # Start cells, without fillers, which are placed anew
@@ -86,7 +87,6 @@ global_connect
 check_placement -verbose
 
 # Timing of the edited layout, from our own extraction
-set rules [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
 read_extraction $::env(STAGE_DIR)/edited.spef
 corner_slack "eco1 edited"
 set found [violations]

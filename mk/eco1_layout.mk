@@ -8,7 +8,7 @@ ECO1_FINAL_GDS := $(ECO1_FINAL_DIR)/$(TOP).gds
 ECO1_EDIT_PLAN := $(ECO1_FINAL_DIR)/edit.tcl
 ECO1_CHANGES := $(ECO1_FINAL_DIR)/changes.txt
 FLOW_SCRIPTS_ECO1 := flow/settings.tcl flow/read_design.tcl flow/strict_sdc.tcl flow/corner_slack.tcl flow/pin_access.tcl \
-    flow/eco1.tcl flow/eco1_procs.tcl
+    flow/eco_timing.tcl flow/eco1.tcl flow/eco1_procs.tcl
 ECO1_SCRIPTS := scripts/eco1_netlist.py scripts/eco1_changes.py
 
 # The detailed route depends on the thread count, so the stage always runs on four threads
