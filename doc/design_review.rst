@@ -186,3 +186,69 @@ model``), the four-state reset simulation, placed timing, or a sign-off check.
        flagged word at distance three in ``depth_traces``), ``make model`` (pipeline model at
        the RTL's flag timing, no error in 3,205,460 states, and variants 6 and 7, which drop
        the flag a cycle late or read it a cycle early, caught)
+
+ECO 1 review
+============
+
+The ECO that adds the GREATER and GEQUAL depth functions (release 1.1) was reviewed before its
+work began, from the specification, the plan and the released design, looking for failures in
+operation, at limits and mode changes, and against the budgets. The ECO's run record
+(``runs/eco1.rst``) gives the figures behind the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - Copying the changed registers' whole fan-in cones cannot meet the 250-cell goal.
+       ``d3_data_q`` holds 256 bits, each with its own driving gate, so a cone swap removes at
+       least 256 cells and adds as many again before the compares and selects. Taking the
+       routed stage as the start would also count the release's own 637 hold buffers and 48
+       resized cells.
+     - high
+     - A local edit: GREATER is NOT LEQUAL and GEQUAL is NOT LESS, so ``leq XOR greater``
+       selects LEQUAL and the greater bit inverts each lane's pass bit. The RTL patch has the
+       same form. The ECO starts from the released final database.
+     - ``eco1-record-1``: 142 cells added (15 of the edit, 127 repair buffers), none removed,
+       resized or moved; the sign-off's ``equiv`` and ``make eco1-eqcheck`` prove the ECO
+       netlist equal to the patched RTL
+   * - E2
+     - The clock-gate enables of the D3 register groups lie outside the registers' D-pin
+       cones. With ``clear_depth`` 0 and GREATER, a quad at 0.5 (0x8000) passes in a copied
+       cone, but the old gate enable still computes LESS, so the D3 data registers never load
+       and the tile is written with the previous entry's words.
+     - high
+     - The pass bit changes at its source. In the synthesized netlist no single net carried
+       the selected compare, so the edit first moves every reader of each lane's pass logic
+       onto the net that carries ``!pass`` (each move proved locally) and then inverts that
+       net, so write bits, merged words and gate enables all follow.
+     - ``test=depth_cases`` (all four functions on tiles cleared to 0 and to 65535, each
+       opening with 0.5 on every lane) on the RTL and, through the sign-off's ``gatesim``, on
+       the synthesized and the ECO netlists; equivalence as for E1
+   * - E3
+     - The scan check compares chain lengths with the placement log. The chain that takes the
+       new flop has one flop more, so the scan check fails on the ECO layout.
+     - low
+     - The ECO stage logs every chain's length in the placement log's form, and the ECO's
+       own checks read that log and the ECO's netlist, DEF and parasitics.
+     - ``make eco1-checks``: scan shift through all nine chains of the ECO netlist (chain 1
+       holds 627 flops, 5,127 in all)
+   * - E4
+     - The first release run of the ECO configuration fails its record check, since
+       ``runs/signoff.csv`` has no rows of that name and a release run cannot record.
+     - low
+     - A record run of the ECO configuration is committed before the release run.
+     - ``eco1-record-1`` (record rows committed), then the record check of ``release-1.1``
+   * - E5
+     - The random register test writes ``control`` bit 1, which now reads back, so its
+       read-back mask of 0xF71 no longer holds.
+     - low
+     - The bench patch widens the mask to 0xF73.
+     - ``test=registers`` and ``test=random`` on the patched RTL; the release bench on the
+       patched RTL fails there as expected (``register 1 back read 00000f73, expected
+       00000f71``, in ``eco1-try2``)

@@ -13,6 +13,67 @@ release 1.0, unless another run is named. The views were read back in ``handoff-
 on the same layout.
 
 
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with ECO 1, which adds the GREATER and GEQUAL depth functions. For
+the chip it is a drop-in replacement. The ECO was made on the release 1.0 layout with every
+cell locked, so the block's outline, pins, pin order, placement, power grid and clock tree are
+those of release 1.0, and the sign-off's frozen check holds them to it. The figures of this
+section come from ``eco1-record-1``, the sign-off run that recorded the ECO configuration, and
+from ``eco1-readback-1``, the read-back of its views.
+
+What changes:
+
+* ``control[1:0]`` selects the depth function, and codes 2 (GREATER) and 3 (GEQUAL) are new
+  (Gironde-SMU interface, "Depth functions"). The reset value of ``control`` (0x830) and the
+  ``id`` register are unchanged, so software finds release 1.1 by writing ``control[1]`` and
+  reading it back.
+* The views are built by ``make eco1-views`` into ``build/eco1/views/``, under the same file
+  names as release 1.0's. The GDS, netlist, SPEF and Liberty files are new. The LEF's pins are
+  the same as release 1.0's to the byte, and only its obstructions inside the block differ,
+  where 325 nets were routed again. Each mode's SDC names a different flop as the reference
+  of the port budgets, because the mean clock arrival moved by 0.2 ps. The budgets themselves
+  are unchanged.
+* 142 cells were added (15 for the function, 127 buffers of the repair round), and none was
+  removed, resized or moved.
+
+What does not change: the pins and their layers, orientations, the M9 supply pins and mesh,
+the clocks and their entry point, resets, the nine scan chains (chain 1 gains the new flop and
+holds 627 flops), the port budgets and the integration rules of this note. The figures that do
+move, move little:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0 (``release-1``)
+     - Release 1.1 (``eco1-record-1``)
+   * - setup slack at SS, ``func``
+     - +75.3 ps
+     - +73.0 ps
+   * - hold slack at FF
+     - +7.0 ps
+     - +8.4 ps
+   * - core clock insertion at SS, skew
+     - 207.1 ps, 28.0 ps
+     - 207.3 ps, 27.6 ps
+   * - furthest port register from the mean at SS
+     - 15.2 ps
+     - 15.1 ps
+   * - static IR drop on VDD
+     - 2.67% (18.7 mV)
+     - 2.67% (18.7 mV)
+   * - placed cells
+     - 23,692
+     - 23,834
+
+The read-back of the release 1.1 views through the parent netlist passed in the same way as
+release 1.0's: input paths agree with the block, and output paths read up to 19.9 ps worse at
+SS and 8.3 ps at FF.
+
+
 Hand-off views
 ==============
 

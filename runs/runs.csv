@@ -34,3 +34,10 @@ handoff-readback-2,2026-12-20,views,,,,,,,,"LANES=3; layout of record-1 (same DE
 release-1,2026-12-20,signoff,75.3,0,7.0,0,0,3896,23692,"LANES=3; make signoff on a clean clone of 0953e9d with --release: SIGNOFF PASS, 29 passed, record 22 of 22; own checks all passed; mutants 27 of 30 (29 survived) and 19 of 20; 29 min 39 s on eight cores (runs/release-1.rst)"
 release-2,2026-12-20,signoff,75.3,0,7.0,0,0,3896,23692,"LANES=3; make signoff on a clean clone of the release commit 271309a with --release: SIGNOFF PASS, 29 passed, final DEF identical to release-1's, same figures (mutants 27 of 30 and 19 of 20); every own check passed; 32 min 10 s on eight cores"
 ci-2,2026-12-20,ci,,,,,,,,"make ci on a clean clone of 271309a with an empty home and four threads: 3 passed, 0 failed, 14 min 30 s beside a sign-off run"
+final-stage-before,2026-12-20,final,,,,,,,,"LANES=3; release scripts on a clean build, four threads: same final DEF (803576769aa9...); once the sign-off SPEF was in place make reran the stage from the last round's result (runs/final-stage-dates.rst)"
+final-stage-dates,2026-12-20,final,70.1,0,11.2,,,,,"LANES=3; final stage on committed inputs only, synthesis to GDS at eight threads: final DEF and netlist byte-identical to the release's; no rerun after a second make or touched inputs (stage's own extraction; runs/final-stage-dates.rst)"
+eco1-layout,2026-12-20,eco1,62.8,0,11.3,,,3912,23834,"LANES=3; make eco1 on the released final database: 15 edit cells and 127 repair buffers, none removed, resized or moved, 325 nets rerouted; equivalence with the patched RTL proved; two runs gave the same DEF (stage's own extraction; runs/eco1-layout.rst)"
+eco1-try1,2026-12-20,signoff,,,,,,,,"ECO 1 configuration: rtl, structure and crossings stopped, Yosys refused new gates named as their nets; gates renamed (runs/eco1.rst)"
+eco1-try2,2026-12-20,signoff,73.0,0,8.4,0,0,3912,23834,"ECO 1 configuration: every layout, timing and logic check passed; bench, coverage, mutants and gatesim failed on the release bench's 0xF71 read-back mask (review E5); no record rows yet (E4)"
+eco1-record-1,2026-12-20,signoff,73.0,0,8.4,0,0,3912,23834,"ECO 1 configuration with the bench patch, --record: SIGNOFF PASS, 29 passed, 21 figures recorded; cells_added 142, moved 0; mutants 27 of 30 and 19 of 20; 20 min on eight threads (runs/eco1.rst)"
+eco1-checks-1,2026-12-20,checks,,,,,,,,"ECO layout: clock report, SLVT 0%, gating 95.98%, idle 13.9%, depth-only 41.4%, isolation, scan shift of nine chains (5127 flops), reset X, floorplan all passed; views read back: READBACK PASS, outputs up to 19.9 ps worse at SS and 8.3 ps at FF"

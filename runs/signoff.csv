@@ -19,3 +19,24 @@ gironde_smu,setup_slack_ns,0.075315
 gironde_smu,synth_cells,19470
 gironde_smu,timed_endpoints,29680
 gironde_smu,wire_length_um,200319
+gironde_smu_eco1,bench_fragments_per_cycle,4
+gironde_smu_eco1,bench_hit_latency_max_cycles,10
+gironde_smu_eco1,bench_lanes,3
+gironde_smu_eco1,bench_lookups_per_cycle,3
+gironde_smu_eco1,bench_power_end_ns,1295
+gironde_smu_eco1,bench_power_start_ns,271
+gironde_smu_eco1,cell_area_um2,3911.92
+gironde_smu_eco1,core_area_um2,17739.9
+gironde_smu_eco1,die_area_um2,18943.4
+gironde_smu_eco1,eco_cells_changed,142
+gironde_smu_eco1,excepted_endpoints,916
+gironde_smu_eco1,exceptions,5
+gironde_smu_eco1,hold_slack_ns,0.008417
+gironde_smu_eco1,lookups_per_lane_cycle,1
+gironde_smu_eco1,max_delays_ns,1
+gironde_smu_eco1,period_ns,1
+gironde_smu_eco1,power_mw,70.9059
+gironde_smu_eco1,setup_slack_ns,0.07297
+gironde_smu_eco1,synth_cells,19599
+gironde_smu_eco1,timed_endpoints,29685
+gironde_smu_eco1,wire_length_um,201127
