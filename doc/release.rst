@@ -1,7 +1,99 @@
-=========================
-Gironde-SMU release 1.0
-=========================
+====================
+Gironde-SMU releases
+====================
 
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with ECO 1, which adds the GREATER and GEQUAL depth functions that a
+reversed depth buffer needs. ``control[1:0]`` selects the depth function (0 LESS, 1 LEQUAL, 2
+GREATER, 3 GEQUAL), and the reset value of ``control`` keeps its meaning. Nothing else at the
+ports or registers changes (Gironde-SMU interface, "Depth functions").
+
+The change was made as an ECO on release 1.0's final layout. Release 1.0's RTL and scripts are
+unchanged, so its layout still rebuilds bit for bit. The RTL, bench, model and case changes
+are patches in ``eco/eco1/`` that make applies to a copy of the sources, ``make eco1`` edits
+the released database by a local netlist change of 15 cells found by query, and the ECO has
+its own sign-off configuration, ``signoff/gironde_smu_eco1.toml``, with the block's limits, a
+frozen table and its own goals. The figures here come from run ``release-1.1``, a ``make
+signoff`` on a clean checkout of commit RELEASE_COMMIT that signed off both configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Content
+   * - Patches
+     - ``eco/eco1/``: the RTL patch (a new ``control[1]`` register bit, ``leq XOR greater`` as
+       the compare select, each lane's pass bit inverted by the new bit), the bench patch (all
+       four functions, ties, same-word quads at distances 1 to 4, function changes in flight,
+       the widened read-back mask, a core reset under GREATER), and the model and case patches.
+   * - ECO layout
+     - ``make eco1``: 15 cells for the function and 127 repair buffers added to the released
+       layout, no cell removed, resized or moved, 325 nets routed again. Ports, pins, outline,
+       placement and the clock tree are release 1.0's.
+   * - Views
+     - ``make eco1-views`` writes the release's views of the ECO layout into
+       ``build/eco1/views/`` under the same names. ``make eco1-readback`` reads them back.
+   * - Documents
+     - The interface specification marks what release 1.1 adds. The plan, the design review
+       (findings E1 to E5), the integration notes and the run records cover the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 30 26
+
+   * - Target
+     - Measured in ``release-1.1``
+     - Specification
+   * - Setup at SS, ``func`` and ``shift``
+     - +73.0 ps, +540.5 ps
+     - met, every mode
+   * - Hold at SS and FF, every mode
+     - +27.6 ps, +8.4 ps
+     - met
+   * - Fragments per cycle, lookups per cycle
+     - 4.000, 3.000 (LANES = 3)
+     - 4, 1 per lane
+   * - Worst hit, accepted to result
+     - 10 cycles
+     - at most 10
+   * - SLVT share, flops behind clock gates
+     - 0.00%, 95.98%
+     - at most 25%, at least 90%
+   * - Idle and depth-only power
+     - 13.9% and 41.4% of full load (13.52 mW)
+     - at most 15% and 50%
+   * - Static IR drop (estimate)
+     - 2.67% on VDD, 2.43% on VSS
+     - at most 3% per rail
+   * - Cells
+     - 19,599 synthesized, 23,834 placed
+     - at most 40,000 synthesized
+   * - ECO change
+     - 142 added, 0 removed, 0 resized, 0 moved
+     - at most 250, none moved
+   * - Coverage, mutants (patched RTL)
+     - 100% and 100%; 27 of 30 and 19 of 20
+     - 90%; 85% and 70%
+
+Every check of the sign-off command passed with the release bars on both configurations, and
+so did the project's own checks on both layouts.
+
+Known limits of release 1.1, beyond those of release 1.0 below:
+
+* A tie is invisible at the ports, since a lane that passes on an equal depth writes the
+  value that its texel holds. GEQUAL and GREATER give the same tiles and resolve beats, as
+  LEQUAL and LESS do. Only the equivalence proofs and the model's unit tests tell them apart.
+* The per-lane inversion sits on the late path into the D3 registers. Setup at SS is 2.3 ps
+  lower than in release 1.0, and the depth-only power ratio 0.3 points higher.
+* The ``id`` register is unchanged, so software finds release 1.1 by writing ``control[1]``
+  and reading it back.
+
+
+Release 1.0
+===========
 Release 1.0 hands the Gironde-SMU block to chip integration as a routed hard block in ASAP7,
 signed off at 1.0 GHz. It is one flat level, ``gironde_smu``, with three sampler lanes
 (LANES = 3), eight SRAM macros and an L-shaped outline of 174.096 x 108.810 um with the
@@ -13,7 +105,7 @@ builds the same layout.
 
 
 Delivered
-=========
+---------
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +132,7 @@ Delivered
 
 
 Figures
-=======
+-------
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +202,7 @@ four-state reset.
 
 
 Known limits
-============
+------------
 
 * The SRAMs have typical-only timing views, derated by 10%. Every timing, power and IR
   figure that includes them is an estimate, and so are the SRAM arcs in the Liberty views.

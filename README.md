@@ -9,69 +9,88 @@ lookup's reference and returns the exact bilinear visibility. The block is one f
 ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with eight SRAM macros and an L-shaped outline, built with
 three sampler lanes (`LANES = 3`).
 
-<img src="runs/layout.png" alt="Routed layout of the L-shaped block" width="420">
+<img src="runs/layout-eco1.png" alt="Routed layout of the L-shaped block, release 1.1" width="420">
 
-**Release 1.0, signed off at SIGNOFF PASS.** The figures below come from one run,
-`release-1`: `make signoff` on a clean checkout of commit 0953e9d, which rebuilt the block from
-the RTL to GDS and gave `SIGNOFF PASS` with the release bars (29 checks passed, none open),
-and every one of the project's own checks passed on the same layout. The build reads nothing
-that changed after commit b3be866, so every later commit, the release commit among them,
-builds the same layout; they change only documents and run records. The RTL is frozen (see
-"RTL freeze") and the outline is fixed. The release note (doc/release.rst) lists what is
-delivered and its known limits.
+Release 1.1 adds the GREATER and GEQUAL depth functions (`control[1:0]`, for a reversed depth
+buffer) to release 1.0 as a functional ECO on the released layout. Both releases are signed
+off at `SIGNOFF PASS` with the release bars, and one `make signoff` rebuilds and signs off both.
+
+| release | what it is | run behind it | commit |
+|---|---|---|---|
+| 1.0 | the block as released, rebuilt unchanged from its frozen RTL and scripts | `release-1` (clean checkout of 0953e9d), `release-2` (271309a), and again in `release-1.1` with the same final DEF | 271309a |
+| 1.1 | release 1.0 with ECO 1: RTL, bench, model and case patches in `eco/eco1/`, the layout edit by `make eco1`, its own sign-off configuration `signoff/gironde_smu_eco1.toml` | `release-1.1` | RELEASE_COMMIT |
+
+The ECO's layout is release 1.0's with 142 cells added (15 for the function, 127 repair
+buffers) and none removed, resized or moved. Ports, pins, outline, placement and clock tree
+are release 1.0's, and the sign-off's frozen check holds them to it. The release note
+(doc/release.rst) lists what each release delivers and its known limits, and
+doc/integration.rst says what changes for the chip.
 
 ## Targets and results
 
-Every figure is from `release-1` unless the row names another run; the runs are recorded in
+The table gives release 1.1, the ECO layout. Every figure is from `release-1.1` (`make
+signoff` on a clean checkout, both configurations) unless the row names another run, and
+release 1.0's figure from `release-1` stands beside it. The runs are recorded in
 [runs/](runs/) (table in `runs/runs.csv`).
 
-| target | specification | measured | run | status |
+| target | specification | release 1.1 (ECO 1) | release 1.0 | status |
 |---|---|---|---|---|
-| setup at SS, every mode | met at 1.0 GHz (func), 100 MHz (shift) | +75.3 ps func, +540.5 ps shift | release-1 | met |
-| hold at SS and FF, every mode | met | +25.3 ps at SS, +7.0 ps at FF (both modes) | release-1 | met |
-| fragments per cycle | 4 | 4.000 | bench `workload` | met |
-| lookups per lane and cycle | 1 (rate follows LANES) | 3.000 per cycle at LANES = 3 | bench `workload` | met |
-| hit latency, accepted to result | at most 10 cycles | 10 (6 when lanes pair) | bench `workload` | met, no margin |
-| SLVT share of cells | at most 25% | 0.00% | `make checks` | met |
-| flops behind clock gates | at least 90% | 96.00% | `make checks` | met |
-| idle standard-cell power | at most 15% of full load | 13.9% (1.87 of 13.47 mW) | `make checks` | met |
-| depth-only standard-cell power | at most 50% of full load | 41.1% (5.53 of 13.47 mW) | `make checks` | met |
-| operand isolation | no converter or multiplier input toggles without a valid operand | none found | `make checks` | met |
-| static IR drop | at most 3% per rail | 2.67% on VDD (18.7 mV), 2.42% on VSS, SRAMs at their views' power plus 3 mW each | release-1 | met (estimate) |
-| utilization of the L | 52% at the floorplan | 52.13% at the floorplan (held to 50 to 54%), 52.73% placed | `make check-floorplan` | met |
-| outline | L, 1.6:1 box, notch 40% x 45% at the north-east, fixed at RTL freeze | 174.096 x 108.810 um box (18,943 um2, at most 18,950), notch corner at (104.544, 59.940) um | floorplan settings | met |
-| signal and supply layers | signals M1 to M7, supplies M8 and M9 | signals M2 to M7, supply pins on M9 | release-1 | met |
-| size | about 19,500 synthesized and 23,000 placed cells, corrected by the trial synthesis (first estimate 50,000 placed); at most 40,000 synthesized | 19,470 synthesized, 23,692 placed, at LANES = 3 | release-1 | met |
-| clock insertion and skew | port registers within 30 ps of the mean | insertion 207.8 ps at SS, 152.3 at TT, 121.3 at FF; skew 27.7, 23.6, 23.3 ps; furthest port register 15.0 ps from the mean (15.2 by sign-off) | `make clock-report` | met |
-| coverage | 90% of lines and branches | 100% and 100% | release-1 | met |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (28 of 30 where the command sets mutant 29 aside, as in record-1) | release-1 | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks | release-1 | met |
+| setup at SS, every mode | met at 1.0 GHz (func), 100 MHz (shift) | +73.0 ps func, +540.5 ps shift | +75.3, +540.5 ps | met |
+| hold at SS and FF, every mode | met | +27.6 ps at SS, +8.4 ps at FF | +25.3, +7.0 ps | met |
+| fragments per cycle | 4 | 4.000 | 4.000 | met |
+| lookups per lane and cycle | 1 (rate follows LANES) | 3.000 per cycle at LANES = 3 | 3.000 | met |
+| hit latency, accepted to result | at most 10 cycles | 10 (6 when lanes pair) | 10 | met, no margin |
+| SLVT share of cells | at most 25% | 0.00% | 0.00% | met |
+| flops behind clock gates | at least 90% | 95.98% | 96.00% | met |
+| idle standard-cell power | at most 15% of full load | 13.9% (1.87 of 13.52 mW) | 13.9% | met |
+| depth-only standard-cell power | at most 50% of full load | 41.4% (5.59 of 13.52 mW) | 41.1% | met |
+| operand isolation | no converter or multiplier input toggles without a valid operand | none found | none | met |
+| static IR drop | at most 3% per rail | 2.67% on VDD (18.7 mV), 2.43% on VSS | 2.67%, 2.42% | met (estimate) |
+| outline and floorplan | L, 1.6:1 box, notch 40% x 45% at the north-east, fixed at RTL freeze; 52% utilization | release 1.0's (174.096 x 108.810 um, 18,943 um2, 52.13% at the floorplan), held by the frozen check and `make eco1-check-floorplan` | the same | met |
+| signal and supply layers | signals M1 to M7, supplies M8 and M9 | signals M2 to M7, supply pins on M9 | the same | met |
+| size | about 19,500 synthesized and 23,000 placed cells; at most 40,000 synthesized | 19,599 synthesized, 23,834 placed | 19,470, 23,692 | met |
+| ECO change | no start cell moved; at most 250 cells added, removed or resized | 0 moved; 142 added, 0 removed, 0 resized | | met |
+| clock insertion and skew | port registers within 30 ps of the mean | insertion 208.0 ps at SS, 152.5 at TT, 121.4 at FF; skew 27.4, 23.6, 23.3 ps; furthest port register 14.9 ps from the mean (15.1 by sign-off) | 207.8 ps, 27.7 ps, 15.0 ps | met |
+| scan | nine chains shift | nine chains, 5,127 flops (chain 1 holds the new flop) | 5,126 | met |
+| coverage | 90% of lines and branches | 100% and 100% (patched RTL) | 100%, 100% | met |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (patched RTL) | 27 of 30, 19 of 20 | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks | SIGNOFF PASS, 29 checks | met |
 
 The records in `runs/` give the paths and reasons behind these figures:
-[release-1](runs/release-1.rst) (this run, with an excerpt in `runs/release-1.txt`),
-[eco-parasitics](runs/eco-parasitics.rst) (the ECO round timed with wires, and its margins),
+[eco1](runs/eco1.rst) (the ECO's sign-off, its cells and a before-and-after table, with an
+excerpt of its record run in `runs/eco1-record-1.txt`),
+[eco1-layout](runs/eco1-layout.rst) (how the edit is found and proved),
+[final-stage-dates](runs/final-stage-dates.rst) (the release's final stage made a function of
+committed inputs),
+[release-1](runs/release-1.rst) (release 1.0, with an excerpt in `runs/release-1.txt`),
+[eco-parasitics](runs/eco-parasitics.rst) (the release's repair round timed with wires),
 [mutant-tests](runs/mutant-tests.rst) (the survivors and their tests),
 [clock-report](runs/clock-report.rst) (the clock report against the sign-off),
 [handoff-readback](runs/handoff-readback.rst) (the views read back as integration would),
 [synth-lanes](runs/synth-lanes.rst) (cells per unit and the choice of LANES),
 [input-hold](runs/input-hold.rst) (the idle-power fix) and [checks](runs/checks.rst) (the own
-checks).
+checks and what each power window holds).
 
 Open and weak points:
 
-- Mutants 3, 14, 29 and 96 survive. They keep a unit clock running or a tile bank reading,
-  which changes power only. 8 million cycles of differential simulation showed no port
-  difference, but no proof was run. The command sets mutant 29 aside by its own rule in some
-  runs and not in others, so the score is 27 or 28 of 30.
+- A tie is invisible at the ports: a lane that passes on an equal depth writes the value its
+  texel holds, so GEQUAL and GREATER (like LEQUAL and LESS) give the same tiles. The bench
+  cannot tell them apart, and only the equivalence proofs and the model's unit tests do.
+- Mutants 3, 14, 28 and 96 of the patched RTL's draw survive (3, 14, 29 and 96 in release
+  1.0's). They keep a unit clock running or a tile bank reading, which changes power only.
+  8 million cycles of differential simulation showed no port difference in release 1.0, but
+  no proof was run.
 - The hit latency sits exactly on its 10-cycle limit at LANES = 3 with lanes that never pair,
-  the idle power ratio has 1.1 points of margin, and hold at FF has 7.0 ps of margin.
+  the idle power ratio has 1.1 points of margin, and hold at FF has 8.4 ps of margin (7.0 ps
+  in release 1.0).
 - The SRAM timing, power and IR figures rest on typical-only views and are estimates.
 - The Liberty views read output paths up to 20 ps worse than the block's own timing and do not
   carry the block's crossing exceptions (see doc/integration.rst). LEF cannot draw the L, so
   the abstract's size is the box and the notch is left free of obstructions.
 - The Murphi depth model runs with depths 0 and 1 and frees a slot a cycle earlier than the
   RTL (doc/models.rst).
-- The committed case files hold 4,952 lines against the 5,000 that the model's tests allow.
+- With the ECO's new case file, the patched cases hold 5,335 lines, and the patched model's
+  tests allow 5,400 (release 1.0's cases hold 4,952 of 5,000).
 
 ## RTL freeze
 
@@ -84,7 +103,10 @@ reason from a report, a review or a failing test, and its commit says which.
 `make ci` is the test command; `.ci/run` calls it on a clean clone. It runs the reference
 model's tests and case check, the testbench, coverage and mutants through the sign-off command,
 and the flow from synthesis through global placement with the equivalence check, the early
-sign-off run and the floorplan check. It took 15 minutes on four cores on a clean clone while a sign-off ran beside it.
+sign-off run and the floorplan check. It then applies ECO 1's patches to a copy of the
+sources and runs the patched model's tests and the patched bench on the patched RTL (`make
+eco1-model-test eco1-bench`). It took 17.6 minutes on four cores with an empty home on a
+clean clone of 172c5c0, while a sign-off ran beside it (run `ci-3`).
 
 | target | what it does |
 |---|---|
@@ -98,10 +120,16 @@ sign-off run and the floorplan check. It took 15 minutes on four cores on a clea
 | `make readback` | reads the views back through a parent netlist and compares them with the block (a hand-off run, not in CI) |
 | `make clock-report` | insertion delay and skew at SS, TT and FF, and the port registers' distance from the mean |
 | `make checks` | the project's own checks of the targets that sign-off does not measure |
-| `make signoff`, `make release` | rebuild everything to GDS and run the whole sign-off with the release bars, the clock report and the checks |
-| `make record` | a sign-off run that writes `runs/signoff.csv`, which release runs compare with |
+| `make eco1-source`, `eco1-synth` | the sources with ECO 1's patches applied, in `build/eco1/src`, and their synthesis |
+| `make eco1-model-test`, `eco1-bench`, `eco1-function` | the patched model's tests and cases; the patched bench, coverage and mutants on the patched RTL |
+| `make eco1` | ECO 1's layout edit on the released final database, routed, repaired and streamed to GDS in `build/eco1/final` |
+| `make eco1-eqcheck` | the ECO's final netlist proved equal to the patched RTL |
+| `make eco1-views`, `eco1-readback`, `eco1-clock-report`, `eco1-checks`, `eco1-check-floorplan` | the release's views, read-back, clock report and own checks, on the ECO layout |
+| `make signoff`, `make release` | rebuild release 1.0 and ECO 1 to GDS and run the whole sign-off of each with the release bars, with the clock report and the own checks of each |
+| `make record`, `make eco1-record` | a sign-off run of either configuration that writes its rows of `runs/signoff.csv`, which release runs compare with |
 
-The sign-off is the installed `signoff` command, configured in `signoff/gironde_smu.toml`; only
+The sign-off is the installed `signoff` command, configured in `signoff/gironde_smu.toml` and,
+for ECO 1, `signoff/gironde_smu_eco1.toml`; only
 `SIGNOFF PASS` signs the block off. The flow also needs Verilator, OpenROAD, KLayout, Python 3
 and the ASAP7 platform under `$FLOW_HOME`, and the synthesis, layout, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), which also says which tool runs
@@ -112,7 +140,8 @@ each step. `build/` may be a link to a cache folder.
 | folder | contents |
 |---|---|
 | `doc/` | the plan, the interface specification, the design review table, the protocol models, integration notes |
-| `rtl/` | the RTL, one module per file; `macros/` behavioural models of the two SRAMs |
+| `rtl/` | the RTL of release 1.0, one module per file; `macros/` behavioural models of the two SRAMs |
+| `eco/eco1/` | ECO 1's patches to the RTL, bench, model and cases, and its design description |
 | `tb/` | the self-checking testbench; `tests/cases/` its generated cases |
 | `model/` | the Python reference model, its case generator and the two Murphi models |
 | `constraints/` | SDC by clock and interface, for `func` and `shift` |
