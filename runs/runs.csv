@@ -40,5 +40,6 @@ eco1-layout,2026-12-20,eco1,62.8,0,11.3,,,3912,23834,"LANES=3; make eco1 on the 
 eco1-try1,2026-12-20,signoff,,,,,,,,"ECO 1 configuration: rtl, structure and crossings stopped, Yosys refused new gates named as their nets; gates renamed (runs/eco1.rst)"
 eco1-try2,2026-12-20,signoff,73.0,0,8.4,0,0,3912,23834,"ECO 1 configuration: every layout, timing and logic check passed; bench, coverage, mutants and gatesim failed on the release bench's 0xF71 read-back mask (review E5); no record rows yet (E4)"
 eco1-record-1,2026-12-20,signoff,73.0,0,8.4,0,0,3912,23834,"ECO 1 configuration with the bench patch, --record: SIGNOFF PASS, 29 passed, 21 figures recorded; cells_added 142, moved 0; mutants 27 of 30 and 19 of 20; 20 min on eight threads (runs/eco1.rst)"
-eco1-checks-1,2026-12-20,checks,,,,,,,,"ECO layout: clock report, SLVT 0%, gating 95.98%, idle 13.9%, depth-only 41.4%, isolation, scan shift of nine chains (5127 flops), reset X, floorplan all passed; views read back: READBACK PASS, outputs up to 19.9 ps worse at SS and 8.3 ps at FF"
+eco1-checks-1,2026-12-20,checks,,,,,,,,"ECO layout: clock report, SLVT 0%, gating 95.98%, idle 13.9%, depth-only 41.4%, isolation, scan shift of nine chains (5127 flops), reset X, floorplan all passed"
+eco1-readback-1,2026-12-20,views,,,,,,,,"ECO layout: make eco1-views eco1-readback: READBACK PASS, inputs equal to the block, outputs up to 19.9 ps worse at SS and 8.3 ps at FF; LEF pins byte-identical to release 1.0's"
 ci-3,2026-12-20,ci,,,,,,,,"make ci THREADS=4 on a clean clone of 172c5c0 with an empty home: 5 passed, 0 failed (model-test, function, ci-flow, eco1-model-test, eco1-bench), 17 min 37 s beside a sign-off run"
