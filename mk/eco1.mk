@@ -7,7 +7,9 @@ ECO1_DIR := $(BUILD)/eco1
 ECO1_SRC := $(ECO1_DIR)/src
 ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
 ECO1_BASE := $(RTL) $(wildcard macros/*.sv tb/*.sv model/*.py model/*.m tests/*.py tests/*/*.*)
-ECO1_RTL = $(sort $(wildcard $(ECO1_SRC)/rtl/*.sv))
+# The patches add no RTL file, so the patched list follows the release's. It is known before
+# the copy exists, which the sign-off recipe needs, since make expands a recipe whole.
+ECO1_RTL := $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL))
 
 .PHONY: eco1-source eco1-model-test eco1-bench
 
@@ -45,13 +47,13 @@ ECO1_SYNTH_DIR := $(ECO1_DIR)/synth
 ECO1_SYNTH_NETLIST := $(ECO1_SYNTH_DIR)/$(TOP).v
 
 $(ECO1_SYNTH_DIR)/inputs.stamp: $(ECO1_SRC)/applied.txt FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(sort $(wildcard $(ECO1_SRC)/rtl/*.sv)) $(SDC_FILES) $(SYNTH_SCRIPT) $(SS_LIBS) \
+	@$(PYTHON) scripts/stamp.py $@ $(ECO1_RTL) $(SDC_FILES) $(SYNTH_SCRIPT) $(SS_LIBS) \
 	    --word "LANES=$(LANES)" --word "$(VT_LIST)"
 
 $(ECO1_SYNTH_NETLIST): $(ECO1_SYNTH_DIR)/inputs.stamp
 	rm -rf $(ECO1_SYNTH_DIR)/stages $(ECO1_SYNTH_DIR)/hints
 	SYNTH_DIR=$(ECO1_SYNTH_DIR) SYNTH_LIBS="$(SS_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" \
-	    RTL_FILES="$(sort $(wildcard $(ECO1_SRC)/rtl/*.sv))" SYNTH_SDC=$(FUNC_SDC) \
+	    RTL_FILES="$(ECO1_RTL)" SYNTH_SDC=$(FUNC_SDC) \
 	    $(call MEASURE,$(ECO1_SYNTH_DIR)) $(RUN_SYNTHESIS) 2>&1 | tee $(ECO1_SYNTH_DIR)/log.txt
 
 .PHONY: eco1-synth
