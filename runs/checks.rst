@@ -8,6 +8,10 @@ By default the targets read the final layout: ``build/final/gironde_smu.v`` and 
 and the TT SPEF of the hand-off views. ``CHECK_NETLIST``, ``CHECK_DEF`` and ``CHECK_SPEF``
 point them at another stage.
 
+``make eco1-checks`` runs the same targets on ECO 1's layout: its netlist, DEF and views' TT
+SPEF, its chain log (``CHECK_SCAN_RECORD``), the patched bench (``CHECK_BENCH``) and the patched
+RTL, with the results in ``build/eco1/checks``. Their figures are in the ECO's run record.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 78
