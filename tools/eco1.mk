@@ -1,7 +1,7 @@
 # ECO 1 equivalence: the ECO layout's netlist against the patched RTL, with the release's
 # command lines, the patched sources and the hints of their synthesis
 
-ECO1_EQUIVALENCE_TARGET := eco1-eqcheck
+ECO1_EQUIVALENCE_TARGET := eco1-equivalence
 ECO1_EQUIVALENCE_DIR = $(shell mkdir -p $(BUILD)/eco1 && cd $(BUILD)/eco1 && pwd -P)/equivalence
 ECO1_EQUIVALENCE_NETLIST := $(BUILD)/eco1/final/$(TOP).v
 
