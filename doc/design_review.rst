@@ -215,7 +215,7 @@ operation, at limits and mode changes, and against the budgets. The ECO's run re
        selects LEQUAL and the greater bit inverts each lane's pass bit. The RTL patch has the
        same form. The ECO starts from the released final database.
      - ``eco1-record-1``: 142 cells added (15 of the edit, 127 repair buffers), none removed,
-       resized or moved; the sign-off's ``equiv`` and ``make eco1-eqcheck`` prove the ECO
+       resized or moved; the sign-off's ``equiv`` and ``make eco1-equivalence`` prove the ECO
        netlist equal to the patched RTL
    * - E2
      - The clock-gate enables of the D3 register groups lie outside the registers' D-pin

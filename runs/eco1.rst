@@ -112,7 +112,7 @@ What was not run, and what is weak
   the same tiles and resolve beats. The bench checks that the data stays right around ties,
   but hand mutants that drop the XOR on the compare select survive every bench run. Only the
   equivalence proofs (the sign-off's ``equiv`` against the resynthesized patched RTL, and
-  ``make eco1-eqcheck``) and the model's unit tests hold that distinction.
+  ``make eco1-equivalence``) and the model's unit tests hold that distinction.
 - Mutants on the patched RTL score 27 of 30 and 19 of 20. Survivors 3, 14, 28 and 96 keep a
   clock running or a bank reading and change power only, as in release 1.0 (release 1.0's 29
   is this draw's 28). None lies in the ECO's logic.

@@ -123,7 +123,7 @@ clean clone of 172c5c0, while a sign-off ran beside it (run `ci-3`).
 | `make eco1-source`, `eco1-synth` | the sources with ECO 1's patches applied, in `build/eco1/src`, and their synthesis |
 | `make eco1-model-test`, `eco1-bench`, `eco1-function` | the patched model's tests and cases; the patched bench, coverage and mutants on the patched RTL |
 | `make eco1` | ECO 1's layout edit on the released final database, routed, repaired and streamed to GDS in `build/eco1/final` |
-| `make eco1-eqcheck` | the ECO's final netlist proved equal to the patched RTL |
+| `make eco1-equivalence` | the ECO's final netlist proved equal to the patched RTL |
 | `make eco1-views`, `eco1-readback`, `eco1-clock-report`, `eco1-checks`, `eco1-check-floorplan` | the release's views, read-back, clock report and own checks, on the ECO layout |
 | `make signoff`, `make release` | rebuild release 1.0 and ECO 1 to GDS and run the whole sign-off of each with the release bars, with the clock report and the own checks of each |
 | `make record`, `make eco1-record` | a sign-off run of either configuration that writes its rows of `runs/signoff.csv`, which release runs compare with |
