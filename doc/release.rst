@@ -17,7 +17,7 @@ the released database by a local netlist change of 15 cells found by query, and 
 its own sign-off configuration, ``signoff/gironde_smu_eco1.toml``, with the block's limits, a
 frozen table and its own goals. The figures here come from run ``release-1.1``, a ``make
 signoff`` on a clean checkout of commit 17722c5 that signed off both configurations. Later
-commits change only records and documents.
+commits change only records, documents and the name of the equivalence target.
 
 .. list-table::
    :header-rows: 1

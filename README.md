@@ -18,7 +18,7 @@ off at `SIGNOFF PASS` with the release bars, and one `make signoff` rebuilds and
 | release | what it is | run behind it | commit |
 |---|---|---|---|
 | 1.0 | the block as released, rebuilt unchanged from its frozen RTL and scripts | `release-1` (clean checkout of 0953e9d), `release-2` (271309a), and again in `release-1.1` with the same final DEF | 271309a |
-| 1.1 | release 1.0 with ECO 1: RTL, bench, model and case patches in `eco/eco1/`, the layout edit by `make eco1`, its own sign-off configuration `signoff/gironde_smu_eco1.toml` | `release-1.1` (clean checkout of 17722c5, both configurations, 62 min on eight cores) | 17722c5; later commits change records and documents only |
+| 1.1 | release 1.0 with ECO 1: RTL, bench, model and case patches in `eco/eco1/`, the layout edit by `make eco1`, its own sign-off configuration `signoff/gironde_smu_eco1.toml` | `release-1.1` (clean checkout of 17722c5, both configurations, 62 min on eight cores) | 17722c5; later commits change only records, documents and the name of the equivalence target |
 
 The ECO's layout is release 1.0's with 142 cells added (15 for the function, 127 repair
 buffers) and none removed, resized or moved. Ports, pins, outline, placement and clock tree
