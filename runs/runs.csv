@@ -46,3 +46,4 @@ ci-3,2026-12-20,ci,,,,,,,,"make ci THREADS=4 on a clean clone of 172c5c0 with an
 release-1.1-a,2026-12-20,signoff,75.3,0,7.0,0,0,3896,23692,"make signoff on a clean clone of 172c5c0: SIGNOFF PASS for gironde_smu (29) and gironde_smu_eco1 (30, record compared); every own check passed but the ECO's reset X check, which got no RTL (recipe expanded before the patched copy existed); fixed in 17722c5 (runs/release-1.1.rst)"
 release-1.1,2026-12-20,signoff,75.3,0,7.0,0,0,3896,23692,"make signoff on a clean clone of 17722c5: SIGNOFF PASS for gironde_smu (29 passed, record 22 of 22) and gironde_smu_eco1 (30 passed, record 23 of 23; ECO layout +73.0 ps setup, +8.4 ps hold, 142 cells added, 0 moved); final DEFs 803576769aa9... and 4bb8abb8b0b0...; every own check passed on both layouts; 62 min on eight cores (runs/release-1.1.rst)"
 eco1-equivalence-1,2026-12-20,equivalence,,,,,,,,"make eco1-equivalence on the ECO layout of release-1.1 (DEF 4bb8abb8b0b0..., gates renamed): EQUIVALENT (exit 0), scan_en held at 0, eight macros compared at their pins"
+ci-4,2026-12-20,ci,,,,,,,,".ci/run (make ci THREADS=8) on a clean clone of 1ad6d96 with an empty home: 5 passed, 0 failed, 14 min 20 s"

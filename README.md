@@ -105,8 +105,9 @@ model's tests and case check, the testbench, coverage and mutants through the si
 and the flow from synthesis through global placement with the equivalence check, the early
 sign-off run and the floorplan check. It then applies ECO 1's patches to a copy of the
 sources and runs the patched model's tests and the patched bench on the patched RTL (`make
-eco1-model-test eco1-bench`). It took 17.6 minutes on four cores with an empty home on a
-clean clone of 172c5c0, while a sign-off ran beside it (run `ci-3`).
+eco1-model-test eco1-bench`). `.ci/run` took 14.3 minutes on eight cores with an empty home
+on a clean clone of 1ad6d96 (run `ci-4`), and 17.6 minutes on four cores beside a sign-off
+run (`ci-3`).
 
 | target | what it does |
 |---|---|
