@@ -277,3 +277,17 @@ Inputs still agree with the block to 0.1 ps. The outputs read 6.4 to 19.9 ps wor
 SS model, the largest on the fill request outputs, and the tightest input is still
 ``rsv_ready``, at 117.3 ps of setup slack through the SS model. The pins and the M9 straps are
 as above.
+
+One corner a session, rechecked
+-------------------------------
+
+The sign-off command's closing notes warn that a timing view written with several corners
+loaded gets the slow corner's clock-to-output in its fast view, which hides hold misses at the
+parent. ``make views`` writes each corner's Liberty and SPEF in a session that loads only that
+corner's libraries, so this does not apply. The views of the ECO layout from
+``eco1-readback-1`` show it: the first entry of ``rsv_valid``'s clock-to-output rise table
+(smallest slew and load) is 384.8 ps at SS, 272.1 ps at TT and 208.3 ps at FF, and through the
+FF model every output's hold slack reads 3.1 to 8.2 ps below the block's own (``rast_ready``
+41.2 against 49.4 ps), never above it. A fast view with slow delays would read hold well above
+the block. The figures were read from ``build/eco1/views`` and the read-back's
+``report.txt`` of that run; no view was rebuilt for this paragraph.
