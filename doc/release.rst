@@ -214,7 +214,9 @@ Known limits
 * Mutants 3, 14, 29 and 96 survive the testbench. They change when a unit clock runs or a
   bank is read, which no port shows. A long differential simulation found no port difference,
   but no proof was run. The sign-off command sets mutant 29 aside in some runs, which gives 28
-  of 30.
+  of 30. Later, after release 1.1, runs ``mutant-proofs-1`` and ``eco1-mutant-proofs-1``
+  proved each of them equal to the design at its unit's ports, in functional mode
+  (runs/mutant-proofs.rst).
 * The Liberty views read output paths up to 20 ps worse than the block's own timing and leave
   out the block's crossing exceptions. The chip derates the model's clock-to-output arcs as
   the integration notes say.

@@ -41,6 +41,12 @@ eco1-bench: eco1-source
 eco1-function: eco1-source
 	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-eco1-function -j $(THREADS)
 
+# The same proofs on the patched RTL (make mutant-proofs for release 1.0's)
+.PHONY: eco1-mutant-proofs
+eco1-mutant-proofs: eco1-source
+	$(PYTHON) scripts/prove_mutants.py --rtl $(ECO1_SRC)/rtl --cases tests/cases/mutant_proofs.json \
+	    --out $(ECO1_DIR)/mutant-proofs --jobs $(PROOF_JOBS)
+
 # Patched RTL through the release's synthesis, for the equivalence checks and the ECO's
 # synthesized netlist
 ECO1_SYNTH_DIR := $(ECO1_DIR)/synth

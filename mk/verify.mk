@@ -1,6 +1,6 @@
 # Verification: reference model, protocol models, testbench and mutants
 
-.PHONY: model model-test bench function
+.PHONY: model model-test bench function mutant-proofs
 
 MODEL_DIR := $(BUILD)/model
 RUMUR_THREADS ?= 4
@@ -46,3 +46,12 @@ bench:
 
 function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function -j $(THREADS)
+
+# Sequential equivalence of the mutants that the sign-off's draw leaves alive, and of controls
+# that must differ (tests/cases/mutant_proofs.json). Outside CI: about ten minutes on six jobs.
+PROOF_JOBS ?= 6
+MUTANT_PROOF_DIR := $(BUILD)/mutant-proofs
+
+mutant-proofs:
+	$(PYTHON) scripts/prove_mutants.py --rtl rtl --cases tests/cases/mutant_proofs.json \
+	    --out $(MUTANT_PROOF_DIR) --jobs $(PROOF_JOBS)

@@ -115,7 +115,8 @@ What was not run, and what is weak
   ``make eco1-equivalence``) and the model's unit tests hold that distinction.
 - Mutants on the patched RTL score 27 of 30 and 19 of 20. Survivors 3, 14, 28 and 96 keep a
   clock running or a bank reading and change power only, as in release 1.0 (release 1.0's 29
-  is this draw's 28). None lies in the ECO's logic.
+  is this draw's 28). None lies in the ECO's logic. Run ``eco1-mutant-proofs-1`` later
+  proved all four equal to the patched design at their units' ports (runs/mutant-proofs.rst).
 - The ECO stage's repair round stops at +62.8 ps against its 65 ps margin. That margin is our
   own, and the limit is met.
 - The SRAM timing, power and IR figures rest on typical-only views and are estimates, as in

@@ -97,7 +97,8 @@ Mutant   Count                             RTL          Mutant
 =======  ================================  ===========  ==============
 
 The same stimulus with mutants 91, 107 and 95 differed at cycles 3,002, 171,114 and 12,676
-of seed 1. No formal proof was run, and scan mode was not part of the stimulus.
+of seed 1. No formal proof was run, and scan mode was not part of the stimulus. (A later
+record, runs/mutant-proofs.rst, proves these mutants equal to the design in functional mode.)
 
 A testbench that sees only the ports cannot catch these mutants. The specification's gating
 share and idle power ratio would see them, but those are measured on the synthesized and

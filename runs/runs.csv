@@ -47,3 +47,5 @@ release-1.1-a,2026-12-20,signoff,75.3,0,7.0,0,0,3896,23692,"make signoff on a cl
 release-1.1,2026-12-20,signoff,75.3,0,7.0,0,0,3896,23692,"make signoff on a clean clone of 17722c5: SIGNOFF PASS for gironde_smu (29 passed, record 22 of 22) and gironde_smu_eco1 (30 passed, record 23 of 23; ECO layout +73.0 ps setup, +8.4 ps hold, 142 cells added, 0 moved); final DEFs 803576769aa9... and 4bb8abb8b0b0...; every own check passed on both layouts; 62 min on eight cores (runs/release-1.1.rst)"
 eco1-equivalence-1,2026-12-20,equivalence,,,,,,,,"make eco1-equivalence on the ECO layout of release-1.1 (DEF 4bb8abb8b0b0..., gates renamed): EQUIVALENT (exit 0), scan_en held at 0, eight macros compared at their pins"
 ci-4,2026-12-20,ci,,,,,,,,".ci/run (make ci THREADS=8) on a clean clone of 1ad6d96 with an empty home: 5 passed, 0 failed, 14 min 20 s"
+mutant-proofs-1,2026-12-20,proof,,,,,,,,"make mutant-proofs on release 1.0's RTL, six jobs: 11 of 11 cases as expected; mutants 3, 14, 29 (case mutant-28) and 96 proved equal to the design at their units' ports with scan_en at 0 (14 and 28 also with scan_en free); three controls and mutant 96 with scan_en toggled differ (runs/mutant-proofs.rst)"
+eco1-mutant-proofs-1,2026-12-20,proof,,,,,,,,"make eco1-mutant-proofs on the patched RTL, six jobs: 11 of 11 cases as expected; mutants 3, 14, 28 and 96 of ECO 1's draw proved equal to the patched design at their units' ports (runs/mutant-proofs.rst)"

@@ -65,6 +65,7 @@ committed inputs),
 [release-1](runs/release-1.rst) (release 1.0, with an excerpt in `runs/release-1.txt`),
 [eco-parasitics](runs/eco-parasitics.rst) (the release's repair round timed with wires),
 [mutant-tests](runs/mutant-tests.rst) (the survivors and their tests),
+[mutant-proofs](runs/mutant-proofs.rst) (the four surviving mutants proved equal to the design),
 [clock-report](runs/clock-report.rst) (the clock report against the sign-off),
 [handoff-readback](runs/handoff-readback.rst) (the views read back as integration would),
 [synth-lanes](runs/synth-lanes.rst) (cells per unit and the choice of LANES),
@@ -78,8 +79,10 @@ Open and weak points:
   cannot tell them apart, and only the equivalence proofs and the model's unit tests do.
 - Mutants 3, 14, 28 and 96 of the patched RTL's draw survive (3, 14, 29 and 96 in release
   1.0's). They keep a unit clock running or a tile bank reading, which changes power only.
-  8 million cycles of differential simulation showed no port difference in release 1.0, but
-  no proof was run.
+  Runs `mutant-proofs-1` and `eco1-mutant-proofs-1` prove each equal to the design at its
+  unit's ports (depth backend or sampler), with `scan_en` at 0, registers starting at 0 and
+  the macros' arrays cut to a shared free word (runs/mutant-proofs.rst). With `scan_en`
+  toggled in mid-traffic, mutant 96 differs.
 - The hit latency sits exactly on its 10-cycle limit at LANES = 3 with lanes that never pair,
   the idle power ratio has 1.1 points of margin, and hold at FF has 8.4 ps of margin (7.0 ps
   in release 1.0).
@@ -115,6 +118,7 @@ run (`ci-3`).
 | `make model` | the two Murphi models and their broken variants (needs `rumur`; not in CI) |
 | `make model-test` | the reference model's unit tests, and the committed cases against their generator |
 | `make bench`, `make function` | the testbench's twelve runs, then coverage and mutants, by the sign-off command |
+| `make mutant-proofs`, `eco1-mutant-proofs` | the surviving mutants proved equal to the design, and controls that must differ, on release 1.0's or the patched RTL (Yosys and ABC; about ten minutes on six jobs; not in CI) |
 | `make synth`, `floorplan`, `place` | flow stages; each saves its database and reruns only when its inputs' content changes |
 | `make cts`, `global-route`, `route`, `eco`, `gds` | clock tree, routing, fill, the ECO round on the routed database, and the merged GDS |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode |
