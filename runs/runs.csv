@@ -49,3 +49,4 @@ eco1-equivalence-1,2026-12-20,equivalence,,,,,,,,"make eco1-equivalence on the E
 ci-4,2026-12-20,ci,,,,,,,,".ci/run (make ci THREADS=8) on a clean clone of 1ad6d96 with an empty home: 5 passed, 0 failed, 14 min 20 s"
 mutant-proofs-1,2026-12-20,proof,,,,,,,,"make mutant-proofs on release 1.0's RTL, six jobs: 11 of 11 cases as expected; mutants 3, 14, 29 (case mutant-28) and 96 proved equal to the design at their units' ports with scan_en at 0 (14 and 28 also with scan_en free); three controls and mutant 96 with scan_en toggled differ (runs/mutant-proofs.rst)"
 eco1-mutant-proofs-1,2026-12-20,proof,,,,,,,,"make eco1-mutant-proofs on the patched RTL, six jobs: 11 of 11 cases as expected; mutants 3, 14, 28 and 96 of ECO 1's draw proved equal to the patched design at their units' ports (runs/mutant-proofs.rst)"
+ci-5,2026-12-20,ci,,,,,,,,".ci/run (make ci THREADS=8) on a clean clone of 0f67782 with an empty home: 5 passed, 0 failed, about 13.5 min"
