@@ -23,7 +23,8 @@ VT_LIST ?= LVT
 MACROS := fakeregfile_128x64 fakeram_256x64
 
 vt_tag = $(patsubst %VT,%,$(1))
-corner_libs = $(foreach vt,$(VT_LIST), \
+corner_libs = $(call vt_corner_libs,$(1),$(VT_LIST))
+vt_corner_libs = $(foreach vt,$(2), \
     $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -33,6 +34,9 @@ MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 SS_LIBS := $(call corner_libs,SS) $(MACRO_LIBS)
 TT_LIBS := $(call corner_libs,TT) $(MACRO_LIBS)
 FF_LIBS := $(call corner_libs,FF) $(MACRO_LIBS)
+# Synthesis may map to fewer threshold voltages than the layout's repair may use
+SYNTH_VT_LIST ?= $(VT_LIST)
+SYNTH_SS_LIBS := $(call vt_corner_libs,SS,$(SYNTH_VT_LIST)) $(MACRO_LIBS)
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,$(VT_LIST),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef) \
     $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
@@ -42,6 +46,10 @@ FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
+FLOW ?= flow
+# Further inputs of the floorplan, such as a layout whose pins it copies
+FLOORPLAN_INPUTS ?=
+
 MEASURE = /usr/bin/time -f 'elapsed %e s, peak memory %M kB' -o $(1)/time.txt
 
 .PHONY: all
@@ -50,6 +58,7 @@ all: place
 #
 # Flow stages
 #
+# FLOW is the folder of the layout's scripts: the release's own, or a speed grade's copy
 # Each stage has a stamp of its inputs' content, rewritten only when that content
 # changes, so a stage reruns on a changed input and never on a file's date alone.
 
@@ -78,13 +87,13 @@ FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
 CLOCK_DIR := $(BUILD)/clocks
 VIEWS_DIR := $(BUILD)/views
 
-FLOW_SCRIPTS_FLOORPLAN := flow/settings.tcl flow/read_design.tcl flow/strict_sdc.tcl flow/floorplan.tcl \
-    flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/power_grid.tcl
-FLOW_SCRIPTS_PLACE := flow/settings.tcl flow/read_design.tcl flow/strict_sdc.tcl flow/place.tcl flow/scan_stitch.tcl
-FLOW_SCRIPTS_CTS := flow/settings.tcl flow/read_design.tcl flow/strict_sdc.tcl flow/corner_slack.tcl flow/cts.tcl
-FLOW_SCRIPTS_GLOBAL_ROUTE := flow/settings.tcl flow/read_design.tcl flow/strict_sdc.tcl flow/corner_slack.tcl flow/global_route.tcl
-FLOW_SCRIPTS_ROUTE := flow/settings.tcl flow/read_design.tcl flow/strict_sdc.tcl flow/corner_slack.tcl flow/pin_access.tcl flow/route.tcl
-FLOW_SCRIPTS_ECO := flow/settings.tcl flow/read_design.tcl flow/strict_sdc.tcl flow/corner_slack.tcl flow/pin_access.tcl flow/eco.tcl flow/eco_timing.tcl
+FLOW_SCRIPTS_FLOORPLAN := $(FLOW)/settings.tcl $(FLOW)/read_design.tcl $(FLOW)/strict_sdc.tcl $(FLOW)/floorplan.tcl \
+    $(FLOW)/scan_swap.tcl $(FLOW)/macros.tcl $(FLOW)/pins.tcl $(FLOW)/power_grid.tcl
+FLOW_SCRIPTS_PLACE := $(FLOW)/settings.tcl $(FLOW)/read_design.tcl $(FLOW)/strict_sdc.tcl $(FLOW)/place.tcl $(FLOW)/scan_stitch.tcl
+FLOW_SCRIPTS_CTS := $(FLOW)/settings.tcl $(FLOW)/read_design.tcl $(FLOW)/strict_sdc.tcl $(FLOW)/corner_slack.tcl $(FLOW)/cts.tcl
+FLOW_SCRIPTS_GLOBAL_ROUTE := $(FLOW)/settings.tcl $(FLOW)/read_design.tcl $(FLOW)/strict_sdc.tcl $(FLOW)/corner_slack.tcl $(FLOW)/global_route.tcl
+FLOW_SCRIPTS_ROUTE := $(FLOW)/settings.tcl $(FLOW)/read_design.tcl $(FLOW)/strict_sdc.tcl $(FLOW)/corner_slack.tcl $(FLOW)/pin_access.tcl $(FLOW)/route.tcl
+FLOW_SCRIPTS_ECO := $(FLOW)/settings.tcl $(FLOW)/read_design.tcl $(FLOW)/strict_sdc.tcl $(FLOW)/corner_slack.tcl $(FLOW)/pin_access.tcl $(FLOW)/eco.tcl $(FLOW)/eco_timing.tcl
 
 export THREADS LANES PLATFORM_DIR TECH_LEF
 
@@ -104,22 +113,22 @@ picture: $(PLACE_DIR)/place.png
 
 # Synthesis
 $(SYNTH_DIR)/inputs.stamp: FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(SS_LIBS) --word "LANES=$(LANES)" --word "$(VT_LIST)"
+	@$(PYTHON) scripts/stamp.py $@ $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(SYNTH_SS_LIBS) --word "LANES=$(LANES)" --word "$(SYNTH_VT_LIST)"
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
-	SYNTH_DIR=$(SYNTH_DIR) SYNTH_LIBS="$(SS_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" \
+	SYNTH_DIR=$(SYNTH_DIR) SYNTH_LIBS="$(SYNTH_SS_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" \
 	    RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
 	    $(call MEASURE,$(SYNTH_DIR)) $(RUN_SYNTHESIS) 2>&1 | tee $(SYNTH_DIR)/log.txt
 	$(PYTHON) scripts/cell_counts.py $@ $(foreach lib,$(SS_LIBS),--lib $(lib)) > $(SYNTH_DIR)/unit_cells.txt
 
 # Floorplan: outline, macros, pins, taps, power grid and scan flops
 $(FLOORPLAN_DIR)/inputs.stamp: $(SYNTH_NETLIST) FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(SYNTH_NETLIST) $(FLOW_SCRIPTS_FLOORPLAN) $(SDC_FILES) $(SS_LIBS) $(CELL_LEFS)
+	@$(PYTHON) scripts/stamp.py $@ $(SYNTH_NETLIST) $(FLOW_SCRIPTS_FLOORPLAN) $(SDC_FILES) $(SS_LIBS) $(CELL_LEFS) $(FLOORPLAN_INPUTS)
 
 $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.stamp
 	STAGE_DIR=$(FLOORPLAN_DIR) NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) LIBS="$(SS_LIBS)" CELL_LEFS="$(CELL_LEFS)" \
-	    $(call MEASURE,$(FLOORPLAN_DIR)) $(call RUN_LAYOUT,flow/floorplan.tcl) 2>&1 | tee $(FLOORPLAN_DIR)/log.txt
+	    $(call MEASURE,$(FLOORPLAN_DIR)) $(call RUN_LAYOUT,$(FLOW)/floorplan.tcl) 2>&1 | tee $(FLOORPLAN_DIR)/log.txt
 
 # Placement
 $(PLACE_DIR)/inputs.stamp: $(FLOORPLAN_DB) FORCE
@@ -127,7 +136,7 @@ $(PLACE_DIR)/inputs.stamp: $(FLOORPLAN_DB) FORCE
 
 $(PLACE_DB): $(PLACE_DIR)/inputs.stamp
 	STAGE_DIR=$(PLACE_DIR) FLOORPLAN_DB=$(FLOORPLAN_DB) SDC=$(FUNC_SDC) LIBS="$(SS_LIBS)" CELL_LEFS="$(CELL_LEFS)" \
-	    $(call MEASURE,$(PLACE_DIR)) $(call RUN_LAYOUT,flow/place.tcl) 2>&1 | tee $(PLACE_DIR)/log.txt
+	    $(call MEASURE,$(PLACE_DIR)) $(call RUN_LAYOUT,$(FLOW)/place.tcl) 2>&1 | tee $(PLACE_DIR)/log.txt
 # The empty recipe has make read the side files' dates again once the stage has run,
 # so that what depends on them is rebuilt
 $(PLACE_DEF) $(PLACE_NETLIST): $(PLACE_DB)
@@ -139,7 +148,7 @@ $(CTS_DIR)/inputs.stamp: $(PLACE_DB) FORCE
 
 $(CTS_DB): $(CTS_DIR)/inputs.stamp
 	STAGE_DIR=$(CTS_DIR) PLACE_DB=$(PLACE_DB) SDC=$(FUNC_SDC) LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" CELL_LEFS="$(CELL_LEFS)" \
-	    $(call MEASURE,$(CTS_DIR)) $(call RUN_LAYOUT,flow/cts.tcl) 2>&1 | tee $(CTS_DIR)/log.txt
+	    $(call MEASURE,$(CTS_DIR)) $(call RUN_LAYOUT,$(FLOW)/cts.tcl) 2>&1 | tee $(CTS_DIR)/log.txt
 
 # Global route, judged for overflow before the detailed route starts
 $(GLOBAL_ROUTE_DIR)/inputs.stamp: $(CTS_DB) FORCE
@@ -147,7 +156,7 @@ $(GLOBAL_ROUTE_DIR)/inputs.stamp: $(CTS_DB) FORCE
 
 $(GLOBAL_ROUTE_DB): $(GLOBAL_ROUTE_DIR)/inputs.stamp
 	STAGE_DIR=$(GLOBAL_ROUTE_DIR) CTS_DB=$(CTS_DB) SDC=$(FUNC_SDC) LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" CELL_LEFS="$(CELL_LEFS)" \
-	    $(call MEASURE,$(GLOBAL_ROUTE_DIR)) $(call RUN_LAYOUT,flow/global_route.tcl) 2>&1 | tee $(GLOBAL_ROUTE_DIR)/log.txt
+	    $(call MEASURE,$(GLOBAL_ROUTE_DIR)) $(call RUN_LAYOUT,$(FLOW)/global_route.tcl) 2>&1 | tee $(GLOBAL_ROUTE_DIR)/log.txt
 
 # Detailed route and filler cells
 $(ROUTE_DIR)/inputs.stamp: $(GLOBAL_ROUTE_DB) FORCE
@@ -155,7 +164,7 @@ $(ROUTE_DIR)/inputs.stamp: $(GLOBAL_ROUTE_DB) FORCE
 
 $(ROUTE_DB): $(ROUTE_DIR)/inputs.stamp
 	STAGE_DIR=$(ROUTE_DIR) GLOBAL_ROUTE_DB=$(GLOBAL_ROUTE_DB) SDC=$(FUNC_SDC) LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" CELL_LEFS="$(CELL_LEFS)" \
-	    $(call MEASURE,$(ROUTE_DIR)) $(call RUN_LAYOUT,flow/route.tcl) 2>&1 | tee $(ROUTE_DIR)/log.txt
+	    $(call MEASURE,$(ROUTE_DIR)) $(call RUN_LAYOUT,$(FLOW)/route.tcl) 2>&1 | tee $(ROUTE_DIR)/log.txt
 
 # ECO round on the routed database, with the repair rounds and their extractions inside the
 # stage. It reads committed inputs only, so make reruns it on a change of their content and
@@ -166,7 +175,7 @@ $(FINAL_DIR)/inputs.stamp: $(ROUTE_DB) FORCE
 
 $(FINAL_DB): $(FINAL_DIR)/inputs.stamp
 	STAGE_DIR=$(FINAL_DIR) ROUTE_DB=$(ROUTE_DB) TOP=$(TOP) SDC=$(FUNC_SDC) LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" \
-	    CELL_LEFS="$(CELL_LEFS)" $(call MEASURE,$(FINAL_DIR)) $(call RUN_LAYOUT,flow/eco.tcl) 2>&1 | tee $(FINAL_DIR)/log.txt
+	    CELL_LEFS="$(CELL_LEFS)" $(call MEASURE,$(FINAL_DIR)) $(call RUN_LAYOUT,$(FLOW)/eco.tcl) 2>&1 | tee $(FINAL_DIR)/log.txt
 # As for the placement's side files
 $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_DB)
 	@:
@@ -190,10 +199,10 @@ endif
 CORNERS := SS TT FF
 CLOCK_TABLES := $(foreach corner,$(CORNERS),$(CLOCK_DIR)/arrival_$(corner).tsv)
 
-$(CLOCK_DIR)/arrival_%.tsv: $(FINAL_DB) flow/clock_report.tcl flow/settings.tcl flow/read_design.tcl $(SDC_FILES)
+$(CLOCK_DIR)/arrival_%.tsv: $(FINAL_DB) $(FLOW)/clock_report.tcl $(FLOW)/settings.tcl $(FLOW)/read_design.tcl $(SDC_FILES)
 	@mkdir -p $(CLOCK_DIR)
 	DB=$(FINAL_DB) ROUTED=1 SDC=$(FUNC_SDC) LIBS="$($*_LIBS)" CELL_LEFS="$(CELL_LEFS)" OUTPUT=$@ \
-	    $(call RUN_LAYOUT,flow/clock_report.tcl) > $(CLOCK_DIR)/log_$*.txt 2>&1
+	    $(call RUN_LAYOUT,$(FLOW)/clock_report.tcl) > $(CLOCK_DIR)/log_$*.txt 2>&1
 
 .PHONY: clock-report
 clock-report: $(CLOCK_TABLES) scripts/clock_report.py
@@ -230,25 +239,25 @@ $(VIEWS_DIR)/$(TOP).v: $(FINAL_NETLIST)
 	cp $< $@
 
 # Abstract, clipped to the L
-$(VIEWS_DIR)/$(TOP).lef: $(FINAL_DB) flow/views.tcl
+$(VIEWS_DIR)/$(TOP).lef: $(FINAL_DB) $(FLOW)/views.tcl
 	@mkdir -p $(VIEWS_DIR)
 	VIEW=abstract DB=$(FINAL_DB) TOP=$(TOP) LIBS="$(SS_LIBS)" CELL_LEFS="$(CELL_LEFS)" OUT_DIR=$(VIEWS_DIR) \
-	    $(call RUN_LAYOUT,flow/views.tcl) > $(VIEWS_DIR)/log_abstract.txt 2>&1
+	    $(call RUN_LAYOUT,$(FLOW)/views.tcl) > $(VIEWS_DIR)/log_abstract.txt 2>&1
 
 # Each mode's constraints with the reference pins of the port budgets resolved, chosen on
 # the SS parasitics
-$(VIEWS_DIR)/$(TOP)_%.sdc: $(FINAL_DB) flow/views.tcl $(SDC_FILES) $(VIEWS_DIR)/$(TOP)_SS.spef
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(FINAL_DB) $(FLOW)/views.tcl $(SDC_FILES) $(VIEWS_DIR)/$(TOP)_SS.spef
 	@mkdir -p $(VIEWS_DIR)
 	VIEW=constraints MODE=$* DB=$(FINAL_DB) TOP=$(TOP) LIBS="$(SS_LIBS)" CELL_LEFS="$(CELL_LEFS)" \
 	    SPEF=$(VIEWS_DIR)/$(TOP)_SS.spef OUT_DIR=$(VIEWS_DIR) \
-	    $(call RUN_LAYOUT,flow/views.tcl) > $(VIEWS_DIR)/log_$*.txt 2>&1
+	    $(call RUN_LAYOUT,$(FLOW)/views.tcl) > $(VIEWS_DIR)/log_$*.txt 2>&1
 
 # Liberty and SPEF, one session a corner with only that corner's libraries, since with
 # several corners loaded the fast view takes the slow clock-to-output
-$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef &: $(FINAL_DB) flow/views.tcl $(SDC_FILES)
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef &: $(FINAL_DB) $(FLOW)/views.tcl $(SDC_FILES)
 	@mkdir -p $(VIEWS_DIR)
 	VIEW=timing CORNER=$* DB=$(FINAL_DB) TOP=$(TOP) LIBS="$($*_LIBS)" CELL_LEFS="$(CELL_LEFS)" OUT_DIR=$(VIEWS_DIR) \
-	    $(call RUN_LAYOUT,flow/views.tcl) > $(VIEWS_DIR)/log_$*.txt 2>&1
+	    $(call RUN_LAYOUT,$(FLOW)/views.tcl) > $(VIEWS_DIR)/log_$*.txt 2>&1
 
 #
 # Sign-off: release 1.0 and ECO 1 from a clean build to GDS, then every check of both
@@ -348,3 +357,6 @@ include mk/checks.mk
 # Read-back of the hand-off views
 include mk/handoff.mk
 include mk/eco1.mk
+
+# Speed grade 1200
+include mk/grade1200.mk

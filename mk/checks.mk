@@ -21,6 +21,9 @@ GATED_LIMIT_PCT := 90
 IDLE_POWER_LIMIT_PCT := 15
 DEPTH_POWER_LIMIT_PCT := 50
 
+# Bench clock period in ns: the sign-off's core period (a speed grade sets its own)
+BENCH_PERIOD_NS ?= 1
+
 # The specification's throughput: a quad of four fragments and one lookup a lane, every cycle
 FULL_FRAGMENTS := 4
 
@@ -55,7 +58,7 @@ POWER_REPORTS := $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).power.txt)
 $(POWER_DIR)/%.vcd: $(CHECK_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) $(CHECK_BENCH) tests/power/power_harness.sv scripts/check_activity.py
 	@mkdir -p $(POWER_DIR)
 	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(CHECK_NETLIST) $(CHECK_BENCH) tests/power/power_harness.sv > $(POWER_DIR)/$*.f
-	$(call SIMULATE_NETLIST,$(POWER_DIR)/$*.f,power_harness,+test=$* +period_ns=1 +vcd=$(POWER_DIR)/$*.dump.vcd) \
+	$(call SIMULATE_NETLIST,$(POWER_DIR)/$*.f,power_harness,+test=$* +period_ns=$(BENCH_PERIOD_NS) +vcd=$(POWER_DIR)/$*.dump.vcd) \
 	    > $(POWER_DIR)/$*.log 2>&1 || { tail -n 25 $(POWER_DIR)/$*.log; exit 1; }
 	$(PYTHON) scripts/check_activity.py --log $(POWER_DIR)/$*.log --dump $(POWER_DIR)/$*.dump.vcd --output $@
 	rm -f $(POWER_DIR)/$*.dump.vcd
@@ -76,7 +79,7 @@ check-power: $(POWER_REPORTS) scripts/check_power.py
 $(POWER_DIR)/workload_run.vcd: $(CHECK_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) $(CHECK_BENCH) tests/power/power_harness.sv
 	@mkdir -p $(POWER_DIR)
 	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(CHECK_NETLIST) $(CHECK_BENCH) tests/power/power_harness.sv > $(POWER_DIR)/workload_run.f
-	$(call SIMULATE_NETLIST,$(POWER_DIR)/workload_run.f,power_harness,+test=workload +period_ns=1 +whole_run +vcd=$@.part) \
+	$(call SIMULATE_NETLIST,$(POWER_DIR)/workload_run.f,power_harness,+test=workload +period_ns=$(BENCH_PERIOD_NS) +whole_run +vcd=$@.part) \
 	    > $(POWER_DIR)/workload_run.log 2>&1 || { tail -n 25 $(POWER_DIR)/workload_run.log; exit 1; }
 	grep -x 'BENCH PASS' $(POWER_DIR)/workload_run.log
 	mv $@.part $@
