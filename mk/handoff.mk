@@ -24,7 +24,7 @@ NOTCH_CORNER := $(shell awk '/^set notch_x / { x = $$3 } /^set notch_y / { y = $
 
 define READBACK_BLOCK
 	SIDE=block CORNER=$(1) VIEWS_DIR=$(VIEWS_DIR) TOP=$(TOP) LIBS="$($(1)_LIBS)" CELL_LEFS="$(CELL_LEFS)" \
-	    OUT_DIR=$(READBACK_DIR)/block_$(1) $(call RUN_LAYOUT,flow/readback.tcl) > $(READBACK_DIR)/block_$(1).log 2>&1 \
+	    OUT_DIR=$(READBACK_DIR)/block_$(1) $(call RUN_LAYOUT,$(FLOW)/readback.tcl) > $(READBACK_DIR)/block_$(1).log 2>&1 \
 	    || { tail -n 5 $(READBACK_DIR)/block_$(1).log; exit 1; }
 
 endef
@@ -32,19 +32,19 @@ endef
 define READBACK_MODEL
 	SIDE=model CORNER=$(1) VIEWS_DIR=$(VIEWS_DIR) TOP=$(TOP) PARENT=$(READBACK_PARENT) PARENT_TOP=$(READBACK_PARENT_TOP) \
 	    LATENCY=$(READBACK_DIR)/block_$(1)/latency.txt OUT_DIR=$(READBACK_DIR)/model_$(1) \
-	    $(call RUN_LAYOUT,flow/readback.tcl) > $(READBACK_DIR)/model_$(1).log 2>&1 \
+	    $(call RUN_LAYOUT,$(FLOW)/readback.tcl) > $(READBACK_DIR)/model_$(1).log 2>&1 \
 	    || { tail -n 5 $(READBACK_DIR)/model_$(1).log; exit 1; }
 
 endef
 
 define READBACK_MODE
 	SIDE=mode MODE=$(1) CORNER=SS VIEWS_DIR=$(VIEWS_DIR) TOP=$(TOP) LIBS="$(SS_LIBS)" CELL_LEFS="$(CELL_LEFS)" \
-	    OUT_DIR=$(READBACK_DIR)/mode_$(1) $(call RUN_LAYOUT,flow/readback.tcl) > $(READBACK_DIR)/mode_$(1).log 2>&1 \
+	    OUT_DIR=$(READBACK_DIR)/mode_$(1) $(call RUN_LAYOUT,$(FLOW)/readback.tcl) > $(READBACK_DIR)/mode_$(1).log 2>&1 \
 	    || { tail -n 5 $(READBACK_DIR)/mode_$(1).log; exit 1; }
 
 endef
 
-readback: flow/readback.tcl scripts/readback_report.py $(READBACK_PARENT)
+readback: $(FLOW)/readback.tcl scripts/readback_report.py $(READBACK_PARENT)
 	@missing=0; \
 	for view in $(VIEW_FILES); do test -s $$view || { echo "readback: no view $$view"; missing=1; }; done; \
 	test $$missing -eq 0
