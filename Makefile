@@ -94,6 +94,8 @@ FLOW_SCRIPTS_CTS := $(FLOW)/settings.tcl $(FLOW)/read_design.tcl $(FLOW)/strict_
 FLOW_SCRIPTS_GLOBAL_ROUTE := $(FLOW)/settings.tcl $(FLOW)/read_design.tcl $(FLOW)/strict_sdc.tcl $(FLOW)/corner_slack.tcl $(FLOW)/global_route.tcl
 FLOW_SCRIPTS_ROUTE := $(FLOW)/settings.tcl $(FLOW)/read_design.tcl $(FLOW)/strict_sdc.tcl $(FLOW)/corner_slack.tcl $(FLOW)/pin_access.tcl $(FLOW)/route.tcl
 FLOW_SCRIPTS_ECO := $(FLOW)/settings.tcl $(FLOW)/read_design.tcl $(FLOW)/strict_sdc.tcl $(FLOW)/corner_slack.tcl $(FLOW)/pin_access.tcl $(FLOW)/eco.tcl $(FLOW)/eco_timing.tcl
+# A speed grade's copy may hold release scripts that its own scripts run first
+FLOW_SCRIPTS_RELEASE := $(sort $(wildcard $(FLOW)/release_*.tcl))
 
 export THREADS LANES PLATFORM_DIR TECH_LEF
 
@@ -124,7 +126,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
 
 # Floorplan: outline, macros, pins, taps, power grid and scan flops
 $(FLOORPLAN_DIR)/inputs.stamp: $(SYNTH_NETLIST) FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(SYNTH_NETLIST) $(FLOW_SCRIPTS_FLOORPLAN) $(SDC_FILES) $(SS_LIBS) $(CELL_LEFS) $(FLOORPLAN_INPUTS)
+	@$(PYTHON) scripts/stamp.py $@ $(SYNTH_NETLIST) $(FLOW_SCRIPTS_FLOORPLAN) $(FLOW_SCRIPTS_RELEASE) $(SDC_FILES) $(SS_LIBS) $(CELL_LEFS) $(FLOORPLAN_INPUTS)
 
 $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.stamp
 	STAGE_DIR=$(FLOORPLAN_DIR) NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) LIBS="$(SS_LIBS)" CELL_LEFS="$(CELL_LEFS)" \
@@ -132,7 +134,7 @@ $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.stamp
 
 # Placement
 $(PLACE_DIR)/inputs.stamp: $(FLOORPLAN_DB) FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(FLOORPLAN_DB) $(FLOW_SCRIPTS_PLACE) $(SDC_FILES) $(SS_LIBS) $(CELL_LEFS)
+	@$(PYTHON) scripts/stamp.py $@ $(FLOORPLAN_DB) $(FLOW_SCRIPTS_PLACE) $(FLOW_SCRIPTS_RELEASE) $(SDC_FILES) $(SS_LIBS) $(CELL_LEFS)
 
 $(PLACE_DB): $(PLACE_DIR)/inputs.stamp
 	STAGE_DIR=$(PLACE_DIR) FLOORPLAN_DB=$(FLOORPLAN_DB) SDC=$(FUNC_SDC) LIBS="$(SS_LIBS)" CELL_LEFS="$(CELL_LEFS)" \
@@ -144,7 +146,7 @@ $(PLACE_DEF) $(PLACE_NETLIST): $(PLACE_DB)
 
 # Clock tree, then setup and hold repair at SS and FF
 $(CTS_DIR)/inputs.stamp: $(PLACE_DB) FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(PLACE_DB) $(FLOW_SCRIPTS_CTS) $(SDC_FILES) $(SS_LIBS) $(FF_LIBS) $(CELL_LEFS)
+	@$(PYTHON) scripts/stamp.py $@ $(PLACE_DB) $(FLOW_SCRIPTS_CTS) $(FLOW_SCRIPTS_RELEASE) $(SDC_FILES) $(SS_LIBS) $(FF_LIBS) $(CELL_LEFS)
 
 $(CTS_DB): $(CTS_DIR)/inputs.stamp
 	STAGE_DIR=$(CTS_DIR) PLACE_DB=$(PLACE_DB) SDC=$(FUNC_SDC) LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" CELL_LEFS="$(CELL_LEFS)" \
@@ -152,7 +154,7 @@ $(CTS_DB): $(CTS_DIR)/inputs.stamp
 
 # Global route, judged for overflow before the detailed route starts
 $(GLOBAL_ROUTE_DIR)/inputs.stamp: $(CTS_DB) FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(CTS_DB) $(FLOW_SCRIPTS_GLOBAL_ROUTE) $(SDC_FILES) $(SS_LIBS) $(FF_LIBS) $(CELL_LEFS)
+	@$(PYTHON) scripts/stamp.py $@ $(CTS_DB) $(FLOW_SCRIPTS_GLOBAL_ROUTE) $(FLOW_SCRIPTS_RELEASE) $(SDC_FILES) $(SS_LIBS) $(FF_LIBS) $(CELL_LEFS)
 
 $(GLOBAL_ROUTE_DB): $(GLOBAL_ROUTE_DIR)/inputs.stamp
 	STAGE_DIR=$(GLOBAL_ROUTE_DIR) CTS_DB=$(CTS_DB) SDC=$(FUNC_SDC) LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" CELL_LEFS="$(CELL_LEFS)" \
@@ -160,7 +162,7 @@ $(GLOBAL_ROUTE_DB): $(GLOBAL_ROUTE_DIR)/inputs.stamp
 
 # Detailed route and filler cells
 $(ROUTE_DIR)/inputs.stamp: $(GLOBAL_ROUTE_DB) FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(GLOBAL_ROUTE_DB) $(FLOW_SCRIPTS_ROUTE) $(SDC_FILES) $(SS_LIBS) $(FF_LIBS) $(CELL_LEFS)
+	@$(PYTHON) scripts/stamp.py $@ $(GLOBAL_ROUTE_DB) $(FLOW_SCRIPTS_ROUTE) $(FLOW_SCRIPTS_RELEASE) $(SDC_FILES) $(SS_LIBS) $(FF_LIBS) $(CELL_LEFS)
 
 $(ROUTE_DB): $(ROUTE_DIR)/inputs.stamp
 	STAGE_DIR=$(ROUTE_DIR) GLOBAL_ROUTE_DB=$(GLOBAL_ROUTE_DB) SDC=$(FUNC_SDC) LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" CELL_LEFS="$(CELL_LEFS)" \
@@ -171,7 +173,7 @@ $(ROUTE_DB): $(ROUTE_DIR)/inputs.stamp
 # never on the sign-off's files or on a date.
 ifndef SIGNED_OFF
 $(FINAL_DIR)/inputs.stamp: $(ROUTE_DB) FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(ROUTE_DB) $(FLOW_SCRIPTS_ECO) $(SDC_FILES) $(SS_LIBS) $(FF_LIBS) $(CELL_LEFS)
+	@$(PYTHON) scripts/stamp.py $@ $(ROUTE_DB) $(FLOW_SCRIPTS_ECO) $(FLOW_SCRIPTS_RELEASE) $(SDC_FILES) $(SS_LIBS) $(FF_LIBS) $(CELL_LEFS)
 
 $(FINAL_DB): $(FINAL_DIR)/inputs.stamp
 	STAGE_DIR=$(FINAL_DIR) ROUTE_DB=$(ROUTE_DB) TOP=$(TOP) SDC=$(FUNC_SDC) LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" \
@@ -204,10 +206,13 @@ $(CLOCK_DIR)/arrival_%.tsv: $(FINAL_DB) $(FLOW)/clock_report.tcl $(FLOW)/setting
 	DB=$(FINAL_DB) ROUTED=1 SDC=$(FUNC_SDC) LIBS="$($*_LIBS)" CELL_LEFS="$(CELL_LEFS)" OUTPUT=$@ \
 	    $(call RUN_LAYOUT,$(FLOW)/clock_report.tcl) > $(CLOCK_DIR)/log_$*.txt 2>&1
 
+# Further options of the report, such as an earlier layout's insertion delay to hold
+CLOCK_REPORT_FLAGS ?=
+
 .PHONY: clock-report
 clock-report: $(CLOCK_TABLES) scripts/clock_report.py
 	$(PYTHON) scripts/clock_report.py $(foreach corner,$(CORNERS),$(corner)=$(CLOCK_DIR)/arrival_$(corner).tsv) \
-	    --output $(CLOCK_DIR)/report.txt
+	    --output $(CLOCK_DIR)/report.txt $(CLOCK_REPORT_FLAGS)
 
 # Layout pictures, drawn by OpenROAD from the DEF
 $(PLACE_DIR)/place.png: $(PLACE_DEF) flow/picture.tcl
@@ -260,7 +265,8 @@ $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef &: $(FINAL_DB) $(FLOW)/view
 	    $(call RUN_LAYOUT,$(FLOW)/views.tcl) > $(VIEWS_DIR)/log_$*.txt 2>&1
 
 #
-# Sign-off: release 1.0 and ECO 1 from a clean build to GDS, then every check of both
+# Sign-off: release 1.0, ECO 1 and speed grade 1200 from a clean build to GDS, then every
+# check of all three
 #
 # Each run holds the release bars, so nothing may stand open, and compares its figures with
 # runs/signoff.csv. SIGNOFF_FLAGS adds options of the command's own.
@@ -272,10 +278,12 @@ $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef &: $(FINAL_DB) $(FLOW)/view
 signoff:
 	$(MAKE) $(FINAL_GDS) $(SYNTH_NETLIST)
 	$(MAKE) eco1 eco1-synth
+	$(MAKE) g1200 g1200-synth
 	@mkdir -p build
 	status=0; \
 	signed=$$(sha256sum < $(FINAL_DEF)) || status=1; \
 	eco1_signed=$$(sha256sum < $(ECO1_FINAL_DEF)) || status=1; \
+	g1200_signed=$$(sha256sum < $(G1200_FINAL_DEF)) || status=1; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) -D build=$(BUILD) --release $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff.log || status=1; \
 	$(MAKE) SIGNED_OFF=1 clock-report || status=1; \
 	$(MAKE) SIGNED_OFF=1 checks || status=1; \
@@ -283,14 +291,23 @@ signoff:
 	$(MAKE) $(ECO1_LAYOUT) clock-report || status=1; \
 	$(MAKE) $(ECO1_LAYOUT) checks || status=1; \
 	$(MAKE) eco1-check-floorplan || status=1; \
+	signoff run signoff/$(TOP)_1200.toml -j $(THREADS) -D build=$(BUILD) --release $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-1200.log || status=1; \
+	$(G1200_MAKE) $(G1200_LAYOUT) clock-report || status=1; \
+	$(G1200_MAKE) $(G1200_LAYOUT) checks || status=1; \
+	$(MAKE) g1200-check-floorplan || status=1; \
 	checked=$$(sha256sum < $(FINAL_DEF)) || status=1; \
 	eco1_checked=$$(sha256sum < $(ECO1_FINAL_DEF)) || status=1; \
+	g1200_checked=$$(sha256sum < $(G1200_FINAL_DEF)) || status=1; \
 	if [ -z "$$signed" ] || [ "$$checked" != "$$signed" ]; then \
 	    echo "FAIL: $(FINAL_DEF) changed during the sign-off runs and the checks ($${signed%% *} before, $${checked%% *} after)"; \
 	    status=1; \
 	fi; \
 	if [ -z "$$eco1_signed" ] || [ "$$eco1_checked" != "$$eco1_signed" ]; then \
 	    echo "FAIL: $(ECO1_FINAL_DEF) changed during the sign-off runs and the checks ($${eco1_signed%% *} before, $${eco1_checked%% *} after)"; \
+	    status=1; \
+	fi; \
+	if [ -z "$$g1200_signed" ] || [ "$$g1200_checked" != "$$g1200_signed" ]; then \
+	    echo "FAIL: $(G1200_FINAL_DEF) changed during the sign-off runs and the checks ($${g1200_signed%% *} before, $${g1200_checked%% *} after)"; \
 	    status=1; \
 	fi; \
 	exit $$status
@@ -333,7 +350,7 @@ ci-flow:
 
 .PHONY: ci
 # Every step runs, and the summary counts them; any failure fails the whole run
-CI_STEPS := model-test function ci-flow eco1-model-test eco1-bench
+CI_STEPS := model-test function ci-flow eco1-model-test eco1-bench g1200-bench
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -426,12 +426,131 @@ def scan_chains(failures, design, settings):
     return lengths
 
 
+# Pin shapes in the DEF's own units, turned by the pin's orientation
+TURNS = {
+    "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x),
+}
+
+
+def read_pin_shapes(path):
+    """Die corners and every pin's direction and shapes, in database units."""
+    with open(path) as handle:
+        text = handle.read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [(int(x), int(y)) for x, y in
+           re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", re.search(r"^DIEAREA(.*?);", text, re.MULTILINE).group(1))]
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.MULTILINE | re.DOTALL).group(1)
+    pins = {}
+    for entry in re.split(r";\s*\n", section):
+        head = re.search(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)", entry)
+        if not head:
+            continue
+        direction = re.search(r"DIRECTION\s+(\w+)", entry)
+        shapes = []
+        for port in re.split(r"\+\s+PORT\b", entry)[1:] or [entry]:
+            place = re.search(r"(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", port)
+            if not place:
+                continue
+            x, y, orientation = int(place.group(1)), int(place.group(2)), place.group(3)
+            turn = TURNS[orientation]
+            for layer, left, bottom, right, top in re.findall(
+                    r"LAYER\s+(\w+)(?:\s+(?:MASK|SPACING|DESIGNRULEWIDTH)\s+\d+)*"
+                    r"\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", port):
+                corners = [turn(int(left), int(bottom)), turn(int(right), int(top))]
+                xs = sorted(x + corner[0] for corner in corners)
+                ys = sorted(y + corner[1] for corner in corners)
+                shapes.append((layer, xs[0], ys[0], xs[1], ys[1]))
+            for layer, points in re.findall(r"POLYGON\s+(\w+)((?:\s*\(\s*-?\d+\s+-?\d+\s*\))+)", port):
+                turned = [turn(int(px), int(py)) for px, py in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", points)]
+                shapes.append((layer, *[(x + px, y + py) for px, py in turned]))
+        pins[unescape(head.group(1))] = {
+            "direction": direction.group(1) if direction else None,
+            "special": "+ SPECIAL" in entry,
+            "shapes": sorted(shapes, key=str),
+        }
+    return {"units": units, "die": die, "pins": pins}
+
+
+def pin_edges(pins, die):
+    """Signal pins on each edge of the die, in order along it."""
+    edges = collections.defaultdict(list)
+    for name, pin in pins.items():
+        if pin["special"] or not pin["shapes"] or len(pin["shapes"][0]) != 5:
+            continue
+        _, x0, y0, x1, y1 = pin["shapes"][0]
+        edge = None
+        for index, ((ex0, ey0), (ex1, ey1)) in enumerate(zip(die, die[1:] + die[:1])):
+            if ex0 == ex1 and ex0 in (x0, x1) and min(ey0, ey1) <= y0 and y1 <= max(ey0, ey1):
+                edge, position = index, y0 + y1
+            elif ey0 == ey1 and ey0 in (y0, y1) and min(ex0, ex1) <= x0 and x1 <= max(ex0, ex1):
+                edge, position = index, x0 + x1
+            if edge is not None:
+                break
+        if edge is None:
+            edge, position = -1, 0
+        edges[edge].append((position, name))
+    return {edge: [name for _, name in sorted(entries)] for edge, entries in edges.items()}
+
+
+def reference_checks(failures, placed_path, reference_path, placed, reference, classes, settings):
+    """Outline, pins, pin order, macros and chains held to an earlier layout that the chip already takes."""
+    shapes = read_pin_shapes(placed_path)
+    held = read_pin_shapes(reference_path)
+    failures.check(shapes["units"] == held["units"], f"database units {shapes['units']}, the reference has {held['units']}")
+    failures.check(shapes["die"] == held["die"], f"die {shapes['die']}, the reference has {held['die']}")
+
+    # Every pin with its direction, layers and shapes
+    missing = sorted(set(held["pins"]) - set(shapes["pins"]))
+    extra = sorted(set(shapes["pins"]) - set(held["pins"]))
+    failures.check(not missing, f"{len(missing)} of the reference's pins are missing, such as {missing[:3]}")
+    failures.check(not extra, f"{len(extra)} pins that the reference lacks, such as {extra[:3]}")
+    changed = [name for name in sorted(set(held["pins"]) & set(shapes["pins"]))
+               if shapes["pins"][name] != held["pins"][name]]
+    for name in changed[:5]:
+        failures.check(False, f"pin {name} differs from the reference: {shapes['pins'][name]['direction']} "
+                              f"{shapes['pins'][name]['shapes'][:2]}, reference {held['pins'][name]['direction']} "
+                              f"{held['pins'][name]['shapes'][:2]}")
+    failures.check(len(changed) <= 5, f"{len(changed)} pins differ from the reference in all")
+
+    # Order along each edge
+    order = pin_edges(shapes["pins"], shapes["die"])
+    held_order = pin_edges(held["pins"], held["die"])
+    failures.check(-1 not in order, f"pins off the die's edge: {order.get(-1, [])[:3]}")
+    for edge in sorted(set(order) | set(held_order)):
+        ours, theirs = order.get(edge, []), held_order.get(edge, [])
+        if ours != theirs:
+            first = next((index for index, (a, b) in enumerate(zip(ours, theirs)) if a != b), min(len(ours), len(theirs)))
+            failures.check(False, f"pin order on die edge {edge} differs from the reference at place {first}: "
+                                  f"{ours[first:first + 2]} against {theirs[first:first + 2]}")
+
+    # The same macros, which may have moved inside the outline
+    def macros_of(design):
+        return {name: component for name, component in design["components"].items()
+                if classes.get(component["master"], "").startswith("BLOCK")}
+    ours, theirs = macros_of(placed), macros_of(reference)
+    failures.check({name: macro["master"] for name, macro in ours.items()}
+                   == {name: macro["master"] for name, macro in theirs.items()},
+                   f"macros {sorted(ours)} differ from the reference's {sorted(theirs)}")
+    moved = [name for name in ours if name in theirs and
+             (ours[name]["x"], ours[name]["y"], ours[name]["orientation"])
+             != (theirs[name]["x"], theirs[name]["y"], theirs[name]["orientation"])]
+
+    # The reference's chains, whose count on each clock is kept
+    held_lengths = scan_chains(Failures(), reference, settings)
+    signal_pins = sum(1 for pin in held["pins"].values() if not pin["special"])
+    return {"pins": len(held["pins"]), "signal_pins": signal_pins, "edges": len(held_order),
+            "moved": len(moved), "macros": len(theirs), "chains": held_lengths}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan")
     parser.add_argument("--placed", required=True, help="DEF of the placement")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--reference", help="final DEF of an earlier layout whose outline, pins, pin order, macros "
+                                            "and chains this one keeps; utilization is then reported, not held")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -451,19 +570,36 @@ def main():
     placed_share = utilization(placed, sizes, outline)
     target = float(settings["utilization"])
     band = float(settings["utilization_band"])
-    failures.check(abs(floorplan_share - target) <= band,
-                   f"utilization of the L {100 * floorplan_share:.2f}% at the floorplan, "
-                   f"outside {100 * (target - band):.0f}% to {100 * (target + band):.0f}%")
+    if not args.reference:
+        failures.check(abs(floorplan_share - target) <= band,
+                       f"utilization of the L {100 * floorplan_share:.2f}% at the floorplan, "
+                       f"outside {100 * (target - band):.0f}% to {100 * (target + band):.0f}%")
 
     macro_checks(failures, placed, sizes, classes, settings, outline)
     pin_sides(failures, placed, settings, outline)
     routing_layers(failures, placed, settings)
     lengths = scan_chains(failures, placed, settings)
 
+    # An earlier layout's outline, pins and chains, with the utilization only reported
+    if args.reference:
+        reference = read_def(args.reference)
+        held = reference_checks(failures, args.placed, args.reference, placed, reference, classes, settings)
+        for clock in ("core_clk", "cfg_clk"):
+            failures.check(len(lengths[clock]) == len(held["chains"][clock]),
+                           f"{len(lengths[clock])} chains on {clock}, the reference has {len(held['chains'][clock])}")
+        reference_share = utilization(reference, sizes, outline)
+
     print(f"outline {outline['width']:.3f} x {outline['height']:.3f} um, notch corner "
           f"({outline['notch_x']:.3f}, {outline['notch_y']:.3f}), L core {outline['core_area']:.1f} um2")
-    print(f"utilization of the L: {100 * floorplan_share:.2f}% at the floorplan (band {100 * (target - band):.0f}% "
-          f"to {100 * (target + band):.0f}%), {100 * placed_share:.2f}% placed")
+    if args.reference:
+        print(f"utilization of the L: {100 * floorplan_share:.2f}% at the floorplan, {100 * placed_share:.2f}% placed, "
+              f"{100 * reference_share:.2f}% in the reference (not held to a band)")
+        print(f"reference {args.reference}: {held['pins']} pins compared by shape ({held['signal_pins']} signal pins "
+              f"in order on {held['edges']} edges), {held['macros']} macros of which {held['moved']} moved, "
+              f"chains core_clk {held['chains']['core_clk']}, cfg_clk {held['chains']['cfg_clk']}")
+    else:
+        print(f"utilization of the L: {100 * floorplan_share:.2f}% at the floorplan (band {100 * (target - band):.0f}% "
+              f"to {100 * (target + band):.0f}%), {100 * placed_share:.2f}% placed")
     print(f"scan chains: core_clk {lengths['core_clk']}, cfg_clk {lengths['cfg_clk']}")
     for item in failures.items:
         print(f"FAIL {item}")

@@ -43,13 +43,33 @@ def read_table(path):
     return flops, srams, faults
 
 
+def read_reference_means(path, clock):
+    """Mean flop arrival of one clock at each corner, from the first table of an earlier report."""
+    means = {}
+    lines = path.read_text().splitlines()
+    for line in lines[1:]:
+        if not line.strip():
+            break
+        words = line.split()
+        if len(words) >= 4 and words[0] in CORNERS and words[1] == clock:
+            means[words[0]] = float(words[3])
+    return means
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("tables", nargs="+", help="CORNER=PATH, one for each of SS, TT and FF")
     parser.add_argument("--port-limit-ps", type=float, default=30.0,
                         help="largest distance of a port register from its clock's mean arrival")
     parser.add_argument("--output", type=pathlib.Path, help="also write the report here")
+    parser.add_argument("--reference", type=pathlib.Path,
+                        help="earlier report whose mean insertion delay this layout must keep")
+    parser.add_argument("--reference-clock", default="core_clk", help="clock whose mean is compared")
+    parser.add_argument("--reference-limit-ps", type=float,
+                        help="largest difference from the reference's mean at any corner")
     args = parser.parse_args()
+    if (args.reference is None) != (args.reference_limit_ps is None):
+        parser.error("--reference and --reference-limit-ps go together")
 
     tables = {}
     for entry in args.tables:
@@ -65,6 +85,7 @@ def main():
     sram_lines = [f"{'corner':6} {'clock':9} {'SRAM pins':>9} {'min':>6} {'max':>6} {'lead on mean':>12}"]
     failures = [f"{corner}: no table given" for corner in CORNERS if corner not in tables]
     registers = {}
+    means = {}
     for corner, path in tables.items():
         if not path.is_file():
             failures.append(f"{corner}: no arrival table at {path}")
@@ -78,6 +99,7 @@ def main():
         for clock, pins in sorted(flops.items()):
             arrivals = [arrival for _, arrival, _ in pins]
             mean = statistics.fmean(arrivals)
+            means[(corner, clock)] = mean
             ports = [(abs(arrival - mean), pin) for pin, arrival, port in pins if port]
             if not ports:
                 failures.append(f"{corner} {clock}: no register on a port path")
@@ -99,6 +121,31 @@ def main():
         failures.append(f"the corners' tables hold different registers: {registers}")
 
     text = "\n".join(lines) + "\n\n" + "\n".join(sram_lines) + "\n"
+
+    # Insertion delay held to an earlier layout's, which the chip is balanced to
+    if args.reference is not None:
+        clock = args.reference_clock
+        reference_lines = [f"{'corner':6} {'clock':9} {'mean':>6} {'reference':>9} {'difference':>10}  "
+                           f"reference {args.reference}"]
+        reference = read_reference_means(args.reference, clock) if args.reference.is_file() else None
+        if reference is None:
+            failures.append(f"no reference report at {args.reference}")
+        else:
+            for corner in CORNERS:
+                if corner not in reference:
+                    failures.append(f"{corner} {clock}: the reference report has no mean")
+                    continue
+                if (corner, clock) not in means:
+                    failures.append(f"{corner} {clock}: no mean to compare with the reference")
+                    continue
+                difference = means[(corner, clock)] - reference[corner]
+                reference_lines.append(f"{corner:6} {clock:9} {means[(corner, clock)]:6.1f} {reference[corner]:9.1f} "
+                                       f"{difference:+10.1f}")
+                if abs(difference) > args.reference_limit_ps:
+                    failures.append(f"{corner} {clock}: mean insertion {means[(corner, clock)]:.1f} ps lies "
+                                    f"{difference:+.1f} ps from the reference's {reference[corner]:.1f} ps, "
+                                    f"over {args.reference_limit_ps:g} ps")
+        text += "\n" + "\n".join(reference_lines) + "\n"
     text += "".join(f"FAIL {failure}\n" for failure in failures)
     print(text, end="")
     if args.output:
