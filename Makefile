@@ -45,6 +45,8 @@ CELL_LEFS := $(foreach vt,$(VT_LIST),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(v
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
+# Synthesis reads its constraints only from their own folder
+SYNTH_SDC_FILE ?= $(FUNC_SDC)
 
 FLOW ?= flow
 # Further inputs of the floorplan, such as a layout whose pins it copies
@@ -115,12 +117,13 @@ picture: $(PLACE_DIR)/place.png
 
 # Synthesis
 $(SYNTH_DIR)/inputs.stamp: FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(SYNTH_SS_LIBS) --word "LANES=$(LANES)" --word "$(SYNTH_VT_LIST)"
+	@$(PYTHON) scripts/stamp.py $@ $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(SYNTH_SS_LIBS) --word "LANES=$(LANES)" --word "$(SYNTH_VT_LIST)" \
+	    $(if $(filter-out $(FUNC_SDC),$(SYNTH_SDC_FILE)),--word "SDC=$(SYNTH_SDC_FILE)")
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
 	SYNTH_DIR=$(SYNTH_DIR) SYNTH_LIBS="$(SYNTH_SS_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" \
-	    RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
+	    RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC_FILE) \
 	    $(call MEASURE,$(SYNTH_DIR)) $(RUN_SYNTHESIS) 2>&1 | tee $(SYNTH_DIR)/log.txt
 	$(PYTHON) scripts/cell_counts.py $@ $(foreach lib,$(SS_LIBS),--lib $(lib)) > $(SYNTH_DIR)/unit_cells.txt
 

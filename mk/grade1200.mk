@@ -71,7 +71,7 @@ g1200-flow: $(G1200_FLOW)/copied.txt
 # SLVT. The bench runs of the own checks use the grade's clock.
 G1200_VARIABLES = BUILD=$(G1200_DIR) FLOW=$(G1200_FLOW) RTL="$(G1200_RTL)" \
     FUNC_SDC=grades/1200/constraints/func.sdc SHIFT_SDC=grades/1200/constraints/shift.sdc \
-    SDC_FILES="$(G1200_SDC_FILES)" VT_LIST="LVT SLVT" SYNTH_VT_LIST=LVT \
+    SDC_FILES="$(G1200_SDC_FILES)" SYNTH_SDC_FILE=$(G1200_DIR)/constraints/func.sdc VT_LIST="LVT SLVT" SYNTH_VT_LIST=LVT \
     SYNTH_SCRIPT=$(G1200_SYNTH_SCRIPT) BENCH_PERIOD_NS=$(G1200_PERIOD_NS) CHECK_BENCH=$(G1200_SRC)/tb/gironde_smu_tb.sv \
     G1200_RELEASE_DEF=$(abspath $(G1200_RELEASE_DEF)) FLOORPLAN_INPUTS=$(abspath $(G1200_RELEASE_DEF))
 G1200_MAKE = $(MAKE) $(G1200_VARIABLES)
@@ -79,7 +79,7 @@ G1200_MAKE = $(MAKE) $(G1200_VARIABLES)
 export G1200_RELEASE_DEF
 
 .PHONY: g1200-synth g1200-floorplan g1200-place g1200-cts g1200-global-route g1200-route g1200 g1200-early
-g1200-synth: g1200-source
+g1200-synth: g1200-source g1200-flow
 	$(G1200_MAKE) synth
 
 g1200-floorplan: g1200-source g1200-flow $(G1200_RELEASE_DEF)
@@ -115,7 +115,7 @@ g1200-place-power: g1200-place
 G1200_TRIAL_DIR := $(BUILD)/g1200-trial
 G1200_TRIAL_VARIABLES = BUILD=$(G1200_TRIAL_DIR) FLOW=flow RTL="$(patsubst rtl/%,$(G1200_TRIAL_DIR)/src/rtl/%,$(RTL))" \
     FUNC_SDC=grades/1200/constraints/func.sdc SHIFT_SDC=grades/1200/constraints/shift.sdc \
-    SDC_FILES="$(G1200_SDC_FILES)" VT_LIST=LVT BENCH_PERIOD_NS=$(G1200_PERIOD_NS) \
+    SDC_FILES="$(G1200_SDC_FILES)" SYNTH_SDC_FILE=$(G1200_DIR)/constraints/func.sdc VT_LIST=LVT BENCH_PERIOD_NS=$(G1200_PERIOD_NS) \
     CHECK_BENCH=$(G1200_TRIAL_DIR)/src/tb/gironde_smu_tb.sv G1200_ANALYSIS_FLOW=$(G1200_FLOW) \
     G1200_RELEASE_DB=$(abspath $(ECO1_FINAL_DB))
 
@@ -139,7 +139,7 @@ g1200-trial-analysis: $(PLACE_DB)
 	STAGE_DIR=$(TRIAL_ANALYSIS)/place DB=$(PLACE_DB) SDC=$(FUNC_SDC) LIBS="$(SS_LIBS)" CELL_LEFS="$(CELL_LEFS)" \
 	    $(call RUN_LAYOUT,$(G1200_ANALYSIS_FLOW)/endpoint_slack.tcl) > $(TRIAL_ANALYSIS)/place/log.txt 2>&1
 	$(PYTHON) scripts/rank_endpoints.py --reference $(TRIAL_ANALYSIS)/release11/endpoint_slack.txt \
-	    --trial $(TRIAL_ANALYSIS)/place/endpoint_slack.txt --bound 168 --top 60 | tee $(TRIAL_ANALYSIS)/ranked.txt
+	    --trial $(TRIAL_ANALYSIS)/place/endpoint_slack.txt --bound 168 --watch 40 --top 60 | tee $(TRIAL_ANALYSIS)/ranked.txt
 	STAGE_DIR=$(TRIAL_ANALYSIS)/repair DEF=$(PLACE_DEF) SDC=$(FUNC_SDC) LIBS="$(TRIAL_SLVT_LIBS)" CELL_LEFS="$(TRIAL_SLVT_LEFS)" \
 	    $(call RUN_LAYOUT,$(G1200_ANALYSIS_FLOW)/trial_repair.tcl) > $(TRIAL_ANALYSIS)/repair/log.txt 2>&1
 	grep -E '^(before|after) repair' $(TRIAL_ANALYSIS)/repair/log.txt
@@ -165,3 +165,10 @@ g1200-ir-plan-stages:
 
 # Bench, record and own checks of the grade
 include mk/grade1200_checks.mk
+
+# The grade's routed block, small enough for the README
+G1200_CELL_LEFS = $(foreach vt,LVT SLVT,$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef) \
+    $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+runs/layout-g1200.png: $(G1200_DIR)/final/$(TOP).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=0.3 TECH_LEF=$(TECH_LEF) CELL_LEFS="$(G1200_CELL_LEFS)" \
+	    openroad -no_init -exit flow/picture.tcl > $(G1200_DIR)/picture.log 2>&1

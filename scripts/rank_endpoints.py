@@ -54,6 +54,8 @@ def main():
     parser.add_argument("--trial", required=True, help="endpoint report of the trial")
     parser.add_argument("--bound", type=float, required=True, help="reference slack bound, ps")
     parser.add_argument("--top", type=int, default=40, help="groups to list")
+    parser.add_argument("--watch", type=float, default=0.0,
+                        help="trial slack, ps, under which endpoints outside the reference's set are listed too")
     args = parser.parse_args()
 
     reference, faults = read_report(args.reference)
@@ -88,13 +90,14 @@ def main():
 
     others = {}
     for pin, (path_group, slack) in trial.items():
-        if slack >= 0 or pin in chosen:
+        if slack >= args.watch or pin in chosen:
             continue
         name = endpoint_group(pin)
         entry = others.setdefault(name, {"group": path_group, "count": 0, "trial": slack})
         entry["count"] += 1
         entry["trial"] = min(entry["trial"], slack)
-    print(f"failing in the trial outside those endpoints: {sum(entry['count'] for entry in others.values())} endpoints")
+    print(f"under {args.watch:g} ps in the trial outside those endpoints: "
+          f"{sum(entry['count'] for entry in others.values())} endpoints")
     for name, entry in sorted(others.items(), key=lambda item: item[1]["trial"]):
         print(f"{entry['trial']:9.1f} {'':12s} {entry['count']:5d}  {entry['group']:10s}  {name}")
 

@@ -1,29 +1,21 @@
 # Clock tree stage of speed grade 1200
-# Release 1.1's stage runs first, with SLVT open to it, since with SLVT barred the tree
-# builder made a tree two levels deeper and 30 ps later than release 1.1's. The registers
-# that rsv_ready enables sit in rows at their pins near the clock root, so the tree clocks
-# them before its mean, and the input's fixed 550 ps budget counts from that mean. Their
-# leaf nets get buffers until they are clocked just after the mean, and the repair runs
-# again, with SLVT only for what LVT leaves.
-set slvt_in_repair 1
+# Release 1.1's stage runs first, with LVT cells. The registers that rsv_ready enables sit in
+# rows at their pins near the clock root, so the tree may clock them before its mean, while
+# the input's fixed 550 ps budget counts from that mean. Leaf nets of such registers that
+# miss get buffers until they are clocked just after the mean, and the repair runs again,
+# with SLVT only for what LVT leaves.
+
+# The tree builder alone sees the SLVT libraries: with them barred it built a tree two levels
+# deeper and 30 ps later than release 1.1's, though it places only the LVT buffers it is given
+rename clock_tree_synthesis build_clock_tree
+proc clock_tree_synthesis {args} {
+    unset_dont_use $::slvt_cells
+    set_dont_use [lsearch -all -inline -not -exact $::dont_use $::slvt_cells]
+    build_clock_tree {*}$args
+    set_dont_use $::slvt_cells
+}
 source [file join [file dirname [info script]] release_cts.tcl]
 source [file join $flow slvt.tcl]
-
-# Every SLVT cell off the clock network goes back to LVT, and the repair below puts SLVT
-# back only where LVT falls short
-set restored 0
-foreach inst [$block getInsts] {
-    set name [[$inst getMaster] getName]
-    if {![string match $slvt_cells $name] || [string match ICG* $name]} continue
-    set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
-    if {$output ne "" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} continue
-    set twin [$db findMaster [regsub {_SL$} $name _L]]
-    if {$twin eq "NULL"} { error "$name has no LVT twin" }
-    $inst swapMaster $twin
-    incr restored
-}
-close_slvt
-puts "cells restored to LVT after the tree: $restored"
 
 # The chip balances its tree to release 1.1's insertion delay, so a buffer at the root
 # makes up what this tree lacks of it
@@ -93,6 +85,9 @@ repair_timing -setup -setup_margin $setup_margin -skip_remap -skip_vt_swap
 open_slvt
 repair_timing -setup -setup_margin $setup_margin -skip_remap
 close_slvt
+
+# SLVT cells on paths with slack to spare go back to LVT
+repair_timing -recover_power 100 -skip_size_down -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

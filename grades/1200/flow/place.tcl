@@ -54,6 +54,9 @@ report_worst_slack -max -digits 1
 open_slvt
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 close_slvt
+
+# SLVT cells on paths with slack to spare go back to LVT
+repair_timing -recover_power 100 -skip_size_down -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 foreach entry $port_registers {

@@ -6,6 +6,11 @@ if {![info exists slvt_in_repair]} {
     lappend dont_use $slvt_cells
 }
 
+# Clock gates stay LVT in every repair: their clock pins switch every cycle, gated or not,
+# and with 635 of them in SLVT the idle ratio rose to 15.3%
+set slvt_barred {ICG*_ASAP7_75t_SL}
+lappend dont_use {*}$slvt_barred
+
 # Port registers of the resolve link sit in rows along their pins on the south edge, since
 # rsv_ready reaches their enables in the same cycle with 550 ps of its 832 ps spent outside
 set port_register_ports {rsv_*}

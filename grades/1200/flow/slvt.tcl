@@ -1,8 +1,8 @@
 # SLVT for one repair pass
 proc open_slvt {} {
-    upvar #0 dont_use dont_use slvt_cells slvt_cells
+    upvar #0 dont_use dont_use slvt_cells slvt_cells slvt_barred slvt_barred
     unset_dont_use $slvt_cells
-    set_dont_use [lsearch -all -inline -not -exact $dont_use $slvt_cells]
+    set_dont_use [concat [lsearch -all -inline -not -exact $dont_use $slvt_cells] $slvt_barred]
 }
 
 proc close_slvt {} {
