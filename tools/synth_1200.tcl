@@ -27,8 +27,8 @@ set_clock_gating -cells ICGx1_ASAP7_75t_L
 # Port budgets count from the mean clock arrival at the registers, so the tree's insertion
 # delay cancels on port paths, and a zero latency figure keeps the estimate from charging
 # it. A further 5% late derate leaves room for the clock tree and routing. The grade aims
-# at 93% of its period, since the clock tree's derates and the fan-out of rsv_ready took
-# about 60 ps more than the estimate from the port paths at 832 ps.
+# at 93% of its period: at the full period the ports behind rsv_ready needed clock lag after
+# the tree and kept 1.7 ps, and at 93% they kept 24.7 ps with none, for 2% more cells.
 set_layout_estimate -figures {latency 0 derate 0.05 aim 0.93}
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
