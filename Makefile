@@ -97,7 +97,9 @@ FLOW_SCRIPTS_GLOBAL_ROUTE := $(FLOW)/settings.tcl $(FLOW)/read_design.tcl $(FLOW
 FLOW_SCRIPTS_ROUTE := $(FLOW)/settings.tcl $(FLOW)/read_design.tcl $(FLOW)/strict_sdc.tcl $(FLOW)/corner_slack.tcl $(FLOW)/pin_access.tcl $(FLOW)/route.tcl
 FLOW_SCRIPTS_ECO := $(FLOW)/settings.tcl $(FLOW)/read_design.tcl $(FLOW)/strict_sdc.tcl $(FLOW)/corner_slack.tcl $(FLOW)/pin_access.tcl $(FLOW)/eco.tcl $(FLOW)/eco_timing.tcl
 # A speed grade's copy may hold release scripts that its own scripts run first
-FLOW_SCRIPTS_RELEASE := $(sort $(wildcard $(FLOW)/release_*.tcl))
+release_twins = $(wildcard $(foreach script,$(1),$(dir $(script))release_$(notdir $(script))))
+# and scripts of its own that several stages read
+FLOW_SCRIPTS_SHARED ?=
 
 export THREADS LANES PLATFORM_DIR TECH_LEF
 
@@ -129,7 +131,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
 
 # Floorplan: outline, macros, pins, taps, power grid and scan flops
 $(FLOORPLAN_DIR)/inputs.stamp: $(SYNTH_NETLIST) FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(SYNTH_NETLIST) $(FLOW_SCRIPTS_FLOORPLAN) $(FLOW_SCRIPTS_RELEASE) $(SDC_FILES) $(SS_LIBS) $(CELL_LEFS) $(FLOORPLAN_INPUTS)
+	@$(PYTHON) scripts/stamp.py $@ $(SYNTH_NETLIST) $(FLOW_SCRIPTS_FLOORPLAN) $(call release_twins,$(FLOW_SCRIPTS_FLOORPLAN)) $(FLOW_SCRIPTS_SHARED) $(SDC_FILES) $(SS_LIBS) $(CELL_LEFS) $(FLOORPLAN_INPUTS)
 
 $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.stamp
 	STAGE_DIR=$(FLOORPLAN_DIR) NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) LIBS="$(SS_LIBS)" CELL_LEFS="$(CELL_LEFS)" \
@@ -137,7 +139,7 @@ $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.stamp
 
 # Placement
 $(PLACE_DIR)/inputs.stamp: $(FLOORPLAN_DB) FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(FLOORPLAN_DB) $(FLOW_SCRIPTS_PLACE) $(FLOW_SCRIPTS_RELEASE) $(SDC_FILES) $(SS_LIBS) $(CELL_LEFS)
+	@$(PYTHON) scripts/stamp.py $@ $(FLOORPLAN_DB) $(FLOW_SCRIPTS_PLACE) $(call release_twins,$(FLOW_SCRIPTS_PLACE)) $(FLOW_SCRIPTS_SHARED) $(SDC_FILES) $(SS_LIBS) $(CELL_LEFS)
 
 $(PLACE_DB): $(PLACE_DIR)/inputs.stamp
 	STAGE_DIR=$(PLACE_DIR) FLOORPLAN_DB=$(FLOORPLAN_DB) SDC=$(FUNC_SDC) LIBS="$(SS_LIBS)" CELL_LEFS="$(CELL_LEFS)" \
@@ -149,7 +151,7 @@ $(PLACE_DEF) $(PLACE_NETLIST): $(PLACE_DB)
 
 # Clock tree, then setup and hold repair at SS and FF
 $(CTS_DIR)/inputs.stamp: $(PLACE_DB) FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(PLACE_DB) $(FLOW_SCRIPTS_CTS) $(FLOW_SCRIPTS_RELEASE) $(SDC_FILES) $(SS_LIBS) $(FF_LIBS) $(CELL_LEFS)
+	@$(PYTHON) scripts/stamp.py $@ $(PLACE_DB) $(FLOW_SCRIPTS_CTS) $(call release_twins,$(FLOW_SCRIPTS_CTS)) $(FLOW_SCRIPTS_SHARED) $(SDC_FILES) $(SS_LIBS) $(FF_LIBS) $(CELL_LEFS)
 
 $(CTS_DB): $(CTS_DIR)/inputs.stamp
 	STAGE_DIR=$(CTS_DIR) PLACE_DB=$(PLACE_DB) SDC=$(FUNC_SDC) LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" CELL_LEFS="$(CELL_LEFS)" \
@@ -157,7 +159,7 @@ $(CTS_DB): $(CTS_DIR)/inputs.stamp
 
 # Global route, judged for overflow before the detailed route starts
 $(GLOBAL_ROUTE_DIR)/inputs.stamp: $(CTS_DB) FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(CTS_DB) $(FLOW_SCRIPTS_GLOBAL_ROUTE) $(FLOW_SCRIPTS_RELEASE) $(SDC_FILES) $(SS_LIBS) $(FF_LIBS) $(CELL_LEFS)
+	@$(PYTHON) scripts/stamp.py $@ $(CTS_DB) $(FLOW_SCRIPTS_GLOBAL_ROUTE) $(call release_twins,$(FLOW_SCRIPTS_GLOBAL_ROUTE)) $(FLOW_SCRIPTS_SHARED) $(SDC_FILES) $(SS_LIBS) $(FF_LIBS) $(CELL_LEFS)
 
 $(GLOBAL_ROUTE_DB): $(GLOBAL_ROUTE_DIR)/inputs.stamp
 	STAGE_DIR=$(GLOBAL_ROUTE_DIR) CTS_DB=$(CTS_DB) SDC=$(FUNC_SDC) LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" CELL_LEFS="$(CELL_LEFS)" \
@@ -165,7 +167,7 @@ $(GLOBAL_ROUTE_DB): $(GLOBAL_ROUTE_DIR)/inputs.stamp
 
 # Detailed route and filler cells
 $(ROUTE_DIR)/inputs.stamp: $(GLOBAL_ROUTE_DB) FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(GLOBAL_ROUTE_DB) $(FLOW_SCRIPTS_ROUTE) $(FLOW_SCRIPTS_RELEASE) $(SDC_FILES) $(SS_LIBS) $(FF_LIBS) $(CELL_LEFS)
+	@$(PYTHON) scripts/stamp.py $@ $(GLOBAL_ROUTE_DB) $(FLOW_SCRIPTS_ROUTE) $(call release_twins,$(FLOW_SCRIPTS_ROUTE)) $(FLOW_SCRIPTS_SHARED) $(SDC_FILES) $(SS_LIBS) $(FF_LIBS) $(CELL_LEFS)
 
 $(ROUTE_DB): $(ROUTE_DIR)/inputs.stamp
 	STAGE_DIR=$(ROUTE_DIR) GLOBAL_ROUTE_DB=$(GLOBAL_ROUTE_DB) SDC=$(FUNC_SDC) LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" CELL_LEFS="$(CELL_LEFS)" \
@@ -176,7 +178,7 @@ $(ROUTE_DB): $(ROUTE_DIR)/inputs.stamp
 # never on the sign-off's files or on a date.
 ifndef SIGNED_OFF
 $(FINAL_DIR)/inputs.stamp: $(ROUTE_DB) FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(ROUTE_DB) $(FLOW_SCRIPTS_ECO) $(FLOW_SCRIPTS_RELEASE) $(SDC_FILES) $(SS_LIBS) $(FF_LIBS) $(CELL_LEFS)
+	@$(PYTHON) scripts/stamp.py $@ $(ROUTE_DB) $(FLOW_SCRIPTS_ECO) $(call release_twins,$(FLOW_SCRIPTS_ECO)) $(FLOW_SCRIPTS_SHARED) $(SDC_FILES) $(SS_LIBS) $(FF_LIBS) $(CELL_LEFS)
 
 $(FINAL_DB): $(FINAL_DIR)/inputs.stamp
 	STAGE_DIR=$(FINAL_DIR) ROUTE_DB=$(ROUTE_DB) TOP=$(TOP) SDC=$(FUNC_SDC) LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" \

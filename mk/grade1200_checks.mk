@@ -29,8 +29,14 @@ include tools/g1200.mk
 # from release 1.1's at any corner.
 G1200_INSERTION_LIMIT_PS := 10
 G1200_RELEASE_CLOCK_REPORT := $(ECO1_DIR)/clocks/report.txt
+# The read-back allows the model 35 ps of pessimism on an output, where the release allows
+# 25: the last flop of scan chain 0 sits beside the budget's reference register and shares
+# its clock path down to the leaf, a reconvergence credit of 28.8 ps at SS that a timing
+# model cannot take.
+G1200_READBACK_PESSIMISM := 35
 G1200_LAYOUT = SIGNED_OFF=1 CLOCK_REPORT_FLAGS="--reference $(G1200_RELEASE_CLOCK_REPORT) \
-    --reference-clock core_clk --reference-limit-ps $(G1200_INSERTION_LIMIT_PS)"
+    --reference-clock core_clk --reference-limit-ps $(G1200_INSERTION_LIMIT_PS)" \
+    READBACK_PESSIMISM=$(G1200_READBACK_PESSIMISM)
 
 .PHONY: g1200-views g1200-clock-report g1200-checks g1200-readback g1200-check-floorplan
 
