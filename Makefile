@@ -355,7 +355,7 @@ ci-flow:
 
 .PHONY: ci
 # Every step runs, and the summary counts them; any failure fails the whole run
-CI_STEPS := model-test function ci-flow eco1-model-test eco1-bench g1200-bench
+CI_STEPS := model-test convert-test function ci-flow eco1-model-test eco1-bench g1200-bench
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -55,3 +55,33 @@ MUTANT_PROOF_DIR := $(BUILD)/mutant-proofs
 mutant-proofs:
 	$(PYTHON) scripts/prove_mutants.py --rtl rtl --cases tests/cases/mutant_proofs.json \
 	    --out $(MUTANT_PROOF_DIR) --jobs $(PROOF_JOBS)
+
+# FP32 to D16 converter alone, against the reference model's vectors
+.PHONY: convert-test convert-test-mutant
+
+CONVERT_DIR := $(BUILD)/convert
+CONVERT_RTL := rtl/smu_d16_convert.sv
+CONVERT_HARNESS := tests/convert/convert_harness.sv
+CONVERT_VECTORS := tests/cases/d16_convert.vec
+
+convert-test:
+	$(PYTHON) scripts/d16_vectors.py --check --output $(CONVERT_VECTORS)
+	@mkdir -p $(CONVERT_DIR)
+	printf '%s\n' $(CONVERT_RTL) $(CONVERT_HARNESS) > $(CONVERT_DIR)/rtl.f
+	$(call SIMULATE_RTL,$(CONVERT_DIR)/rtl.f,convert_harness,+vectors=$(CONVERT_VECTORS)) > $(CONVERT_DIR)/rtl.log 2>&1 \
+	    || { tail -n 25 $(CONVERT_DIR)/rtl.log; exit 1; }
+	grep -x 'CONVERT PASS' $(CONVERT_DIR)/rtl.log
+
+# Mutant 30 of the sign-off's draw on speed grade 1200 (bit 6 of the exponent stuck at 1 in
+# the NaN compare only) survives the testbench. The target passes only when the harness
+# reports mismatches on that copy, and a copy that does not compile counts as a failure.
+CONVERT_MUTANT_DIR := $(CONVERT_DIR)/mutant30
+
+convert-test-mutant:
+	@mkdir -p $(CONVERT_MUTANT_DIR)
+	sed "s/(exponent == 8'hFF)/((exponent | 8'h40) == 8'hFF)/" $(CONVERT_RTL) > $(CONVERT_MUTANT_DIR)/smu_d16_convert.sv
+	test "$$(diff $(CONVERT_RTL) $(CONVERT_MUTANT_DIR)/smu_d16_convert.sv | grep -c '^>')" = 1
+	printf '%s\n' $(CONVERT_MUTANT_DIR)/smu_d16_convert.sv $(CONVERT_HARNESS) > $(CONVERT_MUTANT_DIR)/rtl.f
+	! $(call SIMULATE_RTL,$(CONVERT_MUTANT_DIR)/rtl.f,convert_harness,+vectors=$(CONVERT_VECTORS)) > $(CONVERT_MUTANT_DIR)/rtl.log 2>&1
+	! grep -q 'CONVERT PASS' $(CONVERT_MUTANT_DIR)/rtl.log
+	grep 'CONVERT FAIL' $(CONVERT_MUTANT_DIR)/rtl.log

@@ -117,6 +117,7 @@ run (`ci-3`).
 | `make ci` | everything CI runs |
 | `make model` | the two Murphi models and their broken variants (needs `rumur`; not in CI) |
 | `make model-test` | the reference model's unit tests, and the committed cases against their generator |
+| `make convert-test`, `convert-test-mutant` | the FP32 to D16 converter alone against 3,202 vectors from the reference model (under a second); the second target passes only when the harness fails on a copy with mutant 30 of speed grade 1200's draw, which the testbench cannot catch |
 | `make bench`, `make function` | the testbench's twelve runs, then coverage and mutants, by the sign-off command |
 | `make mutant-proofs`, `eco1-mutant-proofs` | the surviving mutants proved equal to the design, and controls that must differ, on release 1.0's or the patched RTL (Yosys and ABC; about ten minutes on six jobs; not in CI) |
 | `make synth`, `floorplan`, `place` | flow stages; each saves its database and reruns only when its inputs' content changes |
