@@ -252,3 +252,75 @@ operation, at limits and mode changes, and against the budgets. The ECO's run re
      - ``test=registers`` and ``test=random`` on the patched RTL; the release bench on the
        patched RTL fails there as expected (``register 1 back read 00000f73, expected
        00000f71``, in ``eco1-try2``)
+
+Speed grade 1200
+================
+
+The speed grade's plan was reviewed once, after release 1.1, against the requirements, the
+grade's limits and the released design's figures. The grade's run records
+(``runs/g1200-trial.rst``, ``runs/g1200-layout.rst``, ``runs/g1200.rst``) give the figures
+behind the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The IR forecast scaled only the cells and the 24 mW of the macros. The SRAM views' own
+       clock power grows with the clock too, so the grade draws about 80 mW, where release
+       1.1's 2.67% scales to about 3.0%.
+     - high
+     - The grid is planned for 80.5 mW (16.5 mW of cells, 8 mW on each SRAM) and judged by an
+       IR estimate at the floorplan and at placement. M7 straps repeat every 10.8 um instead
+       of 21.6 um; the M9 supply pins stay where they are.
+     - ``g1200-trial-2``: release 1.1's grid drops 3.26% at the floorplan and 3.27% at
+       placement at 80.5 mW. ``make g1200-ir-plan``: the grade's grid 1.74% (VDD) and 1.78%
+       (VSS) at both. The sign-off's ``ir`` on the grade: 1.40% and 1.30% at 80.7 mW
+   * - G2
+     - The port budgets stay in picoseconds, so the port paths lose the whole 168 ps:
+       ``rsv_ready`` into the resolve's output enables, ``scan_en`` to the SE pins,
+       ``core_rst_n`` into the reset logic and ``rsv_valid`` out. Registering ``rsv_ready``
+       or ``core_rst_n`` would change the ports' cycle behaviour.
+     - high
+     - The resolve's output registers sit in rows at their pins, registers behind
+       ``rsv_ready`` that the tree clocks early may get a buffer on their leaf net, and the
+       three inputs keep the repair's buffer trees (SLVT only after an LVT pass), checked at
+       placement and after the tree. ``rsv_ready`` keeps its same-cycle enable and no reset
+       is registered.
+     - Trial placement: +44.8, +45.3, +73.5, +112.2 ps. Grade block at SS
+       (``g1200-readback-1``): ``rsv_ready`` +43.9, ``scan_en`` +50.8, ``core_rst_n`` +67.7,
+       ``rsv_valid`` +89.5 ps. The locked bench's ``resolve``, ``core_reset`` and
+       ``cfg_reset`` runs pass at 832 ps
+   * - G3
+     - At ``+period_ns=0.833`` the bench's 1 ps precision runs the clock at 834 ps, and the
+       power windows hold 1,022 cycles where the power check expects 1,024.
+     - high
+     - The grade's period is 832 ps in the limits, the SDC and every bench run of the
+       grade's design description.
+     - The sign-off's bench on the grade: power windows 240.448 to 1,092.416 ns and 106.496
+       to 958.464 ns, 852 ns each, 1,024 cycles of 832 ps; the own power check's workload,
+       depth-only and idle runs on the same windows
+   * - G4
+     - The plan's stage budget scaled the 1.0 ns overhead with the period; about 250 ps of
+       clock-to-output, setup, uncertainty, derates and skew stay fixed, so 832 ps leaves
+       about 580 ps of logic.
+     - medium
+     - The trial ranks every endpoint with less than 168 ps of slack in release 1.1 before
+       any change is decided.
+     - ``runs/g1200-trial.rst``: 624 endpoints in 44 groups, none failing at placement; the
+       least slack in the tap weights (+29.3 ps); no RTL change
+   * - G5
+     - A new clock tree moves the insertion delay that the chip balances to (207, 152 and
+       121 ps at SS, TT and FF), and every port's slack in the chip with it.
+     - medium
+     - The grade's clock report fails when its mean ``core_clk`` insertion lies more than
+       10 ps from release 1.1's at any corner. A BUFx12f at the root makes up what the tree
+       lacks at SS.
+     - ``make g1200-clock-report``: 213.2, 156.5 and 124.7 ps against 208.0, 152.5 and
+       121.4 ps (+5.2, +4.0, +3.3). It failed on ``g1200-layout-3`` (-11.9 ps at SS) and on
+       a reference shifted by 12 ps

@@ -9,8 +9,80 @@ Gironde-SMU interface, and its floorplan and budgets are derived in Gironde-SMU 
 gives what the chip needs to place, power, clock, test and time the block.
 
 The figures come from the release run ``release-1``, a ``make signoff`` on a clean checkout of
-release 1.0, unless another run is named. The views were read back in ``handoff-readback-2``
+release 1.0, unless another run or release is named. The views were read back in ``handoff-readback-2``
 on the same layout.
+
+
+Release 1.2 (speed grade 1200)
+==============================
+
+Release 1.2 is release 1.1's function for the chip's faster part, whose core clock runs at
+1.2 GHz (832 ps) at the same SS corner. It is a new implementation in release 1.1's outline,
+and it drops into the chip in release 1.1's place: the LEF's 905 pins, signal and supply,
+are release 1.1's to the byte, and the mean ``core_clk`` insertion delay lies within 10 ps of
+release 1.1's at every corner. Its figures come from ``g1200-record-1``, the sign-off run that
+recorded the grade's configuration, from its own checks and clock report on the same layout,
+and from ``g1200-readback-1``, the read-back of its views.
+
+What changes:
+
+* ``core_clk`` runs at 832 ps in ``func``. ``cfg_clk`` stays at 4 ns, and scan shift at
+  100 MHz. Crossings between the two clocks are bounded to 832 ps. The Liberty views carry
+  no exception, and at 832 and 4,000 ps the clock edges no longer fall together as at 1.0 ns,
+  so the chip must bound the crossings from its own core and cfg clocks to 832 ps as well.
+  Without that, the parent reads ``scan_en`` into the ``cfg_clk`` flops against a 32 ps
+  window and fails by about 730 ps.
+* The GDS, netlist, Liberty, SPEF and SDC views are new, from ``make g1200-views`` in
+  ``build/g1200/views/`` under release 1.1's file names.
+* 6.20% of the logic cells (1,574 of 25,378) are SLVT. The GDS merge and the chip's
+  libraries need the kit's SLVT cells (``asap7sc7p5t_28_SL``) beside the LVT ones.
+* The block's own static drop is 1.40% on VDD (9.8 mV) and 1.30% on VSS at the workload's
+  80.7 mW, on a grid whose M7 straps repeat every 10.8 um. It leaves the chip's grid 1.60%
+  and 1.70% of the 3%, more than release 1.1 left.
+* The port paths keep their budgets in picoseconds, so their slack is the period's 168 ps
+  smaller. Through the block at SS: ``rsv_ready`` +43.9 ps, ``scan_en`` +50.8 ps,
+  ``core_rst_n`` +67.7 ps, ``rsv_valid`` +89.5 ps.
+
+What does not change: the function and registers (release 1.1's), the outline, the signal
+pins with their layers, shapes and order, the M9 supply pins, the port budgets, the resets,
+the nine scan chains (5,127 flops), and the integration rules of this note.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1 (``eco1-record-1``)
+     - Release 1.2 (``g1200-record-1``)
+   * - core clock period
+     - 1.0 ns
+     - 0.832 ns
+   * - setup slack at SS, ``func``
+     - +73.0 ps
+     - +29.2 ps
+   * - hold slack at FF
+     - +8.4 ps
+     - +9.9 ps
+   * - mean core clock insertion at SS, TT, FF (clock report)
+     - 208.0, 152.5, 121.4 ps
+     - 213.2, 156.5, 124.7 ps
+   * - furthest port register from the mean at SS (sign-off)
+     - 15.1 ps (limit 50)
+     - 22.3 ps (limit 41.6)
+   * - static IR drop on VDD, VSS
+     - 2.67%, 2.43%
+     - 1.40%, 1.30%
+   * - power in the workload (TT, macros included)
+     - 70.9 mW
+     - 80.7 mW
+   * - SLVT share of logic cells
+     - 0.00%
+     - 6.20%
+
+The read-back of the release 1.2 views through the parent netlist passed: input paths agree
+with the block, and output paths read up to 29.0 ps worse at SS and 15.6 ps at FF. The 29 ps
+is chain 0's ``scan_out[0]``, whose last flop shares its clock path down to the leaf with the
+budgets' reference register, a reconvergence credit that a timing model cannot take.
 
 
 Release 1.1

@@ -2,6 +2,92 @@
 Gironde-SMU releases
 ====================
 
+Release 1.2
+===========
+
+Release 1.2 is speed grade 1200: release 1.1's function for the chip's faster part, with
+the core clock at 832 ps (1.2 GHz) at the same corner. It is a second implementation in
+release 1.1's outline, with release 1.1's pins, pin order and M9 supply pins, and its mean
+clock insertion delay within 10 ps of release 1.1's at every corner, so it drops into the
+chip in release 1.1's place. Releases 1.0 and 1.1 are unchanged and still rebuild bit for
+bit. The grade is signed off as its own configuration, ``signoff/gironde_smu_1200.toml``,
+under the block's limits at 832 ps. The figures here come from ``g1200-record-1``, the run
+that recorded the grade's configuration, and from its own checks on the same layout; the
+release run is named in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Content
+   * - Sources
+     - Release 1.1's RTL (release 1.0's with ECO 1's patch). No timing patch was needed: no
+       endpoint group failed in the trial at 832 ps (``runs/g1200-trial.rst``).
+   * - Constraints
+     - ``grades/1200/constraints``: the release's constraints with the grade's clocks
+       (``core_clk`` at 832 ps, crossings bounded to 832 ps). Every port budget stays in
+       picoseconds.
+   * - Layout
+     - ``make g1200``: synthesis aimed at 93% of the period, pins copied from release 1.1's
+       layout, M7 straps every 10.8 um, the resolve's output registers in rows at their
+       pins, LVT repairs with SLVT only for what they leave, clock gates kept LVT, a root
+       buffer that brings the tree to release 1.1's insertion, and an ECO round on the
+       routed database (``runs/g1200-layout.rst``).
+   * - Views
+     - ``make g1200-views`` writes the views into ``build/g1200/views/`` under release 1.1's
+       names. ``make g1200-readback`` reads them back.
+   * - Documents
+     - The integration notes' release 1.2 section, the design review's findings G1 to G5,
+       and the run records ``g1200-trial``, ``g1200-layout`` and ``g1200``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 30 26
+
+   * - Target
+     - Measured in ``g1200-record-1``
+     - Specification
+   * - Setup at SS, ``func`` at 832 ps and ``shift``
+     - +29.2 ps
+     - met, every mode
+   * - Hold at SS and FF, every mode
+     - +9.9 ps (worst of both)
+     - met
+   * - Fragments per cycle, lookups per cycle
+     - 4.000, 3.000 (LANES = 3)
+     - 4, 1 per lane
+   * - Worst hit, accepted to result
+     - 10 cycles
+     - at most 10
+   * - SLVT share, flops behind clock gates
+     - 6.20%, 95.98%
+     - at most 25%, at least 90%
+   * - Idle and depth-only power
+     - 14.1% and 41.9% of full load (16.78 mW)
+     - at most 15% and 50%
+   * - Static IR drop (estimate)
+     - 1.40% on VDD, 1.30% on VSS at 80.7 mW
+     - at most 3% per rail
+   * - Cells
+     - 20,635 synthesized, 25,378 placed
+     - at most 40,000 synthesized
+   * - Mean ``core_clk`` insertion against release 1.1
+     - +5.2, +4.0, +3.3 ps at SS, TT, FF
+     - within 10 ps
+   * - Coverage, mutants
+     - 100% and 100%; 27 of 30 and 19 of 20
+     - 90%; 85% and 70%
+
+Known limits of release 1.2, beyond those of releases 1.1 and 1.0 below:
+
+* The idle power ratio has 0.9 points of margin (14.1% against 15%), and hold at FF 9.9 ps.
+* The Liberty views carry no crossing exception, and at 832 ps the core and cfg clock edges
+  no longer fall together, so the chip must bound the crossings itself (integration notes).
+* The model reads ``scan_out[0]`` up to 29 ps worse than the block at SS, a reconvergence
+  credit that the model cannot take.
+
+
 Release 1.1
 ===========
 
