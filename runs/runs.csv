@@ -50,3 +50,14 @@ ci-4,2026-12-20,ci,,,,,,,,".ci/run (make ci THREADS=8) on a clean clone of 1ad6d
 mutant-proofs-1,2026-12-20,proof,,,,,,,,"make mutant-proofs on release 1.0's RTL, six jobs: 11 of 11 cases as expected; mutants 3, 14, 29 (case mutant-28) and 96 proved equal to the design at their units' ports with scan_en at 0 (14 and 28 also with scan_en free); three controls and mutant 96 with scan_en toggled differ (runs/mutant-proofs.rst)"
 eco1-mutant-proofs-1,2026-12-20,proof,,,,,,,,"make eco1-mutant-proofs on the patched RTL, six jobs: 11 of 11 cases as expected; mutants 3, 14, 28 and 96 of ECO 1's draw proved equal to the patched design at their units' ports (runs/mutant-proofs.rst)"
 ci-5,2026-12-20,ci,,,,,,,,".ci/run (make ci THREADS=8) on a clean clone of 0f67782 with an empty home: 5 passed, 0 failed, about 13.5 min"
+g1200-trial-1,2026-12-20,place,-66.7,-2637.0,,,,,21278,"void: synthesis read only the grade's clocks (SDC-002), 901 port bits untimed, 569 clock gates; release scripts at 832 ps, LVT, four threads (runs/g1200-trial.rst)"
+g1200-trial-2,2026-12-20,place,19.7,0,,,,,20204,"make g1200-trial THREADS=4: release 1.1's sources and scripts at 832 ps with the whole SDC; no endpoint group fails; one repair with SLVT takes 4.16%; IR estimate 3.27% at 80.5 mW on release 1.1's grid (runs/g1200-trial.rst)"
+g1200-grid-b,2026-12-20,floorplan,,,,,,,,"IR estimate at 80.5 mW with M7 straps every 10.8 um: 1.74% VDD, 1.78% VSS (3.27%, 3.14% on release 1.1's grid; runs/g1200-layout.rst)"
+g1200-layout-2,2026-12-20,final,,,,,,,,"under-constrained synthesis, SLVT barred outside the grade's passes: tree two levels deeper, insertion +26.8/+20.3/+16.4 ps over release 1.1 (runs/g1200-layout.rst)"
+g1200-a100-1,2026-12-20,final,24.8,0,9.8,,,,20204,"release synthesis script at 832 ps: 7 lag buffers after the tree, +1.7 ps there (flow's timing)"
+g1200-a93-1,2026-12-20,final,38.1,0,9.5,,,,20643,"synthesis aimed at 93%: no lag, +24.7 ps after the tree; idle 15.3% with 635 SLVT clock gates (flow's timing)"
+g1200-layout-4,2026-12-20,final,32.6,0,10.0,0,,4058.3,20643,"clock gates LVT, SLVT recovered where slack allows: SLVT 6.20%, idle 14.1%, insertion +5.2/+4.0/+3.3 ps from release 1.1 (flow's timing; DEF 5587aae92b08)"
+g1200-signoff-2,2026-12-20,signoff,29.2,0,9.9,,0,4058.3,20635,"signoff run gironde_smu_1200 on g1200-layout-4: 29 passed, record failed (no rows yet); IR 1.40%/1.30% at 80.7 mW; mutants 27/30, 19/20 (runs/g1200.rst)"
+g1200-record-1,2026-12-20,signoff,29.2,0,9.9,,0,4058.3,20635,"make g1200-record: SIGNOFF PASS gironde_smu_1200, 29 passed, rows of runs/signoff.csv written (runs/g1200-record-1.txt)"
+g1200-readback-1,2026-12-20,handoff,,,,,,,,"make g1200-readback: READBACK PASS, outputs up to 29.0 ps (SS) / 15.6 ps (FF) pessimistic, LEF pins equal to release 1.1's"
+g1200-mutant-proofs-1,2026-12-20,proof,,,,,,,,"make g1200-mutant-proofs, four jobs: 11 of 11 cases as expected on the grade's RTL"

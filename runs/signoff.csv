@@ -19,6 +19,26 @@ gironde_smu,setup_slack_ns,0.075315
 gironde_smu,synth_cells,19470
 gironde_smu,timed_endpoints,29680
 gironde_smu,wire_length_um,200319
+gironde_smu_1200,bench_fragments_per_cycle,4
+gironde_smu_1200,bench_hit_latency_max_cycles,10
+gironde_smu_1200,bench_lanes,3
+gironde_smu_1200,bench_lookups_per_cycle,3
+gironde_smu_1200,bench_power_end_ns,1092.42
+gironde_smu_1200,bench_power_start_ns,240.448
+gironde_smu_1200,cell_area_um2,4058.26
+gironde_smu_1200,core_area_um2,17739.9
+gironde_smu_1200,die_area_um2,18943.4
+gironde_smu_1200,excepted_endpoints,916
+gironde_smu_1200,exceptions,5
+gironde_smu_1200,hold_slack_ns,0.009877
+gironde_smu_1200,lookups_per_lane_cycle,1
+gironde_smu_1200,max_delays_ns,0.832
+gironde_smu_1200,period_ns,0.832
+gironde_smu_1200,power_mw,80.6842
+gironde_smu_1200,setup_slack_ns,0.029239
+gironde_smu_1200,synth_cells,20635
+gironde_smu_1200,timed_endpoints,29685
+gironde_smu_1200,wire_length_um,203312
 gironde_smu_eco1,bench_fragments_per_cycle,4
 gironde_smu_eco1,bench_hit_latency_max_cycles,10
 gironde_smu_eco1,bench_lanes,3
