@@ -7,56 +7,116 @@ memory fabric. Its compare sampler takes shadow lookups from the texture pipe, r
 from a direct-mapped cache of the shadow map (four single-port banks), compares them with the
 lookup's reference and returns the exact bilinear visibility. The block is one flat level in
 ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with eight SRAM macros and an L-shaped outline, built with
-three sampler lanes (`LANES = 3`).
+three sampler lanes (`LANES = 3`), and as speed grade 1200 at 1.2 GHz for the chip's faster
+part.
 
 <img src="runs/layout-eco1.png" alt="Routed layout of the L-shaped block, release 1.1" width="420">
+<img src="runs/layout-g1200.png" alt="Routed layout of speed grade 1200, release 1.2" width="420">
 
 Release 1.1 adds the GREATER and GEQUAL depth functions (`control[1:0]`, for a reversed depth
-buffer) to release 1.0 as a functional ECO on the released layout. Both releases are signed
-off at `SIGNOFF PASS` with the release bars, and one `make signoff` rebuilds and signs off both.
+buffer) to release 1.0 as a functional ECO on the released layout. Release 1.2 is speed grade
+1200: release 1.1's function implemented anew at a core period of 832 ps, in release 1.1's
+outline and pins, for the chip's faster part. The three are signed off as their own
+configurations, and one `make signoff` rebuilds and signs off all three with the release bars.
 
 | release | what it is | run behind it | commit |
 |---|---|---|---|
-| 1.0 | the block as released, rebuilt unchanged from its frozen RTL and scripts | `release-1` (clean checkout of 0953e9d), `release-2` (271309a), and again in `release-1.1` with the same final DEF | 271309a |
-| 1.1 | release 1.0 with ECO 1: RTL, bench, model and case patches in `eco/eco1/`, the layout edit by `make eco1`, its own sign-off configuration `signoff/gironde_smu_eco1.toml` | `release-1.1` (clean checkout of 17722c5, both configurations, 62 min on eight cores) | 17722c5; later commits change only records, documents and the name of the equivalence target |
+| 1.0 | the block as released, rebuilt unchanged from its frozen RTL and scripts | `release-1` (clean checkout of 0953e9d), `release-2` (271309a), and again in `release-1.1` and `release-1.2` with the same final DEF | 271309a |
+| 1.1 | release 1.0 with ECO 1: RTL, bench, model and case patches in `eco/eco1/`, the layout edit by `make eco1`, its own sign-off configuration `signoff/gironde_smu_eco1.toml` | `release-1.1` (clean checkout of 17722c5, both configurations, 62 min on eight cores), and again in `release-1.2` with the same final DEF | 17722c5 |
+| 1.2 | speed grade 1200: release 1.1's sources at 832 ps, a new layout by `make g1200` in release 1.1's outline and pins, its own sign-off configuration `signoff/gironde_smu_1200.toml` | `release-1.2` (clean checkout of 3d1a7a5, all three configurations) | 3d1a7a5 |
 
 The ECO's layout is release 1.0's with 142 cells added (15 for the function, 127 repair
-buffers) and none removed, resized or moved. Ports, pins, outline, placement and clock tree
-are release 1.0's, and the sign-off's frozen check holds them to it. The release note
-(doc/release.rst) lists what each release delivers and its known limits, and
-doc/integration.rst says what changes for the chip.
+buffers) and none removed, resized or moved. The grade's layout is new: synthesis at 832 ps,
+placement, clock tree and routing in release 1.1's outline, with release 1.1's pins (every LEF
+pin equal to the byte) and its mean clock insertion within 10 ps at every corner, so it drops
+into the chip in release 1.1's place. The release note (doc/release.rst) lists what each
+release delivers and its known limits, and doc/integration.rst says what changes for the chip.
 
 ## Targets and results
 
-The table gives release 1.1, the ECO layout. Every figure is from `release-1.1` (`make
-signoff` on a clean checkout, both configurations) unless the row names another run, and
-release 1.0's figure from `release-1` stands beside it. The runs are recorded in
-[runs/](runs/) (table in `runs/runs.csv`).
+One table for each sign-off configuration. The runs are recorded in [runs/](runs/) (table in
+`runs/runs.csv`).
 
-| target | specification | release 1.1 (ECO 1) | release 1.0 | status |
-|---|---|---|---|---|
-| setup at SS, every mode | met at 1.0 GHz (func), 100 MHz (shift) | +73.0 ps func, +540.5 ps shift | +75.3, +540.5 ps | met |
-| hold at SS and FF, every mode | met | +27.6 ps at SS, +8.4 ps at FF | +25.3, +7.0 ps | met |
-| fragments per cycle | 4 | 4.000 | 4.000 | met |
-| lookups per lane and cycle | 1 (rate follows LANES) | 3.000 per cycle at LANES = 3 | 3.000 | met |
-| hit latency, accepted to result | at most 10 cycles | 10 (6 when lanes pair) | 10 | met, no margin |
-| SLVT share of cells | at most 25% | 0.00% | 0.00% | met |
-| flops behind clock gates | at least 90% | 95.98% | 96.00% | met |
-| idle standard-cell power | at most 15% of full load | 13.9% (1.87 of 13.52 mW) | 13.9% | met |
-| depth-only standard-cell power | at most 50% of full load | 41.4% (5.59 of 13.52 mW) | 41.1% | met |
-| operand isolation | no converter or multiplier input toggles without a valid operand | none found | none | met |
-| static IR drop | at most 3% per rail | 2.67% on VDD (18.7 mV), 2.43% on VSS | 2.67%, 2.42% | met (estimate) |
-| outline and floorplan | L, 1.6:1 box, notch 40% x 45% at the north-east, fixed at RTL freeze; 52% utilization | release 1.0's (174.096 x 108.810 um, 18,943 um2, 52.13% at the floorplan), held by the frozen check and `make eco1-check-floorplan` | the same | met |
-| signal and supply layers | signals M1 to M7, supplies M8 and M9 | signals M2 to M7, supply pins on M9 | the same | met |
-| size | about 19,500 synthesized and 23,000 placed cells; at most 40,000 synthesized | 19,599 synthesized, 23,834 placed | 19,470, 23,692 | met |
-| ECO change | no start cell moved; at most 250 cells added, removed or resized | 0 moved; 142 added, 0 removed, 0 resized | | met |
-| clock insertion and skew | port registers within 30 ps of the mean | insertion 208.0 ps at SS, 152.5 at TT, 121.4 at FF; skew 27.4, 23.6, 23.3 ps; furthest port register 14.9 ps from the mean (15.1 by sign-off) | 207.8 ps, 27.7 ps, 15.0 ps | met |
-| scan | nine chains shift | nine chains, 5,127 flops (chain 1 holds the new flop) | 5,126 | met |
-| coverage | 90% of lines and branches | 100% and 100% (patched RTL) | 100%, 100% | met |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (patched RTL) | 27 of 30, 19 of 20 | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks | SIGNOFF PASS, 29 checks | met |
+### gironde_smu_1200 (release 1.2, core clock 832 ps)
+
+Every figure is from `g1200-record-1` (the record run of the grade's layout) and the own
+checks on the same layout, which the release run `release-1.2` rebuilt to the same final DEF,
+unless the row names another run.
+
+| target | specification at 832 ps | release 1.2 | status |
+|---|---|---|---|
+| setup at SS, every mode | met at 1.2 GHz (func), 100 MHz (shift) | +29.2 ps func, +331.4 ps shift | met |
+| hold at SS and FF, every mode | met | +26.2 ps at SS, +9.9 ps at FF | met |
+| fragments per cycle | 4 | 4.000 | met |
+| lookups per lane and cycle | 1 (rate follows LANES) | 3.000 per cycle at LANES = 3 | met |
+| hit latency, accepted to result | at most 10 cycles | 10 | met, no margin |
+| SLVT share of cells | at most 25% | 6.20% (1,574 of 25,378) | met |
+| flops behind clock gates | at least 90% | 95.98% | met |
+| idle standard-cell power | at most 15% of full load | 14.1% (2.373 of 16.781 mW) | met |
+| depth-only standard-cell power | at most 50% of full load | 41.9% (7.024 of 16.781 mW) | met |
+| operand isolation | no converter or multiplier input toggles without a valid operand | none found | met |
+| static IR drop, with 3 mW a SRAM | at most 3% per rail | 1.40% on VDD (9.8 mV), 1.30% on VSS at 80.7 mW | met (estimate) |
+| outline and pins | release 1.1's outline, signal pins and M9 supply pins | held by the frozen check and `make g1200-check-floorplan` (905 pins); 52.98% utilization at the floorplan | met |
+| clock insertion | mean `core_clk` insertion within 10 ps of release 1.1's at SS, TT, FF | 213.2, 156.5, 124.7 ps (+5.2, +4.0, +3.3); furthest port register 22.3 ps from the mean (at most 41.6) | met |
+| size | at most 40,000 synthesized | 20,635 synthesized, 25,378 placed | met |
+| scan | nine chains shift | nine chains, 5,127 flops | met |
+| coverage | 90% of lines and branches | 100% and 100% | met |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`g1200-record-1`) | met |
+
+### gironde_smu_eco1 (release 1.1, core clock 1.0 ns)
+
+Every figure is from `release-1.1` (`make signoff` on a clean checkout of 17722c5) unless the
+row names another run.
+
+| target | specification | release 1.1 (ECO 1) | status |
+|---|---|---|---|
+| setup at SS, every mode | met at 1.0 GHz (func), 100 MHz (shift) | +73.0 ps func, +540.5 ps shift | met |
+| hold at SS and FF, every mode | met | +27.6 ps at SS, +8.4 ps at FF | met |
+| fragments per cycle | 4 | 4.000 | met |
+| lookups per lane and cycle | 1 (rate follows LANES) | 3.000 per cycle at LANES = 3 | met |
+| hit latency, accepted to result | at most 10 cycles | 10 (6 when lanes pair) | met, no margin |
+| SLVT share of cells | at most 25% | 0.00% | met |
+| flops behind clock gates | at least 90% | 95.98% | met |
+| idle standard-cell power | at most 15% of full load | 13.9% (1.87 of 13.52 mW) | met |
+| depth-only standard-cell power | at most 50% of full load | 41.4% (5.59 of 13.52 mW) | met |
+| operand isolation | no converter or multiplier input toggles without a valid operand | none found | met |
+| static IR drop | at most 3% per rail | 2.67% on VDD (18.7 mV), 2.43% on VSS | met (estimate) |
+| outline and floorplan | release 1.0's | 174.096 x 108.810 um, 18,943 um2, 52.13% at the floorplan, held by the frozen check and `make eco1-check-floorplan` | met |
+| signal and supply layers | signals M1 to M7, supplies M8 and M9 | signals M2 to M7, supply pins on M9 | met |
+| size | at most 40,000 synthesized | 19,599 synthesized, 23,834 placed | met |
+| ECO change | no start cell moved; at most 250 cells added, removed or resized | 0 moved; 142 added, 0 removed, 0 resized | met |
+| clock insertion and skew | port registers within 5% of the period or 30 ps of the mean | insertion 208.0 ps at SS, 152.5 at TT, 121.4 at FF; skew 27.4, 23.6, 23.3 ps; furthest port register 14.9 ps from the mean (15.1 by sign-off) | met |
+| scan | nine chains shift | nine chains, 5,127 flops (chain 1 holds the new flop) | met |
+| coverage | 90% of lines and branches | 100% and 100% (patched RTL) | met |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (patched RTL) | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks | met |
+
+### gironde_smu (release 1.0, core clock 1.0 ns)
+
+Every figure is from `release-1` (`make signoff` on a clean checkout of 0953e9d).
+
+| target | specification | release 1.0 | status |
+|---|---|---|---|
+| setup at SS, every mode | met at 1.0 GHz (func), 100 MHz (shift) | +75.3 ps func, +540.5 ps shift | met |
+| hold at SS and FF, every mode | met | +25.3 ps at SS, +7.0 ps at FF | met |
+| fragments per cycle, lookups per lane and cycle | 4, 1 | 4.000, 3.000 per cycle at LANES = 3 | met |
+| hit latency, accepted to result | at most 10 cycles | 10 | met, no margin |
+| SLVT share, flops behind clock gates | at most 25%, at least 90% | 0.00%, 96.00% | met |
+| idle, depth-only standard-cell power | at most 15%, 50% of full load | 13.9%, 41.1% | met |
+| static IR drop | at most 3% per rail | 2.67% on VDD, 2.42% on VSS | met (estimate) |
+| outline and floorplan | L, 1.6:1 box, notch 40% x 45% at the north-east, fixed at RTL freeze; 52% utilization | 174.096 x 108.810 um, 52.13% at the floorplan | met |
+| size | about 19,500 synthesized and 23,000 placed cells; at most 40,000 synthesized | 19,470 synthesized, 23,692 placed | met |
+| clock insertion and skew | port registers within 5% of the period or 30 ps of the mean | 207.8 ps at SS, skew 27.7 ps, furthest port register 15.0 ps | met |
+| scan | nine chains shift | nine chains, 5,126 flops | met |
+| coverage, mutants | 90%; 85% of 30, 70% of 20 | 100%, 100%; 27 of 30, 19 of 20 | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks | met |
 
 The records in `runs/` give the paths and reasons behind these figures:
+[g1200-trial](runs/g1200-trial.rst) (the grade's trial at 832 ps, its ranked paths and the
+decision), [g1200-layout](runs/g1200-layout.rst) (the runs that shaped the grade's layout),
+[g1200](runs/g1200.rst) (the grade's sign-off, own checks and read-back, with an excerpt of
+its record run in `runs/g1200-record-1.txt`),
 [eco1](runs/eco1.rst) (the ECO's sign-off, its cells and a before-and-after table, with an
 excerpt of its record run in `runs/eco1-record-1.txt`),
 [eco1-layout](runs/eco1-layout.rst) (how the edit is found and proved),
@@ -83,12 +143,21 @@ Open and weak points:
   unit's ports (depth backend or sampler), with `scan_en` at 0, registers starting at 0 and
   the macros' arrays cut to a shared free word (runs/mutant-proofs.rst). With `scan_en`
   toggled in mid-traffic, mutant 96 differs.
+- Release 1.2's draw leaves mutants 3, 14 and 96, which `g1200-mutant-proofs-1` proves again
+  on the grade's RTL, and mutant 30, new in this draw, which the locked testbench cannot catch:
+  a positive reference with exponent 0xBF converts to 0 in lane 2. `make convert-test` (in CI)
+  catches it outside the bench, and the sign-off still counts it as a survivor.
 - The hit latency sits exactly on its 10-cycle limit at LANES = 3 with lanes that never pair,
-  the idle power ratio has 1.1 points of margin, and hold at FF has 8.4 ps of margin (7.0 ps
-  in release 1.0).
+  the idle power ratio has 1.1 points of margin in release 1.1 and 0.9 in release 1.2, and
+  hold at FF has 8.4 ps of margin in release 1.1 (7.0 ps in release 1.0, 9.9 ps in release
+  1.2).
+- Release 1.2 holds 6.20% SLVT cells, so the chip's libraries and GDS merge need the kit's
+  SLVT cells. At 832 ps the core and cfg clock edges no longer fall together, so the chip must
+  bound the crossings that the Liberty views leave unconstrained (doc/integration.rst).
 - The SRAM timing, power and IR figures rest on typical-only views and are estimates.
-- The Liberty views read output paths up to 20 ps worse than the block's own timing and do not
-  carry the block's crossing exceptions (see doc/integration.rst). LEF cannot draw the L, so
+- The Liberty views read output paths up to 20 ps worse than the block's own timing (29 ps in
+  release 1.2, at `scan_out[0]`) and do not carry the block's crossing exceptions (see
+  doc/integration.rst). LEF cannot draw the L, so
   the abstract's size is the box and the notch is left free of obstructions.
 - The Murphi depth model runs with depths 0 and 1 and frees a slot a cycle earlier than the
   RTL (doc/models.rst).
@@ -108,9 +177,10 @@ model's tests and case check, the testbench, coverage and mutants through the si
 and the flow from synthesis through global placement with the equivalence check, the early
 sign-off run and the floorplan check. It then applies ECO 1's patches to a copy of the
 sources and runs the patched model's tests and the patched bench on the patched RTL (`make
-eco1-model-test eco1-bench`). `.ci/run` took 14.3 minutes on eight cores with an empty home
-on a clean clone of 1ad6d96 (run `ci-4`), and 17.6 minutes on four cores beside a sign-off
-run (`ci-3`).
+eco1-model-test eco1-bench`), and the locked bench on speed grade 1200's sources at 832 ps
+(`make g1200-bench`), with the converter's own test (`make convert-test`). `make ci` took
+11.7 minutes on four cores with an empty home on a clean clone of 3d1a7a5, beside a sign-off
+run (run `ci-6`, seven steps passed); `.ci/run` gives it eight cores.
 
 | target | what it does |
 |---|---|
@@ -131,11 +201,19 @@ run (`ci-3`).
 | `make eco1` | ECO 1's layout edit on the released final database, routed, repaired and streamed to GDS in `build/eco1/final` |
 | `make eco1-equivalence` | the ECO's final netlist proved equal to the patched RTL |
 | `make eco1-views`, `eco1-readback`, `eco1-clock-report`, `eco1-checks`, `eco1-check-floorplan` | the release's views, read-back, clock report and own checks, on the ECO layout |
-| `make signoff`, `make release` | rebuild release 1.0 and ECO 1 to GDS and run the whole sign-off of each with the release bars, with the clock report and the own checks of each |
-| `make record`, `make eco1-record` | a sign-off run of either configuration that writes its rows of `runs/signoff.csv`, which release runs compare with |
+| `make g1200-source`, `g1200-synth` | speed grade 1200's sources (ECO 1's patches, then the grade's own, none so far) in `build/g1200/src`, and their synthesis at 832 ps |
+| `make g1200-trial` | the grade's trial: release 1.1's sources through the release's synthesis and placement at 832 ps, with ranked endpoints, SLVT share, IR estimates and power ratios |
+| `make g1200` | the grade's layout from synthesis to GDS in `build/g1200/final`, through the release's stages with the grade's scripts (`grades/1200/flow`) and constraints (`grades/1200/constraints`) |
+| `make g1200-ir-plan` | IR estimate of the grade's grid at the planned 80.5 mW, on its floorplan and placement |
+| `make g1200-bench`, `g1200-function`, `g1200-mutant-proofs` | the locked bench at 832 ps on the grade's sources; coverage and mutants; the survivors' proofs |
+| `make g1200-equivalence` | the grade's final netlist proved equal to its RTL |
+| `make g1200-views`, `g1200-readback`, `g1200-clock-report`, `g1200-checks`, `g1200-check-floorplan` | views, read-back, clock report (held to release 1.1's insertion), own checks and floorplan check (held to release 1.1's pins) on the grade's layout |
+| `make signoff`, `make release` | rebuild release 1.0, ECO 1 and speed grade 1200 to GDS and run the whole sign-off of each with the release bars, with the clock report and the own checks of each |
+| `make record`, `make eco1-record`, `make g1200-record` | a sign-off run of one configuration that writes its rows of `runs/signoff.csv`, which release runs compare with |
 
-The sign-off is the installed `signoff` command, configured in `signoff/gironde_smu.toml` and,
-for ECO 1, `signoff/gironde_smu_eco1.toml`; only
+The sign-off is the installed `signoff` command, configured in `signoff/gironde_smu.toml`,
+for ECO 1 `signoff/gironde_smu_eco1.toml` and for speed grade 1200
+`signoff/gironde_smu_1200.toml`; only
 `SIGNOFF PASS` signs the block off. The flow also needs Verilator, OpenROAD, KLayout, Python 3
 and the ASAP7 platform under `$FLOW_HOME`, and the synthesis, layout, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), which also says which tool runs
@@ -148,6 +226,7 @@ each step. `build/` may be a link to a cache folder.
 | `doc/` | the plan, the interface specification, the design review table, the protocol models, integration notes |
 | `rtl/` | the RTL of release 1.0, one module per file; `macros/` behavioural models of the two SRAMs |
 | `eco/eco1/` | ECO 1's patches to the RTL, bench, model and cases, and its design description |
+| `grades/1200/` | speed grade 1200's constraints (its clocks), layout scripts laid over the release's, and design description |
 | `tb/` | the self-checking testbench; `tests/cases/` its generated cases |
 | `model/` | the Python reference model, its case generator and the two Murphi models |
 | `constraints/` | SDC by clock and interface, for `func` and `shift` |
