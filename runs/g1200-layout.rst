@@ -99,8 +99,10 @@ setup and take SLVT for the paths under it. Hold keeps 8 ps.
 Before and after
 ----------------
 
-Release 1.1's figures are from ``release-1.1``, the grade's from ``g1200-layout-4`` (the
-flow's own timing, on the extracted SPEF) and its own checks.
+Release 1.1's figures are from ``release-1.1`` (port paths from the plan's review, finding
+G2), the grade's from ``g1200-layout-4`` (the flow's own timing, on the extracted SPEF), its
+own checks, ``g1200-record-1`` (sign-off) and ``g1200-readback-1`` (port paths through the
+block at SS).
 
 .. list-table::
    :header-rows: 1
@@ -109,6 +111,15 @@ flow's own timing, on the extracted SPEF) and its own checks.
    * - Figure
      - Release 1.1 at 1.0 ns
      - Grade at 832 ps
+   * - setup slack at SS, hold slack at FF (sign-off)
+     - +73.0 ps, +8.4 ps
+     - +29.2 ps, +9.9 ps
+   * - ``rsv_ready``, ``scan_en``, ``core_rst_n`` in, ``rsv_valid`` out
+     - +117, +113, +143, +164 ps
+     - +43.9, +50.8, +67.7, +89.5 ps
+   * - static IR drop on VDD, VSS (sign-off)
+     - 2.67%, 2.43% at 70.9 mW
+     - 1.40%, 1.30% at 80.7 mW
    * - flow's setup slack after the ECO round
      - +62.8 ps
      - +32.6 ps
