@@ -12,8 +12,10 @@ clock insertion delay within 10 ps of release 1.1's at every corner, so it drops
 chip in release 1.1's place. Releases 1.0 and 1.1 are unchanged and still rebuild bit for
 bit. The grade is signed off as its own configuration, ``signoff/gironde_smu_1200.toml``,
 under the block's limits at 832 ps. The figures here come from ``g1200-record-1``, the run
-that recorded the grade's configuration, and from its own checks on the same layout; the
-release run is named in the README.
+that recorded the grade's configuration, and from its own checks on the same layout. The
+release run ``release-1.2``, a ``make signoff`` on a clean checkout of commit 3d1a7a5, rebuilt
+all three releases to the same final DEFs and signed off all three with the release bars
+(30 checks for the grade).
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +51,7 @@ release run is named in the README.
      - Measured in ``g1200-record-1``
      - Specification
    * - Setup at SS, ``func`` at 832 ps and ``shift``
-     - +29.2 ps
+     - +29.2 ps, +331.4 ps
      - met, every mode
    * - Hold at SS and FF, every mode
      - +9.9 ps (worst of both)

@@ -23,7 +23,7 @@ configurations, and one `make signoff` rebuilds and signs off all three with the
 |---|---|---|---|
 | 1.0 | the block as released, rebuilt unchanged from its frozen RTL and scripts | `release-1` (clean checkout of 0953e9d), `release-2` (271309a), and again in `release-1.1` and `release-1.2` with the same final DEF | 271309a |
 | 1.1 | release 1.0 with ECO 1: RTL, bench, model and case patches in `eco/eco1/`, the layout edit by `make eco1`, its own sign-off configuration `signoff/gironde_smu_eco1.toml` | `release-1.1` (clean checkout of 17722c5, both configurations, 62 min on eight cores), and again in `release-1.2` with the same final DEF | 17722c5 |
-| 1.2 | speed grade 1200: release 1.1's sources at 832 ps, a new layout by `make g1200` in release 1.1's outline and pins, its own sign-off configuration `signoff/gironde_smu_1200.toml` | `release-1.2` (clean checkout of 3d1a7a5, all three configurations) | 3d1a7a5 |
+| 1.2 | speed grade 1200: release 1.1's sources at 832 ps, a new layout by `make g1200` in release 1.1's outline and pins, its own sign-off configuration `signoff/gironde_smu_1200.toml` | `release-1.2` (clean checkout of 3d1a7a5, all three configurations, 54.7 min on eight cores) | 3d1a7a5; later commits change only records and documents |
 
 The ECO's layout is release 1.0's with 142 cells added (15 for the function, 127 repair
 buffers) and none removed, resized or moved. The grade's layout is new: synthesis at 832 ps,
@@ -62,7 +62,7 @@ unless the row names another run.
 | scan | nine chains shift | nine chains, 5,127 flops | met |
 | coverage | 90% of lines and branches | 100% and 100% | met |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`g1200-record-1`) | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks (`release-1.2`); 29 in the record run `g1200-record-1` | met |
 
 ### gironde_smu_eco1 (release 1.1, core clock 1.0 ns)
 
@@ -90,7 +90,7 @@ row names another run.
 | scan | nine chains shift | nine chains, 5,127 flops (chain 1 holds the new flop) | met |
 | coverage | 90% of lines and branches | 100% and 100% (patched RTL) | met |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (patched RTL) | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks (again in `release-1.2`) | met |
 
 ### gironde_smu (release 1.0, core clock 1.0 ns)
 
@@ -110,13 +110,15 @@ Every figure is from `release-1` (`make signoff` on a clean checkout of 0953e9d)
 | clock insertion and skew | port registers within 5% of the period or 30 ps of the mean | 207.8 ps at SS, skew 27.7 ps, furthest port register 15.0 ps | met |
 | scan | nine chains shift | nine chains, 5,126 flops | met |
 | coverage, mutants | 90%; 85% of 30, 70% of 20 | 100%, 100%; 27 of 30, 19 of 20 | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks (again in `release-1.1` and `release-1.2`) | met |
 
 The records in `runs/` give the paths and reasons behind these figures:
 [g1200-trial](runs/g1200-trial.rst) (the grade's trial at 832 ps, its ranked paths and the
 decision), [g1200-layout](runs/g1200-layout.rst) (the runs that shaped the grade's layout),
 [g1200](runs/g1200.rst) (the grade's sign-off, own checks and read-back, with an excerpt of
 its record run in `runs/g1200-record-1.txt`),
+[release-1.2](runs/release-1.2.rst) (the release run of all three, with an excerpt in
+`runs/release-1.2.txt`),
 [eco1](runs/eco1.rst) (the ECO's sign-off, its cells and a before-and-after table, with an
 excerpt of its record run in `runs/eco1-record-1.txt`),
 [eco1-layout](runs/eco1-layout.rst) (how the edit is found and proved),
