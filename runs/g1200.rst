@@ -19,7 +19,7 @@ Sign-off figures
 ================================  =========================================================
 figure                            ``g1200-signoff-2``
 ================================  =========================================================
-setup, hold (worst of all modes)  +29.2 ps (``fill_rsp_valid`` into ``u_fill.beat_data``), +9.9 ps
+setup, hold (worst of all modes)  +29.2 ps (``scan_en`` into a lane gate's SE pin), +9.9 ps at FF
 port registers from the mean      22.3 ps at SS (at most 41.6 ps, 5% of the period)
 clock arrival at SS, TT, FF       212.3, 156.0, 124.5 ps; skew 36.0 ps
 static IR drop                    1.40% on VDD (9.8 mV at ``u_tile_ram_1``), 1.30% on VSS
