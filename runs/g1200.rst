@@ -87,5 +87,5 @@ FF. Two changes were needed on the way:
 Not run
 -------
 
-The release run of all three configurations is recorded in the README. Flat timing of the
+The release run of all three configurations is recorded in runs/release-1.2.rst. Flat timing of the
 grade inside a parent was not run; the release 1.1 record gives 4 to 6 ps of hold lost there.
