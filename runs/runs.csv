@@ -63,3 +63,4 @@ g1200-readback-1,2026-12-20,handoff,,,,,,,,"make g1200-readback: READBACK PASS, 
 g1200-mutant-proofs-1,2026-12-20,proof,,,,,,,,"make g1200-mutant-proofs, four jobs: 11 of 11 cases as expected on the grade's RTL"
 ci-6,2026-12-20,ci,,,,,,,,"make ci THREADS=4 with an empty home on a clean clone of 3d1a7a5, beside a sign-off run: 7 passed, 0 failed (model-test, convert-test, function, ci-flow, eco1-model-test, eco1-bench, g1200-bench), 701.7 s"
 release-1.2,2026-12-20,signoff,29.2,0,9.9,,0,4058.3,20635,"make signoff THREADS=8 on a clean clone of 3d1a7a5 beside the lock: SIGNOFF PASS gironde_smu (29), gironde_smu_eco1 (30), gironde_smu_1200 (30); every own check passed on all three layouts; final DEFs 803576769aa9, 4bb8abb8b0b0, 5587aae92b08 as before; 54.7 min (runs/release-1.2.rst)"
+ci-7,2026-12-20,ci,,,,,,,,".ci/run (make ci THREADS=8, empty home) on a clean clone of 0f16707: 7 passed, 0 failed, 610.5 s"

@@ -180,9 +180,9 @@ and the flow from synthesis through global placement with the equivalence check,
 sign-off run and the floorplan check. It then applies ECO 1's patches to a copy of the
 sources and runs the patched model's tests and the patched bench on the patched RTL (`make
 eco1-model-test eco1-bench`), and the locked bench on speed grade 1200's sources at 832 ps
-(`make g1200-bench`), with the converter's own test (`make convert-test`). `make ci` took
-11.7 minutes on four cores with an empty home on a clean clone of 3d1a7a5, beside a sign-off
-run (run `ci-6`, seven steps passed); `.ci/run` gives it eight cores.
+(`make g1200-bench`), with the converter's own test (`make convert-test`). `.ci/run` took
+10.2 minutes on eight cores with an empty home on a clean clone of 0f16707 (run `ci-7`, seven
+steps passed), and `make ci` 11.7 minutes on four cores beside a sign-off run (`ci-6`).
 
 | target | what it does |
 |---|---|
