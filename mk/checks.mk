@@ -118,3 +118,34 @@ check-reset-x: $(RTL_FILES) $(CHECK_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) test
 	$(call SIMULATE_NETLIST,$(RESET_DIR)/netlist.f,reset_harness,-G LANES=$(LANES) -D GATE_LEVEL) > $(RESET_DIR)/netlist.log 2>&1 \
 	    || { tail -n 25 $(RESET_DIR)/netlist.log; exit 1; }
 	grep -x 'RESET PASS' $(RESET_DIR)/netlist.log
+
+#
+# The floorplan check on its own cases, with the compact outline's settings
+#
+
+FLOORPLAN_CASES := tests/cases/floorplan
+FLOORPLAN_TEST_DIR := $(CHECK_DIR)/floorplan-test
+
+.PHONY: check-floorplan-test
+
+# Each case must give its exit status and, in its output, the line that the table expects
+check-floorplan-test:
+	$(PYTHON) $(FLOORPLAN_CASES)/generate.py --check
+	@mkdir -p $(FLOORPLAN_TEST_DIR)
+	{ cat flow/settings.tcl; echo; echo "# Compact outline"; cat compact/flow/settings.tcl; } > $(FLOORPLAN_TEST_DIR)/settings.tcl
+	grep -v '^#' $(FLOORPLAN_CASES)/cases.tsv | tail -n +2 > $(FLOORPLAN_TEST_DIR)/cases.tsv
+	@failed=0; \
+	while IFS="$$(printf '\t')" read -r name status floorplan placed reference expected; do \
+	    $(PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN_CASES)/$$floorplan --placed $(FLOORPLAN_CASES)/$$placed \
+	        --settings $(FLOORPLAN_TEST_DIR)/settings.tcl --lef $(CELL_LEFS) $(FLOORPLAN_CASES)/cells.lef \
+	        --order-reference $(FLOORPLAN_CASES)/$$reference --tech-lef $(TECH_LEF) > $(FLOORPLAN_TEST_DIR)/$$name.txt 2>&1; \
+	    result=$$?; \
+	    if [ "$$result" = "$$status" ] && grep -qF "$$expected" $(FLOORPLAN_TEST_DIR)/$$name.txt; then \
+	        echo "case $$name: exit $$result as expected"; \
+	    else \
+	        echo "case $$name: exit $$result, expected $$status with \"$$expected\""; \
+	        sed 's/^/    /' $(FLOORPLAN_TEST_DIR)/$$name.txt; \
+	        failed=1; \
+	    fi; \
+	done < $(FLOORPLAN_TEST_DIR)/cases.tsv; \
+	test $$failed = 0 && echo "FLOORPLAN CHECK CASES PASS"

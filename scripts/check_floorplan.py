@@ -171,6 +171,7 @@ def utilization(design, sizes, outline):
 
 def macro_checks(failures, design, sizes, classes, settings, outline):
     halo = float(settings["macro_halo"])
+    pin_halo = float(settings.get("macro_halo_pin", halo))
     margin = outline["margin"]
     macros = {name: component for name, component in design["components"].items()
               if classes.get(component["master"], "").startswith("BLOCK")}
@@ -183,6 +184,12 @@ def macro_checks(failures, design, sizes, classes, settings, outline):
         failures.check(macro["status"] in ("FIXED", "FIRM"), f"{name} is not fixed")
         failures.check(macro["orientation"] in ORIENTATIONS, f"{name} has orientation {macro['orientation']}")
         failures.check(macro["halo"] is not None and min(macro["halo"]) >= halo, f"{name} lacks its {halo} um halo")
+        if pin_halo > halo:
+            # DEF gives the halo as left, bottom, right, top
+            pin_side, side = (0, "west") if macro["orientation"] in PIN_EDGE_WEST else (2, "east")
+            given = macro["halo"][pin_side] if macro["halo"] else 0.0
+            failures.check(given >= pin_halo, f"{name} has a {given} um halo on its pin side ({side}), "
+                                              f"the pin side needs {pin_halo} um")
         inside_box = x >= margin and y >= margin and x + width <= outline["width"] - margin \
             and y + height <= outline["height"] - margin
         in_notch = x + width > outline["notch_x"] - margin and y + height > outline["notch_y"] - margin
@@ -201,13 +208,18 @@ def macro_checks(failures, design, sizes, classes, settings, outline):
             ox0, oy0, ox1, oy1 = boxes[other]
             other_west = other_macro["orientation"] in PIN_EDGE_WEST
             same_rows = abs(oy0 - y0) < 0.5 and abs(oy1 - y1) < 0.5
-            if pins_west and not other_west and same_rows and 2 * halo <= x0 - ox1 <= 30:
+            if pins_west and not other_west and same_rows and 2 * pin_halo <= x0 - ox1 <= 30:
                 partner = other
-            if not pins_west and other_west and same_rows and 2 * halo <= ox0 - x1 <= 30:
+            if not pins_west and other_west and same_rows and 2 * pin_halo <= ox0 - x1 <= 30:
                 partner = other
         failures.check(partner is not None, f"{name} faces no partner across a channel")
 
-    # Keep-outs: no standard cell within a macro's halo
+    # Keep-outs: no standard cell within a macro's halo, on each side its own
+    keep_outs = []
+    for name, (x0, y0, x1, y1) in boxes.items():
+        pins_west = macros[name]["orientation"] in PIN_EDGE_WEST
+        keep_outs.append((x0 - (pin_halo if pins_west else halo), y0 - halo,
+                          x1 + (halo if pins_west else pin_halo), y1 + halo))
     intruders = 0
     for name, component in design["components"].items():
         if name in macros or component["x"] is None:
@@ -215,8 +227,8 @@ def macro_checks(failures, design, sizes, classes, settings, outline):
         width, height = sizes[component["master"]]
         cx0, cy0 = component["x"], component["y"]
         cx1, cy1 = cx0 + width, cy0 + height
-        for bx0, by0, bx1, by1 in boxes.values():
-            if cx1 > bx0 - halo + 1e-6 and cx0 < bx1 + halo - 1e-6 and cy1 > by0 - halo + 1e-6 and cy0 < by1 + halo - 1e-6:
+        for kx0, ky0, kx1, ky1 in keep_outs:
+            if cx1 > kx0 + 1e-6 and cx0 < kx1 - 1e-6 and cy1 > ky0 + 1e-6 and cy0 < ky1 - 1e-6:
                 intruders += 1
     failures.check(intruders == 0, f"{intruders} cells inside macro halos")
 
@@ -469,11 +481,19 @@ def read_pin_shapes(path):
             "special": "+ SPECIAL" in entry,
             "shapes": sorted(shapes, key=str),
         }
-    return {"units": units, "die": die, "pins": pins}
+
+    # Track grids by layer and axis, as (start, count, step)
+    tracks = collections.defaultdict(list)
+    for axis, start, count, step, layers in re.findall(
+            r"^TRACKS\s+([XY])\s+(-?\d+)\s+DO\s+(\d+)\s+STEP\s+(\d+)(?:\s+MASK\s+\d+(?:\s+SAMEMASK)?)?"
+            r"\s+LAYER\s+([^;]+);", text, re.MULTILINE):
+        for layer in layers.split():
+            tracks[(layer, axis)].append((int(start), int(count), int(step)))
+    return {"units": units, "die": die, "pins": pins, "tracks": dict(tracks)}
 
 
-def pin_edges(pins, die):
-    """Signal pins on each edge of the die, in order along it."""
+def edge_positions(pins, die):
+    """Signal pins on each edge of the die with twice their centre along it, in order."""
     edges = collections.defaultdict(list)
     for name, pin in pins.items():
         if pin["special"] or not pin["shapes"] or len(pin["shapes"][0]) != 5:
@@ -490,7 +510,12 @@ def pin_edges(pins, die):
         if edge is None:
             edge, position = -1, 0
         edges[edge].append((position, name))
-    return {edge: [name for _, name in sorted(entries)] for edge, entries in edges.items()}
+    return {edge: sorted(entries) for edge, entries in edges.items()}
+
+
+def pin_edges(pins, die):
+    """Signal pins on each edge of the die, in order along it."""
+    return {edge: [name for _, name in entries] for edge, entries in edge_positions(pins, die).items()}
 
 
 def reference_checks(failures, placed_path, reference_path, placed, reference, classes, settings):
@@ -543,15 +568,186 @@ def reference_checks(failures, placed_path, reference_path, placed, reference, c
             "moved": len(moved), "macros": len(theirs), "chains": held_lengths}
 
 
+def edge_sides(die):
+    """Each die edge's side of the L, in the polygon's own vertex order."""
+    xs = [x for x, _ in die]
+    ys = [y for _, y in die]
+    sides = []
+    for (x0, y0), (x1, y1) in zip(die, die[1:] + die[:1]):
+        if x0 == x1:
+            sides.append("west" if x0 == min(xs) else "east" if x0 == max(xs) else "notch west-facing")
+        else:
+            sides.append("south" if y0 == min(ys) else "north" if y0 == max(ys) else "notch south-facing")
+    return sides
+
+
+def edge_directions(die):
+    compass = {(0, 1): "N", (1, 0): "E", (0, -1): "S", (-1, 0): "W"}
+    return "".join(compass.get(((x1 > x0) - (x1 < x0), (y1 > y0) - (y1 < y0)), "?")
+                   for (x0, y0), (x1, y1) in zip(die, die[1:] + die[:1]))
+
+
+def read_pitches(path):
+    """Routing pitch of each layer in um, between vertical tracks and between horizontal tracks."""
+    with open(path) as handle:
+        text = handle.read()
+    pitches = {}
+    for match in re.finditer(r"^LAYER\s+(\S+)\s*$(.*?)^END\s+\1\s*$", text, re.MULTILINE | re.DOTALL):
+        pitch = re.search(r"^\s*PITCH\s+([\d.]+)(?:\s+([\d.]+))?\s*;", match.group(2), re.MULTILINE)
+        if pitch:
+            pitches[match.group(1)] = (float(pitch.group(1)), float(pitch.group(2) or pitch.group(1)))
+    return pitches
+
+
+def on_tracks(doubled, grid):
+    """Whether a coordinate, given twice over in database units, lies on one of the TRACKS statements."""
+    if doubled % 2:
+        return False
+    return any((doubled // 2 - start) % step == 0 and 0 <= (doubled // 2 - start) // step < count
+               for start, count, step in grid)
+
+
+def order_checks(failures, placed_path, reference_path, tech_lef):
+    """Signal pins held to an earlier layout's edges, order, layers and shape sizes, at positions of their own."""
+    shapes = read_pin_shapes(placed_path)
+    held = read_pin_shapes(reference_path)
+    units = shapes["units"]
+    failures.check(units == held["units"], f"database units {units}, the reference has {held['units']}")
+    die, held_die = shapes["die"], held["die"]
+    sides, held_sides = edge_sides(die), edge_sides(held_die)
+
+    def where(edge, names):
+        return f"edge {edge} ({names[edge]})" if edge is not None and 0 <= edge < len(names) else "no edge"
+
+    # Edge numbers name the same sides only if both outlines start and turn alike
+    comparable = failures.check(
+        edge_directions(die) == edge_directions(held_die),
+        f"die has {len(die)} vertices with edges running {edge_directions(die)}, the reference "
+        f"{len(held_die)} running {edge_directions(held_die)}, so their edges cannot be compared")
+
+    # The same signal pins, each with its direction, layers and shape sizes
+    pins = {name: pin for name, pin in shapes["pins"].items() if not pin["special"]}
+    held_pins = {name: pin for name, pin in held["pins"].items() if not pin["special"]}
+    missing = sorted(set(held_pins) - set(pins))
+    extra = sorted(set(pins) - set(held_pins))
+    failures.check(not missing, f"{len(missing)} of the reference's signal pins are missing, such as {missing[:3]}")
+    failures.check(not extra, f"{len(extra)} signal pins that the reference lacks, such as {extra[:3]}")
+
+    def form(pin):
+        sizes = []
+        for layer, *corners in pin["shapes"]:
+            if isinstance(corners[0], tuple):
+                sizes.append((layer, *[(x - corners[0][0], y - corners[0][1]) for x, y in corners]))
+            else:
+                x0, y0, x1, y1 = corners
+                sizes.append((layer, x1 - x0, y1 - y0))
+        return pin["direction"], sorted(sizes, key=str)
+
+    common = sorted(set(pins) & set(held_pins))
+    changed = [name for name in common if form(pins[name]) != form(held_pins[name])]
+    for name in changed[:5]:
+        failures.check(False, f"pin {name} is {form(pins[name])} in database units, "
+                              f"the reference's {form(held_pins[name])}")
+    failures.check(len(changed) <= 5, f"{len(changed)} pins differ from the reference in direction, layer or size")
+
+    # Each pin on the reference's edge, and each edge in the reference's order
+    positions = edge_positions(pins, die)
+    held_positions = edge_positions(held_pins, held_die)
+    failures.check(-1 not in positions, f"pins off the die's edge: {[name for _, name in positions.get(-1, [])][:3]}")
+    if comparable:
+        edge_of = {name: edge for edge, entries in positions.items() for _, name in entries}
+        held_edge_of = {name: edge for edge, entries in held_positions.items() for _, name in entries}
+        moved = [name for name in common if edge_of.get(name) != held_edge_of.get(name)]
+        for name in moved[:5]:
+            failures.check(False, f"pin {name} is on die {where(edge_of.get(name), sides)}, "
+                                  f"the reference has it on {where(held_edge_of.get(name), held_sides)}")
+        failures.check(len(moved) <= 5, f"{len(moved)} pins on another edge than in the reference")
+        for edge in sorted(edge for edge in set(positions) | set(held_positions) if edge >= 0):
+            ours = [name for _, name in positions.get(edge, []) if held_edge_of.get(name) == edge]
+            theirs = [name for _, name in held_positions.get(edge, []) if edge_of.get(name) == edge]
+            if ours != theirs:
+                first = next(index for index, (a, b) in enumerate(zip(ours + [None], theirs + [None])) if a != b)
+                failures.check(False, f"pin order on die {where(edge, sides)} differs from the reference at place "
+                                      f"{first}: {ours[first:first + 2]} against {theirs[first:first + 2]}")
+
+    # Spread of each edge, neighbours on one layer against its pitch, centres against its tracks
+    pitches = read_pitches(tech_lef)
+    rows, notes, crowded, off_grid = [], [], [], []
+    for edge, ((x0, y0), (x1, y1)) in enumerate(zip(die, die[1:] + die[:1])):
+        vertical = x0 == x1
+        axis = "Y" if vertical else "X"
+        entries = positions.get(edge, [])
+        layer_of = {name: pins[name]["shapes"][0][0] for _, name in entries}
+        closest = None
+        for layer in sorted(set(layer_of.values())):
+            if not failures.check(layer in pitches, f"the technology LEF gives no pitch for {layer}"):
+                continue
+            pitch = round(pitches[layer][1 if vertical else 0] * units)
+            along = [(position, name) for position, name in entries if layer_of[name] == layer]
+            for (position, name), (next_position, neighbour) in zip(along, along[1:]):
+                gap = (next_position - position) / 2
+                if closest is None or gap < closest[0]:
+                    closest = (gap, layer, pitch)
+                if gap < pitch:
+                    crowded.append(f"pins {name} and {neighbour} on die {where(edge, sides)} are {gap / units:.3f} um "
+                                   f"apart on {layer}, closer than its {pitch / units:.3f} um pitch")
+            grid = shapes["tracks"].get((layer, axis))
+            if grid is None:
+                notes.append(f"pins on {layer} along die {where(edge, sides)} not checked against tracks: "
+                             f"the DEF has no TRACKS {axis} for {layer}")
+                continue
+            for position, name in along:
+                if not on_tracks(position, grid):
+                    off_grid.append(f"pin {name} on die {where(edge, sides)} is centred at "
+                                    f"{position / 2 / units:.4f} um, off the {layer} tracks")
+        stretch = (entries[-1][0] - entries[0][0]) / 2 / units if len(entries) > 1 else None
+        rows.append({"edge": edge, "side": sides[edge], "pins": len(entries),
+                     "layers": ",".join(sorted(set(layer_of.values()))) or "-",
+                     "length": (abs(x1 - x0) + abs(y1 - y0)) / units, "stretch": stretch,
+                     "pitch": stretch / (len(entries) - 1) if stretch is not None else None,
+                     "closest": closest})
+    for items, total in ((crowded, "pairs of neighbouring pins closer than their layer's pitch"),
+                         (off_grid, "pins off their layer's tracks")):
+        for item in items[:5]:
+            failures.check(False, item)
+        failures.check(len(items) <= 5, f"{len(items)} {total} in all")
+    return {"pins": len(held_pins), "edges": len([edge for edge in held_positions if edge >= 0]),
+            "rows": rows, "notes": notes, "units": units}
+
+
+def print_pin_table(order):
+    print("pins by die edge:")
+    print(f"  {'edge':>4}  {'side':<18}  {'pins':>4}  {'layers':<6}  {'length um':>9}  {'first to last um':>16}  "
+          f"{'mean pitch um':>13}  closest on one layer")
+    for row in order["rows"]:
+        stretch = f"{row['stretch']:.3f}" if row["stretch"] is not None else "-"
+        pitch = f"{row['pitch']:.3f}" if row["pitch"] is not None else "-"
+        closest = "-"
+        if row["closest"]:
+            gap, layer, track = row["closest"]
+            closest = f"{gap / order['units']:.3f} um on {layer} ({gap / track:.1f} tracks)"
+        print(f"  {row['edge']:>4}  {row['side']:<18}  {row['pins']:>4}  {row['layers']:<6}  {row['length']:>9.3f}  "
+              f"{stretch:>16}  {pitch:>13}  {closest}")
+    for note in order["notes"]:
+        print(f"  {note}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan")
     parser.add_argument("--placed", required=True, help="DEF of the placement")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--reference", help="final DEF of an earlier layout whose outline, pins, pin order, macros "
-                                            "and chains this one keeps; utilization is then reported, not held")
+    held_to = parser.add_mutually_exclusive_group()
+    held_to.add_argument("--reference", help="final DEF of an earlier layout whose outline, pins, pin order, macros "
+                                             "and chains this one keeps; utilization is then reported, not held")
+    held_to.add_argument("--order-reference", help="final DEF of an earlier layout whose signal pins this one keeps "
+                                                   "on the same edges in the same order, with the same layers, shape "
+                                                   "sizes and chain count, in an outline and at positions of its own")
+    parser.add_argument("--tech-lef", help="technology LEF, for the pitch of each pin layer")
     args = parser.parse_args()
+    if args.order_reference and not args.tech_lef:
+        parser.error("--order-reference needs --tech-lef")
 
     settings = read_settings(args.settings)
     sizes, classes = read_lef_sizes(args.lef)
@@ -589,6 +785,14 @@ def main():
                            f"{len(lengths[clock])} chains on {clock}, the reference has {len(held['chains'][clock])}")
         reference_share = utilization(reference, sizes, outline)
 
+    # An earlier layout's pin edges and order in a new outline, with the utilization held
+    if args.order_reference:
+        order = order_checks(failures, args.placed, args.order_reference, args.tech_lef)
+        held_chains = scan_chains(Failures(), read_def(args.order_reference), settings)
+        for clock in ("core_clk", "cfg_clk"):
+            failures.check(len(lengths[clock]) == len(held_chains[clock]),
+                           f"{len(lengths[clock])} chains on {clock}, the reference has {len(held_chains[clock])}")
+
     print(f"outline {outline['width']:.3f} x {outline['height']:.3f} um, notch corner "
           f"({outline['notch_x']:.3f}, {outline['notch_y']:.3f}), L core {outline['core_area']:.1f} um2")
     if args.reference:
@@ -600,6 +804,11 @@ def main():
     else:
         print(f"utilization of the L: {100 * floorplan_share:.2f}% at the floorplan (band {100 * (target - band):.0f}% "
               f"to {100 * (target + band):.0f}%), {100 * placed_share:.2f}% placed")
+    if args.order_reference:
+        print(f"order reference {args.order_reference}: {order['pins']} signal pins held to its edges, order, layers "
+              f"and shape sizes on {order['edges']} edges, chains core_clk {held_chains['core_clk']}, "
+              f"cfg_clk {held_chains['cfg_clk']}")
+        print_pin_table(order)
     print(f"scan chains: core_clk {lengths['core_clk']}, cfg_clk {lengths['cfg_clk']}")
     for item in failures.items:
         print(f"FAIL {item}")
