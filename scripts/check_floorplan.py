@@ -10,6 +10,7 @@ PIN_EDGE_WEST = {"N", "FS"}
 SCAN_FLOP = re.compile(r"^SDFHx\d+_ASAP7_75t_\w+$")
 PLAIN_FLOP = re.compile(r"^DFFH")
 BUFFER = re.compile(r"^(BUF|HB|INV)\w*_ASAP7")
+FILL_CELL = re.compile(r"^FILLER\w*_ASAP7_75t_\w+$")
 
 
 class Failures:
@@ -220,7 +221,9 @@ def macro_checks(failures, design, sizes, classes, settings, outline):
         pins_west = macros[name]["orientation"] in PIN_EDGE_WEST
         keep_outs.append((x0 - (pin_halo if pins_west else halo), y0 - halo,
                           x1 + (halo if pins_west else pin_halo), y1 + halo))
+    # Fill cells carry only the rails, and the rows that reach into a pin-side halo are filled
     intruders = 0
+    fill = 0
     for name, component in design["components"].items():
         if name in macros or component["x"] is None:
             continue
@@ -229,8 +232,13 @@ def macro_checks(failures, design, sizes, classes, settings, outline):
         cx1, cy1 = cx0 + width, cy0 + height
         for kx0, ky0, kx1, ky1 in keep_outs:
             if cx1 > kx0 + 1e-6 and cx0 < kx1 - 1e-6 and cy1 > ky0 + 1e-6 and cy0 < ky1 - 1e-6:
-                intruders += 1
+                if FILL_CELL.match(component["master"]):
+                    fill += 1
+                else:
+                    intruders += 1
     failures.check(intruders == 0, f"{intruders} cells inside macro halos")
+    if fill:
+        print(f"fill cells inside macro halos: {fill}")
 
     # Regions from the data flow
     for name, (x0, y0, x1, y1) in boxes.items():

@@ -67,7 +67,15 @@ def main():
     parser.add_argument("--reference-clock", default="core_clk", help="clock whose mean is compared")
     parser.add_argument("--reference-limit-ps", type=float,
                         help="largest difference from the reference's mean at any corner")
+    parser.add_argument("--port-registers", type=pathlib.Path,
+                        help="file of register instances, one a line, that alone count as port registers")
     args = parser.parse_args()
+    chosen = None
+    found = set()
+    if args.port_registers:
+        chosen = {line.strip().replace("\\", "") for line in args.port_registers.read_text().splitlines() if line.strip()}
+        if not chosen:
+            sys.exit(f"clock_report: {args.port_registers} names no register")
     if (args.reference is None) != (args.reference_limit_ps is None):
         parser.error("--reference and --reference-limit-ps go together")
 
@@ -100,10 +108,17 @@ def main():
             arrivals = [arrival for _, arrival, _ in pins]
             mean = statistics.fmean(arrivals)
             means[(corner, clock)] = mean
-            ports = [(abs(arrival - mean), pin) for pin, arrival, port in pins if port]
+            ports = [(abs(arrival - mean), pin) for pin, arrival, port in pins
+                     if (port if chosen is None else pin.rpartition("/")[0] in chosen)]
+            if not ports and chosen is not None:
+                lines.append(f"{corner:6} {clock:9} {len(pins):5d} {mean:6.1f} {min(arrivals):6.1f} {max(arrivals):6.1f} "
+                             f"{max(arrivals) - min(arrivals):5.1f} {0:10d}")
+                continue
             if not ports:
                 failures.append(f"{corner} {clock}: no register on a port path")
                 continue
+            if chosen is not None:
+                found.add(corner)
             furthest, worst = max(ports)
             lines.append(f"{corner:6} {clock:9} {len(pins):5d} {mean:6.1f} {min(arrivals):6.1f} {max(arrivals):6.1f} "
                          f"{max(arrivals) - min(arrivals):5.1f} {len(ports):10d} {furthest:8.1f}  {worst}")
@@ -121,6 +136,10 @@ def main():
         failures.append(f"the corners' tables hold different registers: {registers}")
 
     text = "\n".join(lines) + "\n\n" + "\n".join(sram_lines) + "\n"
+
+    if chosen is not None:
+        for corner in sorted(set(tables) - found):
+            failures.append(f"{corner}: no clock reaches a register of {args.port_registers}")
 
     # Insertion delay held to an earlier layout's, which the chip is balanced to
     if args.reference is not None:
