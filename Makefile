@@ -382,3 +382,6 @@ include mk/eco1.mk
 
 # Speed grade 1200
 include mk/grade1200.mk
+
+# Compact outline
+include mk/compact.mk
