@@ -13,6 +13,9 @@ COMPACT_OWN_SCRIPTS := $(sort $(wildcard compact/flow/*.tcl))
 # Analysis scripts that the speed grade's trial wrote, read as they are
 COMPACT_BORROWED_SCRIPTS := grades/1200/flow/endpoint_slack.tcl grades/1200/flow/ir_estimate.tcl
 COMPACT_RTL := $(patsubst rtl/%,$(COMPACT_SRC)/rtl/%,$(RTL))
+# Release scripts that the outline's own scripts of the same name run first, kept beside them
+# as release_NAME
+COMPACT_TWINS := cts.tcl
 
 # Release 1.1's final layout, whose pins, pin order and edges the outline keeps
 COMPACT_RELEASE_DEF := $(ECO1_FINAL_DEF)
@@ -31,6 +34,7 @@ $(COMPACT_FLOW)/copied.txt: $(COMPACT_FLOW)/inputs.stamp
 	rm -f $(COMPACT_FLOW)/*.tcl
 	cp flow/*.tcl $(COMPACT_BORROWED_SCRIPTS) $(COMPACT_FLOW)/
 	cp $(filter-out %/settings.tcl,$(COMPACT_OWN_SCRIPTS)) $(COMPACT_FLOW)/
+	for name in $(COMPACT_TWINS); do cp flow/$$name $(COMPACT_FLOW)/release_$$name || exit 1; done
 	{ cat flow/settings.tcl; echo; echo "# Compact outline"; cat compact/flow/settings.tcl; } > $(COMPACT_FLOW)/settings.tcl
 	rm -rf $(COMPACT_DIR)/constraints && mkdir -p $(COMPACT_DIR)/constraints
 	cp constraints/*.sdc $(COMPACT_DIR)/constraints/
@@ -76,7 +80,8 @@ compact-early: compact-place
 # placement, clock tree and global route in a folder of its own, and the analyses that the
 # outline is judged from: endpoints ranked against release 1.1's, the tightest port paths,
 # the port registers' clock arrival, overflow by layer, the region table, IR at the floorplan
-# and at placement, and a short detailed route over the pin channels and the corner
+# and at placement (and on release 1.1's placement at the same load), and a short detailed
+# route over the pin channels and the corner
 COMPACT_TRIAL_DIR := $(BUILD)/compact-trial
 COMPACT_TRIAL_VARIABLES = BUILD=$(COMPACT_TRIAL_DIR) FLOW=$(COMPACT_FLOW) RTL="$(COMPACT_RTL)" THREADS=$(COMPACT_THREADS) \
     CHECK_BENCH=$(COMPACT_SRC)/tb/gironde_smu_tb.sv \
@@ -119,10 +124,12 @@ compact-trial-analysis: $(GLOBAL_ROUTE_DB)
 	grep -E 'GRT-9011|GRT-9038' $(GLOBAL_ROUTE_DIR)/log.txt | tee -a $(TRIAL_DIR)/overflow.txt
 	$(REGION_TABLE) --report-only --layout $(FLOORPLAN_DIR)/floorplan.def | tee $(TRIAL_DIR)/regions_floorplan.txt
 	$(REGION_TABLE) --report-only --layout $(PLACE_DEF) | tee $(TRIAL_DIR)/regions_place.txt
-	for stage in floorplan place; do \
-	    STAGE_DIR=$(TRIAL_DIR)/ir-$$stage DB=$(BUILD)/$$stage/$$stage.odb SDC=$(FUNC_SDC) LIBS="$(TT_LIBS)" CELL_LEFS="$(CELL_LEFS)" \
+	for stage in floorplan place release11; do \
+	    db=$(BUILD)/$$stage/$$stage.odb; test $$stage = release11 && db=$(COMPACT_REFERENCE_DIR)/place/place.odb; \
+	    mkdir -p $(TRIAL_DIR)/ir-$$stage; \
+	    STAGE_DIR=$(TRIAL_DIR)/ir-$$stage DB=$$db SDC=$(FUNC_SDC) LIBS="$(TT_LIBS)" CELL_LEFS="$(CELL_LEFS)" \
 	        $(call RUN_LAYOUT,$(FLOW)/ir_estimate.tcl) > $(TRIAL_DIR)/ir-$$stage/log.txt 2>&1 || exit 1; \
-	    grep -H -E 'planned power|Percentage drop|Worstcase voltage' $(TRIAL_DIR)/ir-$$stage/log.txt || exit 1; \
+	    grep -H -E 'planned power|Percentage drop' $(TRIAL_DIR)/ir-$$stage/log.txt || exit 1; \
 	done
 	STAGE_DIR=$(TRIAL_DIR)/route DB=$(GLOBAL_ROUTE_DB) SDC=$(FUNC_SDC) LIBS="$(SS_LIBS)" CELL_LEFS="$(CELL_LEFS)" \
 	    $(call RUN_LAYOUT,$(FLOW)/trial_route.tcl) > $(TRIAL_DIR)/route/log.txt 2>&1

@@ -31,6 +31,10 @@ set macro_grid_halo 1.0
 set place_density 0.64
 set place_seed 4
 
+# Clock tree: leaves of the root tree, which toggle in idle, driven by BUFx6f as in release 1.1
+set clock_leaf_buffer BUFx6f_ASAP7_75t_L
+set clock_leaf_oversized {BUFx12f_ASAP7_75t_L}
+
 # IR estimate: release 1.1's sign-off load of 70.9 mW, as cells spread by area and each SRAM
 # with its 3 mW and its own view's power at 1.0 GHz
 set plan_cell_power 13.5
