@@ -562,6 +562,234 @@ By cell count alone the depth side with the registers is (14,000 + 2,500 + 2,000
 depth path's power would have been reduced rather than LANES raised.
 
 
+Compact outline
+---------------
+
+The compact outline is release 1.1's netlist (release 1.0's RTL with ECO 1's patch, LANES = 3,
+all eight macros) laid out again in a smaller L at 65% utilization, for the chip floorplan that
+leaves each of the four instances less room. Clocks, constraints and port budgets are release
+1.1's. The outline is derived the way the release's was, from the netlist that the release's
+synthesis makes of release 1.1's sources, measured at the outline's own floorplan with every flop
+counted as its scan twin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Release 1.1
+     - Compact outline
+   * - Standard cells after synthesis (um2)
+     - 3,494.1
+     - 3,507.1
+   * - Tap cells (um2)
+     - 49.1 (1,685)
+     - 37.7 (1,293)
+   * - Macros (um2)
+     - 3,932.5
+     - 3,932.5
+   * - Placed area at the floorplan (um2)
+     - 7,475.7
+     - 7,477.3
+   * - L-shaped core at the target (um2)
+     - 14,377 at 52%
+     - 11,504 at 65%
+
+The L's core is (1.6 H - 4.32)(H - 4.32) - 0.288 H\ :sup:`2` as before, which reaches
+7,477.3 / 0.65 = 11,504 um2 at H = 97.94 um, or 362.7 rows. The height is snapped to whole rows,
+the width to four sites (0.216 um), the notch's inner corner to the nearest site and row, and
+the row counts either side compare as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 362 rows
+     - 363 rows (taken)
+     - 364 rows
+   * - Box, W x H (um)
+     - 156.384 x 97.740
+     - 156.816 x 98.010
+     - 157.248 x 98.280
+   * - Notch corner (um)
+     - (93.744, 53.730)
+     - (94.176, 54.000)
+     - (94.392, 54.000)
+   * - Box area (um2)
+     - 15,285
+     - 15,370
+     - 15,454
+   * - L-shaped core (um2)
+     - 11,449.0
+     - 11,530.6
+     - 11,585.9
+   * - Utilization at the floorplan
+     - 65.31%
+     - 64.85%
+     - 64.54%
+
+363 rows come nearer 65%, and 364 rows would break the specification's 15,400 um2. The outline
+is therefore a 156.816 x 98.010 um box with the notch corner at (94.176, 54.000) um, 81% of
+release 1.1's 18,943 um2, and the notch takes 39.94% of the width and 44.90% of the height. The
+floorplan check holds the utilization to 63% to 67% at the floorplan, the box to 1.6:1 and the
+notch to 40% x 45%. Macros now cover 34% of the core.
+
+Rows and regions
+~~~~~~~~~~~~~~~~
+
+Cells can only go in rows that the macros and their halos leave, so every density of the
+outline is taken over those rows. Each macro keeps 2 um on its pin side, which the pin channel
+needs, and 1 um on its three other sides. The rows are cut 1 um round every macro, and a
+placement blockage covers the rest of each pin-side halo, since the placer keeps cells out of
+rows and blockages but not out of halos. That leaves 6,120 um2 of rows, against 8,624 um2 in
+release 1.1. The placed netlist fills 59.3% of them and the final layout 65.0% (45.9% in
+release 1.1).
+
+The regions of the data flow stay where the plan's floorplan puts them, and the macro places
+are derived anew, region by region. Each region's load is planned from release 1.1's placement:
+the cells that it put in the same region, by unit, grown by release 1.1's area growth from
+synthesis to the final layout, 3,911.9 / 3,494.1 um2 = 1.12 (``scripts/region_table.py``, region
+rectangles in ``compact/regions.json``). Counted in cells with the taps, release 1.1 grew by
+1.31 (19,470 to 25,519), which is the figure near 1.29 that the plan's review quotes; the table
+uses the area factor, since it compares areas.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Region
+     - Rows (um2)
+     - Release 1.1's cells (um2)
+     - Planned (um2, %)
+     - Placed (%)
+     - Plan's limit (%)
+   * - Tile banks and depth test
+     - 931
+     - 591
+     - 677, 72.7
+     - 61.2
+     - 70
+   * - Resolve band
+     - 993
+     - 643
+     - 722, 72.7
+     - 59.6
+     - 60
+   * - Corner between the cache pairs
+     - 1,932
+     - 1,195
+     - 1,346, 69.7
+     - 61.7
+     - 60
+   * - Fill band
+     - 195
+     - 52
+     - 59, 30.2
+     - 43.7
+     - 70
+   * - North-west
+     - 2,070
+     - 1,100
+     - 1,243, 60.1
+     - 57.7
+     - 70
+   * - All
+     - 6,121
+     - 3,581
+     - 4,047, 66.1
+     - 59.3
+     -
+
+The plan's limits cannot all hold at once in this outline. The planned load is 66.1% of all
+rows, and at most 70% in every region with 60% in the resolve band and the corner would need
+6,274 um2 of rows, 154 um2 more than the outline has. The macro places were therefore chosen to
+give the resolve band and the corner as many rows as the outline allows and to spread what is
+left evenly, which puts the three crowded regions at 70% to 73% planned. At placement, with the
+density setting at 0.64, no region is above 62% (the placed column, from the trial). The
+places are:
+
+* the cache pair west of the notch (banks 2 and 3) stands in the north-west arm, from the waist
+  (y = 51.84 um) to 1 um under the core's top edge, since 1 um halos above and below let its
+  42.0 um fit the arm's 44.0 um, and the tile banks below it keep their height;
+* the cache pair below the notch (banks 0 and 1) stands 1 um from the core's east edge and
+  4.32 um above the south edge, which leaves four rows under it for the fill registers and
+  moves it 3.3 um further from the corner than the release's rules would;
+* the tile banks move west, with 9.3 um of rows for the rasterizer input and the converters,
+  and their first pair rises to 19.44 um (top at 53.04 um, still below the notch's line), which
+  gives the resolve band 4.3 um more under it; the second pair stays at 15.12 um under the
+  cache pair above.
+
+The trial's short detailed route, the layout's own route and the congestion map judge the
+result, and the run records give them.
+
+Pins
+~~~~
+
+The 903 signal pins keep release 1.1's edges, their order along each edge, their layers and
+their shapes. Each edge of the smaller L is release 1.1's edge scaled to its length, and each
+pin goes to the nearest free track of its layer in order (``compact/flow/pins.tcl``). The
+release's own pin script is not used, since it splits the resolve pins around the clock window
+in proportion to the stretches and would move ``rsv_data[121]`` across the scan pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 10 18 18 20
+
+   * - Edge
+     - Pins
+     - Layer
+     - Length (um)
+     - Mean pitch (um)
+     - Closest pair
+   * - West
+     - 232
+     - M4
+     - 98.010 (108.810)
+     - 0.372 (0.413)
+     - 5 tracks (6)
+   * - Notch, west-facing
+     - 246
+     - M4
+     - 44.010 (48.870)
+     - 0.164 (0.182)
+     - 2 tracks (3)
+   * - Notch, south-facing
+     - 78
+     - M5
+     - 62.640 (69.552)
+     - 0.757 (0.840)
+     - 15 tracks (17)
+   * - South
+     - 347
+     - M5
+     - 156.816 (174.096)
+     - 0.425 (0.472)
+     - 7 tracks (8)
+
+Release 1.1's figures are in brackets. The notch's west-facing edge is the tightest: 246 pins
+on 40.2 um, one every 0.164 um, 3.4 M4 tracks, all on M4. The core clock enters the south edge
+at x = 67.404 um (0.430 W), straight below the new L's centroid, and the supply pins are the M9
+straps at the grid's 10.8 um pitch, 14 for each rail.
+
+IR drop and clock
+~~~~~~~~~~~~~~~~~
+
+Full load is release 1.1's, 70.9 mW at its sign-off with 3 mW for each SRAM, on fewer M9
+pins. The grid is speed grade 1200's, with M7 straps every 10.8 um under each M8 strap. Loaded
+with 13.5 mW of cells spread by area and 7.2 mW on each SRAM (its 3 mW and its own view's power
+at 1.0 GHz), it drops 1.28% on VDD and 1.36% on VSS at the floorplan and at placement, where
+release 1.1's grid and placement drop 2.94% and 2.82% at the same load.
+
+The tree is release 1.1's: the same buffers, skew limit, wire layer and macro clock lead.
+Placement alone moved it a long way in this outline, from 176 to 305 clock buffers and 206 to
+238 ps of mean latency at SS over four placement seeds, and the seed with the smallest tree is
+used. The tree builder also drives most of the root tree's leaves with BUFx12f here, where
+release 1.1's has BUFx6f for clusters of the same size and span. Those leaves toggle in every
+cycle, and the idle ratio of the first routed layout was 15.1%, so they go back to BUFx6f after
+the tree is built, before the macro clocks and repair (``compact/flow/cts.tcl``).
+
+
 Verification
 ============
 

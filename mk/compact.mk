@@ -149,3 +149,11 @@ include tools/compact.mk
 
 # Bench, record and own checks of the outline
 include mk/compact_checks.mk
+
+# The trial's placement and congestion map, for its run record
+runs/compact-trial-place.png: $(COMPACT_TRIAL_DIR)/place/place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=0.2 TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+	    openroad -no_init -exit flow/picture.tcl > $(COMPACT_TRIAL_DIR)/picture.log 2>&1
+
+runs/compact-trial-congestion.png: $(COMPACT_TRIAL_DIR)/analysis/congestion.png
+	cp $< $@
