@@ -324,3 +324,69 @@ behind the last column.
      - ``make g1200-clock-report``: 213.2, 156.5 and 124.7 ps against 208.0, 152.5 and
        121.4 ps (+5.2, +4.0, +3.3). It failed on ``g1200-layout-3`` (-11.9 ps at SS) and on
        a reference shifted by 12 ps
+
+Compact outline
+===============
+
+The compact outline's plan was reviewed once, after release 1.2, against the requirements,
+the plan and the released design's scripts and figures. The run records
+(``runs/compact-trial.rst``, ``runs/compact.rst``) give the figures behind the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The density figure left out the macro halos. With 2 um halos the macros take 5,671 um2
+       of the 11,531 um2 core, cells and taps fill 61% of the remaining rows at the floorplan
+       and about 70% at the end, and the release's macro script leaves the resolve band and
+       the corner far fewer rows than release 1.1 has.
+     - high
+     - Densities are taken over the rows outside the halos. Halos are 2 um on the pin side and
+       1 um on the other three, with rows cut at 1 um and a placement blockage over the rest
+       of each pin-side halo. Macro places, tile-bank rows and the density setting are planned
+       region by region. The plan's limits (70%, 60% in the resolve band and the corner) cannot
+       all hold in this outline, so the places give those two regions the most rows the
+       outline allows.
+     - Region table at the floorplan and at placement (``make compact-regions``, trial
+       ``compact-trial-3``): 59.6% in the resolve band, 61.7% in the corner, no region above
+       62% at placement, 72.7% the most planned. ``make compact-check-floorplan``: halos per
+       side and no cell in a halo. Global route without overflow, detailed route clean but
+       for the notch's 648 router-only markers
+   * - C2
+     - The release's pin script splits the resolve pins around the clock window in proportion
+       to the stretches and moves ``rsv_data[121]`` across the scan pins, so the frozen pin
+       order fails at place 153 of the south edge.
+     - medium
+     - Each edge's order is read from release 1.1's final DEF and only the positions are
+       scaled (``compact/flow/pins.tcl``).
+     - The sign-off's ``frozen`` ``pin_order`` item against release 1.1's final DEF; the
+       floorplan check's order comparison (``--order-reference``, 903 pins on 4 edges), which
+       fails on a swapped pair in its own cases (``make check-floorplan-test``)
+   * - C3
+     - The notch's west-facing edge holds 246 pins on about 40 um, one every 0.163 um.
+     - low
+     - All on M4, as in release 1.1, at 3.4 tracks a pin.
+     - The floorplan check's pin table: 0.164 um mean pitch, closest pair 2 tracks, every pin
+       on its track. The layout's detailed route leaves no marker there but the router's own
+       view of the notch
+   * - C4
+     - An idle ratio measured on a placed netlist says little, since the port, hold and
+       clock-tree buffers are not in yet.
+     - medium
+     - The idle ratio is judged on the routed layout with parasitics.
+     - The first routed layout read 15.1%, over the limit. The root tree's leaves go back to
+       BUFx6f after the tree, and the signed-off layout reads 14.7% (``make compact-checks``)
+   * - C5
+     - Global route alone would have passed release 1.0's first layout, which stalled at 675
+       detailed-route violations at the tile banks' pins.
+     - medium
+     - The trial runs three iterations of detailed routing and counts the violations in the
+       pin channels, at the notch and in the corner.
+     - ``compact-trial-3``: 114 in the pin channels and 122 in the corner after the first
+       iteration, 6 and 13 after the third, none at the end

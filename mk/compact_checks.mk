@@ -57,3 +57,32 @@ compact-regions: compact-place $(PLACE_DEF) $(SYNTH_NETLIST) $(COMPACT_RELEASE_D
 runs/layout-compact.png: $(COMPACT_FINAL_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=0.3 TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
 	    openroad -no_init -exit flow/picture.tcl > $(COMPACT_DIR)/picture.log 2>&1
+
+# The outline's flow through placement for CI, with the placed netlist's equivalence, the
+# sign-off's early checks and the floorplan check at placement
+.PHONY: compact-ci-flow compact-check-floorplan-placed
+compact-ci-flow:
+	$(MAKE) compact-place
+	$(COMPACT_MAKE) $(EQUIVALENCE_TARGET)
+	$(MAKE) compact-early
+	$(MAKE) compact-check-floorplan-placed
+
+compact-check-floorplan-placed:
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(COMPACT_FLOORPLAN_DEF) --placed $(COMPACT_DIR)/place/place.def \
+	    --settings $(COMPACT_FLOW)/settings.tcl --lef $(CHECK_LEFS) --order-reference $(COMPACT_RELEASE_DEF) --tech-lef $(TECH_LEF)
+
+# The tightest port paths of the outline's final layout beside release 1.1's, extracted at SS
+.PHONY: compact-port-paths compact-port-paths-stages
+compact-port-paths: compact $(ECO1_FINAL_DB)
+	$(COMPACT_MAKE) COMPACT_RELEASE_DB=$(abspath $(ECO1_FINAL_DB)) compact-port-paths-stages
+
+PORT_PATHS_DIR := $(BUILD)/port-paths
+compact-port-paths-stages:
+	mkdir -p $(PORT_PATHS_DIR)/release11 $(PORT_PATHS_DIR)/final
+	STAGE_DIR=$(PORT_PATHS_DIR)/release11 DB=$(COMPACT_RELEASE_DB) TIMING_STAGE=routed SDC=$(FUNC_SDC) LIBS="$(SS_LIBS)" \
+	    CELL_LEFS="$(CELL_LEFS)" $(call RUN_LAYOUT,$(FLOW)/trial_timing.tcl) > $(PORT_PATHS_DIR)/release11/log.txt 2>&1
+	STAGE_DIR=$(PORT_PATHS_DIR)/final DB=$(FINAL_DB) TIMING_STAGE=routed SDC=$(FUNC_SDC) LIBS="$(SS_LIBS)" \
+	    CELL_LEFS="$(CELL_LEFS)" $(call RUN_LAYOUT,$(FLOW)/trial_timing.tcl) > $(PORT_PATHS_DIR)/final/log.txt 2>&1
+	for layout in release11 final; do \
+	    echo "== $$layout"; grep -E '^(Startpoint|Endpoint)|slack \(' $(PORT_PATHS_DIR)/$$layout/port_paths.txt || exit 1; \
+	done | tee $(PORT_PATHS_DIR)/report.txt

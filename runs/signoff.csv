@@ -39,6 +39,26 @@ gironde_smu_1200,setup_slack_ns,0.029239
 gironde_smu_1200,synth_cells,20635
 gironde_smu_1200,timed_endpoints,29685
 gironde_smu_1200,wire_length_um,203312
+gironde_smu_compact,bench_fragments_per_cycle,4
+gironde_smu_compact,bench_hit_latency_max_cycles,10
+gironde_smu_compact,bench_lanes,3
+gironde_smu_compact,bench_lookups_per_cycle,3
+gironde_smu_compact,bench_power_end_ns,1295
+gironde_smu_compact,bench_power_start_ns,271
+gironde_smu_compact,cell_area_um2,3937.93
+gironde_smu_compact,core_area_um2,14287.4
+gironde_smu_compact,die_area_um2,15369.5
+gironde_smu_compact,excepted_endpoints,916
+gironde_smu_compact,exceptions,5
+gironde_smu_compact,hold_slack_ns,0.007679
+gironde_smu_compact,lookups_per_lane_cycle,1
+gironde_smu_compact,max_delays_ns,1
+gironde_smu_compact,period_ns,1
+gironde_smu_compact,power_mw,71.2327
+gironde_smu_compact,setup_slack_ns,0.079028
+gironde_smu_compact,synth_cells,19599
+gironde_smu_compact,timed_endpoints,29685
+gironde_smu_compact,wire_length_um,198691
 gironde_smu_eco1,bench_fragments_per_cycle,4
 gironde_smu_eco1,bench_hit_latency_max_cycles,10
 gironde_smu_eco1,bench_lanes,3
