@@ -270,8 +270,8 @@ $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef &: $(FINAL_DB) $(FLOW)/view
 	    $(call RUN_LAYOUT,$(FLOW)/views.tcl) > $(VIEWS_DIR)/log_$*.txt 2>&1
 
 #
-# Sign-off: release 1.0, ECO 1 and speed grade 1200 from a clean build to GDS, then every
-# check of all three
+# Sign-off: release 1.0, ECO 1, speed grade 1200 and the compact outline from a clean build to
+# GDS, then every check of all four
 #
 # Each run holds the release bars, so nothing may stand open, and compares its figures with
 # runs/signoff.csv. SIGNOFF_FLAGS adds options of the command's own.
@@ -284,11 +284,13 @@ signoff:
 	$(MAKE) $(FINAL_GDS) $(SYNTH_NETLIST)
 	$(MAKE) eco1 eco1-synth
 	$(MAKE) g1200 g1200-synth
+	$(MAKE) compact compact-synth
 	@mkdir -p build
 	status=0; \
 	signed=$$(sha256sum < $(FINAL_DEF)) || status=1; \
 	eco1_signed=$$(sha256sum < $(ECO1_FINAL_DEF)) || status=1; \
 	g1200_signed=$$(sha256sum < $(G1200_FINAL_DEF)) || status=1; \
+	compact_signed=$$(sha256sum < $(COMPACT_FINAL_DEF)) || status=1; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) -D build=$(BUILD) --release $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff.log || status=1; \
 	$(MAKE) SIGNED_OFF=1 clock-report || status=1; \
 	$(MAKE) SIGNED_OFF=1 checks || status=1; \
@@ -300,9 +302,14 @@ signoff:
 	$(G1200_MAKE) $(G1200_LAYOUT) clock-report || status=1; \
 	$(G1200_MAKE) $(G1200_LAYOUT) checks || status=1; \
 	$(MAKE) g1200-check-floorplan || status=1; \
+	signoff run signoff/$(TOP)_compact.toml -j $(THREADS) -D build=$(BUILD) --release $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-compact.log || status=1; \
+	$(COMPACT_MAKE) $(COMPACT_LAYOUT) clock-report || status=1; \
+	$(COMPACT_MAKE) $(COMPACT_LAYOUT) checks || status=1; \
+	$(MAKE) compact-check-floorplan || status=1; \
 	checked=$$(sha256sum < $(FINAL_DEF)) || status=1; \
 	eco1_checked=$$(sha256sum < $(ECO1_FINAL_DEF)) || status=1; \
 	g1200_checked=$$(sha256sum < $(G1200_FINAL_DEF)) || status=1; \
+	compact_checked=$$(sha256sum < $(COMPACT_FINAL_DEF)) || status=1; \
 	if [ -z "$$signed" ] || [ "$$checked" != "$$signed" ]; then \
 	    echo "FAIL: $(FINAL_DEF) changed during the sign-off runs and the checks ($${signed%% *} before, $${checked%% *} after)"; \
 	    status=1; \
@@ -313,6 +320,10 @@ signoff:
 	fi; \
 	if [ -z "$$g1200_signed" ] || [ "$$g1200_checked" != "$$g1200_signed" ]; then \
 	    echo "FAIL: $(G1200_FINAL_DEF) changed during the sign-off runs and the checks ($${g1200_signed%% *} before, $${g1200_checked%% *} after)"; \
+	    status=1; \
+	fi; \
+	if [ -z "$$compact_signed" ] || [ "$$compact_checked" != "$$compact_signed" ]; then \
+	    echo "FAIL: $(COMPACT_FINAL_DEF) changed during the sign-off runs and the checks ($${compact_signed%% *} before, $${compact_checked%% *} after)"; \
 	    status=1; \
 	fi; \
 	exit $$status
@@ -355,7 +366,7 @@ ci-flow:
 
 .PHONY: ci
 # Every step runs, and the summary counts them; any failure fails the whole run
-CI_STEPS := model-test convert-test function ci-flow eco1-model-test eco1-bench g1200-bench
+CI_STEPS := model-test convert-test function ci-flow eco1-model-test eco1-bench g1200-bench compact-ci-flow
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
