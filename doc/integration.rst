@@ -9,8 +9,83 @@ Gironde-SMU interface, and its floorplan and budgets are derived in Gironde-SMU 
 gives what the chip needs to place, power, clock, test and time the block.
 
 The figures come from the release run ``release-1``, a ``make signoff`` on a clean checkout of
-release 1.0, unless another run or release is named. The views were read back in ``handoff-readback-2``
+release 1.0, unless another run or release is named. The sections on releases 1.3, 1.2 and 1.1
+say what each changes. The views were read back in ``handoff-readback-2``
 on the same layout.
+
+
+Release 1.3 (compact outline)
+=============================
+
+Release 1.3 is release 1.1's function at 1.0 GHz in a smaller L, for the chip floorplan that
+gives each of the four instances less room. It is a new layout of release 1.1's netlist, and
+it keeps release 1.1's ports, their edges and their order along each edge, so the chip's
+netlist and bus order do not change. Its figures come from ``compact-record-1``, the sign-off
+run that recorded the outline's configuration, from its own checks and clock report on the
+same layout, and from the read-back of its views.
+
+What changes:
+
+* The outline is a 156.816 x 98.010 um box (15,370 um2, against 18,943 um2) with the
+  texture pipe's notch over its north-east corner from (94.176, 54.000) um, so the notch takes
+  39.9% of the width and 44.9% of the height. The LEF's size is the box, and the notch is left
+  free of obstructions as before.
+* Every signal pin moves, on its own edge and in its own order: each edge is release 1.1's
+  scaled to the new length and each pin put on the nearest free track of its layer. The
+  layers and shapes are release 1.1's (M4 on the west and notch west-facing edges, M5 on the
+  south and notch south-facing edges). The notch's west-facing edge holds 246 pins at 0.164 um
+  on M4, where release 1.1 had 0.182 um.
+* ``core_clk`` enters the south edge at x = 67.404 um, below the new L's centroid, beside the
+  reset and scan pins in the same order as before.
+* The supply pins are the M9 straps at the grid's 10.8 um pitch, 14 for each rail (16 in
+  release 1.1), 1.6 um wide, VDD from 6.12 um and VSS from 3.52 um.
+* The grid has M7 straps every 10.8 um, as speed grade 1200's. The block's own static drop is
+  1.13% on VDD (7.9 mV) and 0.98% on VSS at 71.2 mW, so it leaves the chip's grid 1.87% and
+  2.02% of the 3%.
+* The mean ``core_clk`` insertion delay is 203.5, 148.5 and 117.6 ps at SS, TT and FF, 4.5,
+  4.0 and 3.8 ps less than release 1.1's, and the furthest register lies 28.1 ps from the mean
+  at SS by the sign-off (15.1 ps in release 1.1, limit 50 ps).
+* The port paths through the block at SS: ``rsv_ready`` +96.8 ps, ``fill_req_ready``
+  +209.9 ps, ``scan_en`` +125.0 ps and ``core_rst_n`` +150.4 ps (release 1.1: +111.7, +219.5,
+  +136.5, +142.4). Output paths read up to 9.8 ps worse through the views than in the block
+  at SS, and 10.3 ps at FF.
+* Hold at FF inside the block is 7.7 ps, on a scan path, against release 1.1's 8.4 ps. Flat
+  timing at a parent has read hold 4 to 6 ps worse than the block alone, so the chip should
+  time the block flat once.
+
+What does not change: the function, registers and ports (release 1.1's), the clocks, the port
+budgets and the constraints, the resets, the nine scan chains (5,127 flops), all cells LVT,
+the eight macros and the integration rules of this note. The views come from ``make
+compact-views`` in ``build/compact/views/`` under the release's file names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1 (``eco1-record-1``)
+     - Release 1.3 (``compact-record-1``)
+   * - die, box
+     - 174.096 x 108.810 um, 18,943 um2
+     - 156.816 x 98.010 um, 15,370 um2
+   * - setup slack at SS, ``func``
+     - +73.0 ps
+     - +79.0 ps
+   * - hold slack at FF
+     - +8.4 ps
+     - +7.7 ps
+   * - mean core clock insertion at SS, TT, FF
+     - 208.0, 152.5, 121.4 ps
+     - 203.5, 148.5, 117.6 ps
+   * - static IR drop on VDD, VSS
+     - 2.67%, 2.43%
+     - 1.13%, 0.98%
+   * - power in the workload (TT, macros included)
+     - 70.9 mW
+     - 71.2 mW
+   * - idle and depth-only power ratios
+     - 13.9%, 41.4%
+     - 14.7%, 41.2%
 
 
 Release 1.2 (speed grade 1200)

@@ -2,6 +2,92 @@
 Gironde-SMU releases
 ====================
 
+Release 1.3
+===========
+
+Release 1.3 is the compact outline: release 1.1's function at 1.0 GHz, laid out anew in an L
+of 156.816 x 98.010 um (15,370 um2, 81% of release 1.1's) at 65% utilization, for the chip
+floorplan that gives each instance less room. Its ports keep release 1.1's edges and their
+order along each edge, so the chip's netlist and bus order do not change, while the pins move
+with the shorter edges. Releases 1.0, 1.1 and 1.2 are unchanged and still rebuild bit for
+bit. The outline is signed off as its own configuration, ``signoff/gironde_smu_compact.toml``,
+under the locked limits of the block at 1.0 GHz with the die held to 15,400 um2. The figures
+here come from ``compact-record-1``, the run that recorded the outline's configuration, and
+from its own checks on the same layout. The release run ``release-1.3``, a ``make signoff``
+on a clean checkout of commit 6e31aa2, rebuilt all four releases and signed off all four.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Content
+   * - Sources
+     - Release 1.1's RTL (release 1.0's with ECO 1's patch), synthesized by the release's
+       script with the release's constraints. No RTL or constraint changed.
+   * - Layout
+     - ``make compact``: the outline derived in the plan (363 rows, 64.85% at the floorplan),
+       macro places planned region by region, halos of 2 um on the pin side and 1 um
+       elsewhere, pins respread from release 1.1's final DEF in their order, speed grade
+       1200's grid, placement density 0.64, the release's clock tree with its root leaves set
+       back to BUFx6f, and the release's routing and ECO round (``runs/compact-trial.rst``,
+       ``runs/compact.rst``).
+   * - Views
+     - ``make compact-views`` writes the views into ``build/compact/views/`` under the
+       release's names. ``make compact-readback`` reads them back.
+   * - Documents
+     - The plan's "Compact outline" section, the integration notes' release 1.3 section, the
+       design review's findings C1 to C5, and the run records ``compact-trial`` and
+       ``compact``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 30 26
+
+   * - Target
+     - Measured in ``compact-record-1``
+     - Specification
+   * - Setup at SS, ``func`` and ``shift``
+     - +79.0 ps, +499.4 ps
+     - met, every mode
+   * - Hold at SS and FF, every mode
+     - +25.8 ps, +7.7 ps
+     - met
+   * - Fragments per cycle, lookups per cycle
+     - 4.000, 3.000 (LANES = 3)
+     - 4, 1 per lane
+   * - Worst hit, accepted to result
+     - 10 cycles
+     - at most 10
+   * - SLVT share, flops behind clock gates
+     - 0.00%, 95.98%
+     - at most 25%, at least 90%
+   * - Idle and depth-only power
+     - 14.7% and 41.2% of full load (13.83 mW)
+     - at most 15% and 50%
+   * - Static IR drop (estimate)
+     - 1.13% on VDD, 0.98% on VSS at 71.2 mW
+     - at most 3% per rail
+   * - Die area, utilization at the floorplan
+     - 15,370 um2, 64.85%
+     - at most 15,400 um2, 63% to 67%
+   * - Cells
+     - 19,599 synthesized, 24,204 placed
+     - at most 40,000 synthesized
+   * - Coverage, mutants
+     - 100% and 100%; 28 of 30 and 19 of 20
+     - 90%; 85% and 70%
+
+Known limits of release 1.3, beyond those of releases 1.1 and 1.0 below:
+
+* The idle power ratio has 0.3 points of margin (14.7% against 15%), after the root clock
+  tree's leaves were set back to BUFx6f, and hold at FF 7.7 ps.
+* The plan's region limits are not all met (70% to 73% planned in three regions, 65% to 71%
+  of their rows at the end).
+* Every pin has moved, so the chip's routing to the block is new, though the ports, edges and
+  order are release 1.1's.
+
+
 Release 1.2
 ===========
 

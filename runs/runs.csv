@@ -64,3 +64,11 @@ g1200-mutant-proofs-1,2026-12-20,proof,,,,,,,,"make g1200-mutant-proofs, four jo
 ci-6,2026-12-20,ci,,,,,,,,"make ci THREADS=4 with an empty home on a clean clone of 3d1a7a5, beside a sign-off run: 7 passed, 0 failed (model-test, convert-test, function, ci-flow, eco1-model-test, eco1-bench, g1200-bench), 701.7 s"
 release-1.2,2026-12-20,signoff,29.2,0,9.9,,0,4058.3,20635,"make signoff THREADS=8 on a clean clone of 3d1a7a5 beside the lock: SIGNOFF PASS gironde_smu (29), gironde_smu_eco1 (30), gironde_smu_1200 (30); every own check passed on all three layouts; final DEFs 803576769aa9, 4bb8abb8b0b0, 5587aae92b08 as before; 54.7 min (runs/release-1.2.rst)"
 ci-7,2026-12-20,ci,,,,,,,,".ci/run (make ci THREADS=8, empty home) on a clean clone of 0f16707: 7 passed, 0 failed, 610.5 s"
+compact-try1,2026-12-20,signoff,,,,0,0,,19584,"signoff run of gironde_smu_compact on the first compact layout (tile pair at 25.92 um, seed 1): 29 passed, record failed (no rows yet); not a release figure"
+compact-trial-1,2026-12-20,global_route,66.5,0,,0,,,,"make compact-trial: first tile pair at y 25.92 um, seed 1; placed +71.0 ps; refused by the floorplan check (tile bank above the notch line) (runs/compact-trial.rst)"
+compact-trial-2,2026-12-20,global_route,40.2,0,,0,,,,"first tile pair at 19.44 um, seed 1; 278 clock buffers, 239.8 ps mean latency at SS"
+compact-trial-3,2026-12-20,global_route,68.2,0,,0,0,,,"seed 4, east macros on the site grid, pin-side halo blockages; placed +78.5 ps; short route 519/147/74 markers, 0 at the end but the notch's 648; IR 1.28%/1.36% (runs/compact-trial.rst)"
+compact-layout-3,2026-12-20,final,74.3,0,8.6,0,0,,,"make compact with the trial-3 settings: idle 15.1% over the limit (compact-checks-1), 31 of 45 root tree leaves BUFx12f (runs/compact.rst)"
+compact-layout-4,2026-12-20,final,74.0,0,8.0,0,0,3975.6,24204,"root tree leaves set back to BUFx6f after the tree: idle 14.7%, depth-only 41.2%, final DEF 75510a987a4d (runs/compact.rst)"
+compact-record-1,2026-12-20,signoff,79.0,0,7.7,,0,3937.9,19599,"make compact-record: SIGNOFF PASS gironde_smu_compact, 29 passed, rows of runs/signoff.csv written (runs/compact-record-1.txt)"
+compact-readback-1,2026-12-20,handoff,,,,,,,,"make compact-readback: READBACK PASS, outputs up to 9.8 ps (SS) / 10.3 ps (FF) pessimistic, LEF 156.816 x 98.01 um, 905 pins"

@@ -7,35 +7,69 @@ memory fabric. Its compare sampler takes shadow lookups from the texture pipe, r
 from a direct-mapped cache of the shadow map (four single-port banks), compares them with the
 lookup's reference and returns the exact bilinear visibility. The block is one flat level in
 ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with eight SRAM macros and an L-shaped outline, built with
-three sampler lanes (`LANES = 3`), and as speed grade 1200 at 1.2 GHz for the chip's faster
-part.
+three sampler lanes (`LANES = 3`), as speed grade 1200 at 1.2 GHz for the chip's faster
+part, and in a compact outline of 15,370 um2 for the chip's next floorplan.
 
 <img src="runs/layout-eco1.png" alt="Routed layout of the L-shaped block, release 1.1" width="420">
 <img src="runs/layout-g1200.png" alt="Routed layout of speed grade 1200, release 1.2" width="420">
+<img src="runs/layout-compact.png" alt="Routed layout of the compact outline, release 1.3" width="378">
 
 Release 1.1 adds the GREATER and GEQUAL depth functions (`control[1:0]`, for a reversed depth
 buffer) to release 1.0 as a functional ECO on the released layout. Release 1.2 is speed grade
 1200: release 1.1's function implemented anew at a core period of 832 ps, in release 1.1's
-outline and pins, for the chip's faster part. The three are signed off as their own
-configurations, and one `make signoff` rebuilds and signs off all three with the release bars.
+outline and pins, for the chip's faster part. Release 1.3 is the compact outline: release
+1.1's function at 1.0 GHz laid out anew in a 156.816 x 98.010 um L at 65% utilization, with
+release 1.1's ports on the same edges in the same order. The four are signed off as their own
+configurations, and one `make signoff` rebuilds and signs off all four with the release bars.
 
 | release | what it is | run behind it | commit |
 |---|---|---|---|
 | 1.0 | the block as released, rebuilt unchanged from its frozen RTL and scripts | `release-1` (clean checkout of 0953e9d), `release-2` (271309a), and again in `release-1.1` and `release-1.2` with the same final DEF | 271309a |
 | 1.1 | release 1.0 with ECO 1: RTL, bench, model and case patches in `eco/eco1/`, the layout edit by `make eco1`, its own sign-off configuration `signoff/gironde_smu_eco1.toml` | `release-1.1` (clean checkout of 17722c5, both configurations, 62 min on eight cores), and again in `release-1.2` with the same final DEF | 17722c5 |
-| 1.2 | speed grade 1200: release 1.1's sources at 832 ps, a new layout by `make g1200` in release 1.1's outline and pins, its own sign-off configuration `signoff/gironde_smu_1200.toml` | `release-1.2` (clean checkout of 3d1a7a5, all three configurations, 54.7 min on eight cores) | 3d1a7a5; later commits change only records and documents |
+| 1.2 | speed grade 1200: release 1.1's sources at 832 ps, a new layout by `make g1200` in release 1.1's outline and pins, its own sign-off configuration `signoff/gironde_smu_1200.toml` | `release-1.2` (clean checkout of 3d1a7a5, all three configurations, 54.7 min on eight cores), and again in `release-1.3` with the same final DEF | 3d1a7a5 |
+| 1.3 | the compact outline: release 1.1's sources at 1.0 GHz, a new layout by `make compact` in a 15,370 um2 L, its own sign-off configuration `signoff/gironde_smu_compact.toml` | `release-1.3` (clean checkout of 6e31aa2, all four configurations) | 6e31aa2; later commits change only records and documents |
 
 The ECO's layout is release 1.0's with 142 cells added (15 for the function, 127 repair
 buffers) and none removed, resized or moved. The grade's layout is new: synthesis at 832 ps,
 placement, clock tree and routing in release 1.1's outline, with release 1.1's pins (every LEF
 pin equal to the byte) and its mean clock insertion within 10 ps at every corner, so it drops
-into the chip in release 1.1's place. The release note (doc/release.rst) lists what each
+into the chip in release 1.1's place. The compact outline's layout is new too, with release
+1.1's pins respread over the shorter edges in their order. The release note (doc/release.rst) lists what each
 release delivers and its known limits, and doc/integration.rst says what changes for the chip.
 
 ## Targets and results
 
 One table for each sign-off configuration. The runs are recorded in [runs/](runs/) (table in
 `runs/runs.csv`).
+
+### gironde_smu_compact (release 1.3, core clock 1.0 ns, compact outline)
+
+Every figure is from `compact-record-1` (the record run of the outline's layout) and the own
+checks on the same layout, which the release run `release-1.3` rebuilt to the same final DEF,
+unless the row names another run.
+
+| target | specification | release 1.3 | status |
+|---|---|---|---|
+| setup at SS, every mode | met at 1.0 GHz (func), 100 MHz (shift) | +79.0 ps func, +499.4 ps shift | met |
+| hold at SS and FF, every mode | met | +25.8 ps at SS, +7.7 ps at FF | met |
+| fragments per cycle | 4 | 4.000 | met |
+| lookups per lane and cycle | 1 (rate follows LANES) | 3.000 per cycle at LANES = 3 | met |
+| hit latency, accepted to result | at most 10 cycles | 10 | met, no margin |
+| SLVT share of cells | at most 25% | 0.00% | met |
+| flops behind clock gates | at least 90% | 95.98% | met |
+| idle standard-cell power | at most 15% of full load | 14.7% (2.038 of 13.829 mW) | met, 0.3 points of margin |
+| depth-only standard-cell power | at most 50% of full load | 41.2% (5.697 of 13.829 mW) | met |
+| operand isolation | no converter or multiplier input toggles without a valid operand | none found | met |
+| static IR drop, with 3 mW a SRAM | at most 3% per rail | 1.13% on VDD (7.9 mV), 0.98% on VSS at 71.2 mW | met (estimate) |
+| die area | at most 15,400 um2 | 15,370 um2 (156.816 x 98.010 um box) | met |
+| outline and utilization | L in a 1.6:1 box, notch 40% x 45%; 63% to 67% at the floorplan | notch 39.94% x 44.90%; 64.85% at the floorplan, 65.0% of the rows outside the halos at the end, held by `make compact-check-floorplan` | met |
+| pins | release 1.1's ports on the same edges in the same order | 903 signal pins held to release 1.1's edges, order, layers and shapes (frozen `ports`, `pin_order`: 0 changes); 0.164 um on the notch's west-facing edge, all on M4 | met |
+| clock insertion | port registers within 5% of the period of the mean | 203.5, 148.5, 117.6 ps at SS, TT, FF (-4.5, -4.0, -3.8 from release 1.1); furthest port register 28.1 ps from the mean (at most 50) | met |
+| size | at most 40,000 synthesized | 19,599 synthesized, 24,204 placed | met |
+| scan | nine chains shift | nine chains, 5,127 flops | met |
+| coverage | 90% of lines and branches | 100% and 100% | met |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (survivors 3, 14 and, in control, 96) | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks in the record run `compact-record-1`; with `--release` in `release-1.3` | met |
 
 ### gironde_smu_1200 (release 1.2, core clock 832 ps)
 
@@ -113,6 +147,12 @@ Every figure is from `release-1` (`make signoff` on a clean checkout of 0953e9d)
 | sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks (again in `release-1.1` and `release-1.2`) | met |
 
 The records in `runs/` give the paths and reasons behind these figures:
+[compact-trial](runs/compact-trial.rst) (the outline's trial, its routing, regions and IR, and
+the decision, with a placement picture and a congestion map),
+[compact](runs/compact.rst) (the outline's layout, the idle-power fix, its sign-off and a
+before-and-after table against release 1.1, with an excerpt of its record run in
+`runs/compact-record-1.txt`),
+[release-1.3](runs/release-1.3.rst) (the release run of all four),
 [g1200-trial](runs/g1200-trial.rst) (the grade's trial at 832 ps, its ranked paths and the
 decision), [g1200-layout](runs/g1200-layout.rst) (the runs that shaped the grade's layout),
 [g1200](runs/g1200.rst) (the grade's sign-off, own checks and read-back, with an excerpt of
@@ -156,6 +196,12 @@ Open and weak points:
 - Release 1.2 holds 6.20% SLVT cells, so the chip's libraries and GDS merge need the kit's
   SLVT cells. At 832 ps the core and cfg clock edges no longer fall together, so the chip must
   bound the crossings that the Liberty views leave unconstrained (doc/integration.rst).
+- Release 1.3's idle ratio has 0.3 points of margin (14.7%), and only after the root clock
+  tree's leaves are set back from BUFx12f to BUFx6f, which the tree builder had not chosen;
+  the tree also moved by up to 130 buffers with the placement seed. Hold at FF is 7.7 ps, on a
+  scan path, and flat timing at the parent may take 4 to 6 ps of it. The plan's region limits
+  are not all met: 70% to 73% planned in three regions and 65% to 71% at the end, where the
+  outline cannot give every region its share (runs/compact-trial.rst).
 - The SRAM timing, power and IR figures rest on typical-only views and are estimates.
 - The Liberty views read output paths up to 20 ps worse than the block's own timing (29 ps in
   release 1.2, at `scan_out[0]`) and do not carry the block's crossing exceptions (see
@@ -179,8 +225,11 @@ model's tests and case check, the testbench, coverage and mutants through the si
 and the flow from synthesis through global placement with the equivalence check, the early
 sign-off run and the floorplan check. It then applies ECO 1's patches to a copy of the
 sources and runs the patched model's tests and the patched bench on the patched RTL (`make
-eco1-model-test eco1-bench`), and the locked bench on speed grade 1200's sources at 832 ps
-(`make g1200-bench`), with the converter's own test (`make convert-test`). `.ci/run` took
+eco1-model-test eco1-bench`), the locked bench on speed grade 1200's sources at 832 ps
+(`make g1200-bench`), with the converter's own test (`make convert-test`), and the compact
+outline's flow through placement with its equivalence check, early sign-off run and
+floorplan check (`make compact-ci-flow`, which builds release 1.0's layout and ECO 1's edit
+first, since the outline's pins come from release 1.1's final DEF). `.ci/run` took
 10.2 minutes on eight cores with an empty home on a clean clone of 0f16707 (run `ci-7`, seven
 steps passed), and `make ci` 11.7 minutes on four cores beside a sign-off run (`ci-6`).
 
@@ -210,12 +259,18 @@ steps passed), and `make ci` 11.7 minutes on four cores beside a sign-off run (`
 | `make g1200-bench`, `g1200-function`, `g1200-mutant-proofs` | the locked bench at 832 ps on the grade's sources; coverage and mutants; the survivors' proofs |
 | `make g1200-equivalence` | the grade's final netlist proved equal to its RTL |
 | `make g1200-views`, `g1200-readback`, `g1200-clock-report`, `g1200-checks`, `g1200-check-floorplan` | views, read-back, clock report (held to release 1.1's insertion), own checks and floorplan check (held to release 1.1's pins) on the grade's layout |
-| `make signoff`, `make release` | rebuild release 1.0, ECO 1 and speed grade 1200 to GDS and run the whole sign-off of each with the release bars, with the clock report and the own checks of each |
-| `make record`, `make eco1-record`, `make g1200-record` | a sign-off run of one configuration that writes its rows of `runs/signoff.csv`, which release runs compare with |
+| `make compact-trial` | the compact outline's trial: synthesis, floorplan, grid, pins, placement, clock tree and global route in `build/compact-trial`, with ranked endpoints, port paths, port registers, overflow, the region table, IR estimates, a short detailed route counted by window, a placement picture and a congestion map |
+| `make compact` | the compact outline's layout from synthesis to GDS in `build/compact/final`, through the release's stages with the outline's scripts (`compact/flow`), on eight threads |
+| `make compact-regions`, `compact-port-paths` | the region table at placement against the plan's limits (reported); the tightest port paths of the outline and of release 1.1, extracted at SS |
+| `make compact-bench`, `compact-equivalence`, `compact-ci-flow` | the locked bench on the outline's sources; its final netlist proved equal to them; its flow through placement as CI runs it |
+| `make compact-views`, `compact-readback`, `compact-clock-report`, `compact-checks`, `compact-check-floorplan` | views, read-back, clock report (within 10 ps of release 1.1's insertion), own checks and floorplan check (outline, band, halos, pins held to release 1.1's edges and order) on the outline's layout |
+| `make check-floorplan-test` | the floorplan check on its own good and bad cases (`tests/cases/floorplan/`) |
+| `make signoff`, `make release` | rebuild release 1.0, ECO 1, speed grade 1200 and the compact outline to GDS and run the whole sign-off of each with the release bars, with the clock report and the own checks of each |
+| `make record`, `make eco1-record`, `make g1200-record`, `make compact-record` | a sign-off run of one configuration that writes its rows of `runs/signoff.csv`, which release runs compare with |
 
 The sign-off is the installed `signoff` command, configured in `signoff/gironde_smu.toml`,
-for ECO 1 `signoff/gironde_smu_eco1.toml` and for speed grade 1200
-`signoff/gironde_smu_1200.toml`; only
+for ECO 1 `signoff/gironde_smu_eco1.toml`, for speed grade 1200
+`signoff/gironde_smu_1200.toml` and for the compact outline `signoff/gironde_smu_compact.toml`; only
 `SIGNOFF PASS` signs the block off. The flow also needs Verilator, OpenROAD, KLayout, Python 3
 and the ASAP7 platform under `$FLOW_HOME`, and the synthesis, layout, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), which also says which tool runs
@@ -229,6 +284,7 @@ each step. `build/` may be a link to a cache folder.
 | `rtl/` | the RTL of release 1.0, one module per file; `macros/` behavioural models of the two SRAMs |
 | `eco/eco1/` | ECO 1's patches to the RTL, bench, model and cases, and its design description |
 | `grades/1200/` | speed grade 1200's constraints (its clocks), layout scripts laid over the release's, and design description |
+| `compact/` | the compact outline's layout scripts laid over the release's, its region table and its design description |
 | `tb/` | the self-checking testbench; `tests/cases/` its generated cases |
 | `model/` | the Python reference model, its case generator and the two Murphi models |
 | `constraints/` | SDC by clock and interface, for `func` and `shift` |
