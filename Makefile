@@ -366,7 +366,7 @@ ci-flow:
 
 .PHONY: ci
 # Every step runs, and the summary counts them; any failure fails the whole run
-CI_STEPS := model-test convert-test function ci-flow eco1-model-test eco1-bench g1200-bench compact-ci-flow
+CI_STEPS := model-test convert-test function ci-flow check-floorplan-test eco1-model-test eco1-bench g1200-bench compact-ci-flow
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -223,7 +223,8 @@ reason from a report, a review or a failing test, and its commit says which.
 `make ci` is the test command; `.ci/run` calls it on a clean clone. It runs the reference
 model's tests and case check, the testbench, coverage and mutants through the sign-off command,
 and the flow from synthesis through global placement with the equivalence check, the early
-sign-off run and the floorplan check. It then applies ECO 1's patches to a copy of the
+sign-off run and the floorplan check, and the floorplan check on its own good and bad cases
+(`make check-floorplan-test`). It then applies ECO 1's patches to a copy of the
 sources and runs the patched model's tests and the patched bench on the patched RTL (`make
 eco1-model-test eco1-bench`), the locked bench on speed grade 1200's sources at 832 ps
 (`make g1200-bench`), with the converter's own test (`make convert-test`), and the compact
