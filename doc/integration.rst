@@ -34,7 +34,7 @@ What changes:
   scaled to the new length and each pin put on the nearest free track of its layer. The
   layers and shapes are release 1.1's (M4 on the west and notch west-facing edges, M5 on the
   south and notch south-facing edges). The notch's west-facing edge holds 246 pins at 0.164 um
-  on M4, where release 1.1 had 0.182 um. The LEF and the DEF of the views give every pin's
+  on M4, where release 1.1 had 0.182 um. The LEF and the GDS of the views give every pin's
   place.
 * ``core_clk`` enters the south edge at x = 67.404 um, below the new L's centroid, beside the
   reset and scan pins in the same order as before.
