@@ -14,7 +14,9 @@ bit. The outline is signed off as its own configuration, ``signoff/gironde_smu_c
 under the locked limits of the block at 1.0 GHz with the die held to 15,400 um2. The figures
 here come from ``compact-record-1``, the run that recorded the outline's configuration, and
 from its own checks on the same layout. The release run ``release-1.3``, a ``make signoff``
-on a clean checkout of commit 6e31aa2, rebuilt all four releases and signed off all four.
+on a clean checkout of commit 6e31aa2, rebuilt all four releases, releases 1.0, 1.1 and 1.2
+to the same final DEFs as before, and signed off all four with the release bars (30 checks
+for the outline), with every own check passing on all four layouts, in 68.9 minutes.
 
 .. list-table::
    :header-rows: 1

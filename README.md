@@ -24,10 +24,10 @@ configurations, and one `make signoff` rebuilds and signs off all four with the 
 
 | release | what it is | run behind it | commit |
 |---|---|---|---|
-| 1.0 | the block as released, rebuilt unchanged from its frozen RTL and scripts | `release-1` (clean checkout of 0953e9d), `release-2` (271309a), and again in `release-1.1` and `release-1.2` with the same final DEF | 271309a |
-| 1.1 | release 1.0 with ECO 1: RTL, bench, model and case patches in `eco/eco1/`, the layout edit by `make eco1`, its own sign-off configuration `signoff/gironde_smu_eco1.toml` | `release-1.1` (clean checkout of 17722c5, both configurations, 62 min on eight cores), and again in `release-1.2` with the same final DEF | 17722c5 |
+| 1.0 | the block as released, rebuilt unchanged from its frozen RTL and scripts | `release-1` (clean checkout of 0953e9d), `release-2` (271309a), and again in `release-1.1`, `release-1.2` and `release-1.3` with the same final DEF | 271309a |
+| 1.1 | release 1.0 with ECO 1: RTL, bench, model and case patches in `eco/eco1/`, the layout edit by `make eco1`, its own sign-off configuration `signoff/gironde_smu_eco1.toml` | `release-1.1` (clean checkout of 17722c5, both configurations, 62 min on eight cores), and again in `release-1.2` and `release-1.3` with the same final DEF | 17722c5 |
 | 1.2 | speed grade 1200: release 1.1's sources at 832 ps, a new layout by `make g1200` in release 1.1's outline and pins, its own sign-off configuration `signoff/gironde_smu_1200.toml` | `release-1.2` (clean checkout of 3d1a7a5, all three configurations, 54.7 min on eight cores), and again in `release-1.3` with the same final DEF | 3d1a7a5 |
-| 1.3 | the compact outline: release 1.1's sources at 1.0 GHz, a new layout by `make compact` in a 15,370 um2 L, its own sign-off configuration `signoff/gironde_smu_compact.toml` | `release-1.3` (clean checkout of 6e31aa2, all four configurations) | 6e31aa2; later commits change only records and documents |
+| 1.3 | the compact outline: release 1.1's sources at 1.0 GHz, a new layout by `make compact` in a 15,370 um2 L, its own sign-off configuration `signoff/gironde_smu_compact.toml` | `release-1.3` (clean checkout of 6e31aa2, all four configurations, 68.9 min on eight cores) | 6e31aa2; later commits change only records, documents and CI's step list |
 
 The ECO's layout is release 1.0's with 142 cells added (15 for the function, 127 repair
 buffers) and none removed, resized or moved. The grade's layout is new: synthesis at 832 ps,
@@ -69,7 +69,7 @@ unless the row names another run.
 | scan | nine chains shift | nine chains, 5,127 flops | met |
 | coverage | 90% of lines and branches | 100% and 100% | met |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (survivors 3, 14 and, in control, 96) | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks in the record run `compact-record-1`; with `--release` in `release-1.3` | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks (`release-1.3`); 29 in the record run `compact-record-1` | met |
 
 ### gironde_smu_1200 (release 1.2, core clock 832 ps)
 
@@ -96,7 +96,7 @@ unless the row names another run.
 | scan | nine chains shift | nine chains, 5,127 flops | met |
 | coverage | 90% of lines and branches | 100% and 100% | met |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks (`release-1.2`); 29 in the record run `g1200-record-1` | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks (`release-1.2`, again in `release-1.3`); 29 in the record run `g1200-record-1` | met |
 
 ### gironde_smu_eco1 (release 1.1, core clock 1.0 ns)
 
@@ -124,7 +124,7 @@ row names another run.
 | scan | nine chains shift | nine chains, 5,127 flops (chain 1 holds the new flop) | met |
 | coverage | 90% of lines and branches | 100% and 100% (patched RTL) | met |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (patched RTL) | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks (again in `release-1.2`) | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks (again in `release-1.2` and `release-1.3`) | met |
 
 ### gironde_smu (release 1.0, core clock 1.0 ns)
 
@@ -144,7 +144,7 @@ Every figure is from `release-1` (`make signoff` on a clean checkout of 0953e9d)
 | clock insertion and skew | port registers within 5% of the period or 30 ps of the mean | 207.8 ps at SS, skew 27.7 ps, furthest port register 15.0 ps | met |
 | scan | nine chains shift | nine chains, 5,126 flops | met |
 | coverage, mutants | 90%; 85% of 30, 70% of 20 | 100%, 100%; 27 of 30, 19 of 20 | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks (again in `release-1.1` and `release-1.2`) | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks (again in `release-1.1`, `release-1.2` and `release-1.3`) | met |
 
 The records in `runs/` give the paths and reasons behind these figures:
 [compact-trial](runs/compact-trial.rst) (the outline's trial, its routing, regions and IR, and
@@ -230,9 +230,10 @@ eco1-model-test eco1-bench`), the locked bench on speed grade 1200's sources at 
 (`make g1200-bench`), with the converter's own test (`make convert-test`), and the compact
 outline's flow through placement with its equivalence check, early sign-off run and
 floorplan check (`make compact-ci-flow`, which builds release 1.0's layout and ECO 1's edit
-first, since the outline's pins come from release 1.1's final DEF). `.ci/run` took
-10.2 minutes on eight cores with an empty home on a clean clone of 0f16707 (run `ci-7`, seven
-steps passed), and `make ci` 11.7 minutes on four cores beside a sign-off run (`ci-6`).
+first, since the outline's pins come from release 1.1's final DEF). `make ci` took
+13.5 minutes on four cores with an empty home on a clean clone of 6e31aa2 beside the release
+run (run `ci-8`, eight steps passed, before `check-floorplan-test` joined); `.ci/run` took
+10.2 minutes on eight cores before the compact outline's step (`ci-7`).
 
 | target | what it does |
 |---|---|
