@@ -701,6 +701,25 @@ uses the area factor, since it compares areas.
      - 59.3
      -
 
+Release 1.1's placement put these units' cells in each region (um2, before the growth):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Region
+     - Release 1.1's cells by unit
+   * - Tile banks and depth test
+     - depth test 384, depth input 92, resolve 69, port buffers 35
+   * - Resolve band
+     - resolve 332, depth test 246, depth input 40, port buffers 24
+   * - Corner between the cache pairs
+     - lanes 0, 1 and 2: 399, 360 and 386; port buffers 29; fill 17
+   * - Fill band
+     - fill 37, lane 1 10, port buffers 6
+   * - North-west
+     - port buffers 384, tags 364, depth test 77, lanes 162, issue 68
+
 The plan's limits cannot all hold at once in this outline. The planned load is 66.1% of all
 rows, and at most 70% in every region with 60% in the resolve band and the corner would need
 6,274 um2 of rows, 154 um2 more than the outline has. The macro places were therefore chosen to
