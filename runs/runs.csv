@@ -74,3 +74,4 @@ compact-record-1,2026-12-20,signoff,79.0,0,7.7,,0,3937.9,19599,"make compact-rec
 compact-readback-1,2026-12-20,handoff,,,,,,,,"make compact-readback: READBACK PASS, outputs up to 9.8 ps (SS) / 10.3 ps (FF) pessimistic, LEF 156.816 x 98.01 um, 905 pins"
 ci-8,2026-12-20,ci,,,,,,,,"make ci THREADS=4 with an empty home on a clean clone of 6e31aa2, beside the release run: 8 passed, 0 failed (model-test, convert-test, function, ci-flow, eco1-model-test, eco1-bench, g1200-bench, compact-ci-flow), 808.0 s"
 release-1.3,2026-12-20,signoff,79.0,0,7.7,,0,3937.9,19599,"make signoff THREADS=8 on a clean clone of 6e31aa2 beside the lock: SIGNOFF PASS gironde_smu (29), gironde_smu_eco1 (30), gironde_smu_1200 (30), gironde_smu_compact (30); every own check passed on all four layouts; final DEFs 803576769aa9, 4bb8abb8b0b0, 5587aae92b08 as before, 75510a987a4d; 68.9 min (runs/release-1.3.rst)"
+ci-9,2026-12-20,ci,,,,,,,,".ci/run (make ci THREADS=8, empty home) on a clean clone of 3a7c5b1: 9 passed, 0 failed (with check-floorplan-test and compact-ci-flow), 630.4 s"

@@ -230,10 +230,10 @@ eco1-model-test eco1-bench`), the locked bench on speed grade 1200's sources at 
 (`make g1200-bench`), with the converter's own test (`make convert-test`), and the compact
 outline's flow through placement with its equivalence check, early sign-off run and
 floorplan check (`make compact-ci-flow`, which builds release 1.0's layout and ECO 1's edit
-first, since the outline's pins come from release 1.1's final DEF). `make ci` took
-13.5 minutes on four cores with an empty home on a clean clone of 6e31aa2 beside the release
-run (run `ci-8`, eight steps passed, before `check-floorplan-test` joined); `.ci/run` took
-10.2 minutes on eight cores before the compact outline's step (`ci-7`).
+first, since the outline's pins come from release 1.1's final DEF). `.ci/run` took
+10.5 minutes on eight cores with an empty home on a clean clone of 3a7c5b1 (run `ci-9`, nine
+steps passed), and `make ci` 13.5 minutes on four cores beside the release run (`ci-8`, on
+6e31aa2, before `check-floorplan-test` joined).
 
 | target | what it does |
 |---|---|
