@@ -145,6 +145,13 @@ keep over 80 ps, global route has no overflow, the pin channels route clean in t
 iterations, and the IR estimate leaves more than half of the 3% limit. The regions that the
 plan wanted at 60% are 60% to 62% full at placement and no region is above 62%.
 
+The trial's own scripts were each seen to fail on a bad input: the region table on a region
+file without the fill band (85.4 um2 of placed cells outside every region, exit 1, also with
+``--report-only``), the violation counter on a report with a garbled line (exit 1 with the
+line), the clock report limited to a file naming no register (exit 1 at every corner), and the
+congestion map on a garbled guide, a truncated guide, a garbled DEF and a guide of another
+layout (exit 1 each).
+
 What was not run
 ----------------
 

@@ -167,15 +167,19 @@ def main():
         if placed and placed_share > limit:
             failures.append(f"{region}: {placed_share:.1f}% of its rows placed, limit {limit}%")
         totals.update(rows=rows, release=release_cells, plan=plan_area, placed=placed_area)
+    strays = []
     for name, design in (("release 1.1's placement", planned), ("layout", measured)):
         stray = sum(design.get("outside every region", {}).values())
         if stray:
-            failures.append(f"{stray:.1f} um2 of cells in {name} lie outside every region")
+            strays.append(f"{stray:.1f} um2 of cells in {name} lie outside every region")
     print(f"{'all regions':28} {totals['rows']:9.1f} {totals['release']:8.1f} {totals['plan']:8.1f} "
           f"{100 * totals['plan'] / totals['rows']:7.1f} {totals['placed']:8.1f} {100 * totals['placed'] / totals['rows']:9.1f}")
     for failure in failures:
         print(f"{'OVER' if args.report_only else 'FAIL'} {failure}")
-    sys.exit(1 if failures and not args.report_only else 0)
+    # Regions that leave cells out are a wrong region file, never a figure
+    for stray in strays:
+        print(f"FAIL {stray}")
+    sys.exit(1 if strays or (failures and not args.report_only) else 0)
 
 
 if __name__ == "__main__":
