@@ -10,8 +10,10 @@ two paths share only the registers, the core clock and the core reset.
 
 This document is what the testbench and the reference model are written from. Everything here is
 seen at the block's ports. Where it says that an order is free, the testbench must accept every
-outcome that the text allows. It describes release 1.1, which adds the GREATER and GEQUAL depth
-functions to release 1.0. Nothing else differs between the two releases.
+outcome that the text allows. It describes release 1.4, which adds the ALWAYS depth function to
+release 1.1 and reads version 2 in ``id``. Release 1.1 added the GREATER and GEQUAL depth
+functions to release 1.0, and releases 1.2 and 1.3 have release 1.1's function. Nothing else
+differs between these releases.
 
 ``L`` stands for the parameter ``LANES`` (legal 1 to 3; this block is built with 3). Vectors over lanes are
 packed with lane 0 in the low bits, so lane ``n`` of ``tex_req_u`` is ``tex_req_u[20n+19:20n]``.
@@ -325,16 +327,16 @@ value on ``core_rst_n``. ``cfg_rst_n`` leaves them alone.
      - ``id``
      - 31:0
      - RO
-     - ``0x534D551L``
-     - ``[31:8]`` 0x534D55 ("SMU"), ``[7:4]`` version 1, ``[3:0]`` LANES. At LANES = 3 it reads
-       0x534D5513.
+     - ``0x534D552L``
+     - ``[31:8]`` 0x534D55 ("SMU"), ``[7:4]`` version 2, ``[3:0]`` LANES. At LANES = 3 it reads
+       0x534D5523. Releases 1.0 to 1.3 read version 1 (0x534D5513 at LANES = 3).
    * - 1
      - ``control``
      - 11:0
      - RW
      - ``0x00000830``
-     - ``[1:0]`` depth function, ``[6:4]`` compare function, ``[11:8]`` resolve share. Other bits
-       read 0.
+     - ``[2:0]`` depth function, ``[6:4]`` compare function, ``[11:8]`` resolve share. Other bits
+       read 0, so a read returns the last value written ANDed with 0xF77.
    * - 2
      - ``clear_depth``
      - 15:0
@@ -381,9 +383,10 @@ value on ``core_rst_n``. ``cfg_rst_n`` leaves them alone.
      - Bits
      - Meaning
    * - ``control``
-     - 1:0
+     - 2:0
      - Depth function, codes in the table under `Depth functions`_. Reset 0 (LESS). Bit 1 is
-       new in release 1.1. In release 1.0 it is reserved, reads 0 and ignores writes.
+       new in release 1.1 and bit 2 in release 1.4. In earlier releases each is reserved,
+       reads 0 and ignores writes.
    * - ``control``
      - 6:4
      - Compare function, codes in the table under `Compare functions`_. Reset 3 (LEQUAL).
@@ -508,7 +511,7 @@ count a longer wait as a failure.
      - 0
      - 0
      - 1
-     - 0x534D5513
+     - 0x534D5523
    * - 6
      - 0
      - 
@@ -690,7 +693,7 @@ tile's current value at the texel:
    :header-rows: 1
    :widths: 16 16 48 20
 
-   * - ``control[1:0]``
+   * - ``control[2:0]``
      - Function
      - Lane passes when
      - Release
@@ -710,6 +713,10 @@ tile's current value at the texel:
      - GEQUAL
      - covered and ``new >= stored``
      - 1.1
+   * - 4, 5, 6, 7
+     - ALWAYS
+     - covered
+     - 1.4
 
 A passing lane writes ``new`` to its texel. A lane that fails or is not covered leaves the texel
 as it was. For example, with the reset ``clear_depth`` of 65535 and LESS, a depth of 1.0 or more
@@ -766,10 +773,53 @@ and pass under GEQUAL, but they write 0 over 0. On the tile cleared to 65535 no 
 greater than the clear depth, so GREATER never passes on a fresh texel, and GEQUAL passes only
 at 1.0 or more and writes 65535 again.
 
-Both bits of the field are loaded by the same register write. Release 1.0 stores no bit 1, so
-codes 2 and 3 written there select LESS and LEQUAL and read back as 0 and 1. The ``id``
-register is the same in both releases, and software that needs GREATER or GEQUAL can write
-``control[1]`` and read it back to find which release it has.
+ALWAYS is selected by ``control[2]`` alone, so codes 4, 5, 6 and 7 all mean ALWAYS. Under it
+every covered lane passes and writes its converted depth, whatever the texel holds and whatever
+``control[1:0]`` says. Bits 1:0 keep the value written with them and read back as written, so
+code 6 reads back as 6, and clearing bit 2 returns to the function in bits 1:0. Coverage still
+applies as under every other function. A lane that is not covered leaves its texel alone, and a
+beat with mask 0 writes nothing. ALWAYS is meant for loading a precomputed depth image into a
+tile.
+
+As an example, ``clear_depth`` keeps its reset value of 65535 and quad (0, 0) is sent twice into
+a fresh tile. The first quad has mask 0xF and carries 0.0, 0.25, 1.0 and a NaN (D16 0, 16384,
+65535 and 0). The second has mask 0x6 (lanes 1 and 2), carries 0.5, 0.5, 0.75 and 0.5 (32768,
+32768, 49151 and 32768) and closes the tile.
+
+.. list-table:: Example: ALWAYS against LESS, ``clear_depth`` 65535
+   :header-rows: 1
+   :widths: 14 12 14 14 22 24
+
+   * - ``control``
+     - Function
+     - First quad passes
+     - Second quad passes
+     - Texels (0, 0), (1, 0), (0, 1), (1, 1)
+     - Resolve
+   * - 0x830
+     - LESS
+     - lanes 0, 1, 3
+     - lane 2
+     - 0, 16384, 49151, 0
+     - beat 0 ``rsv_data[31:0]`` 0x40000000, beat 1 0x0000BFFF, all other texels 65535
+   * - 0x834 to 0x837
+     - ALWAYS
+     - lanes 0 to 3
+     - lanes 1, 2
+     - 0, 32768, 49151, 0
+     - beat 0 ``rsv_data[31:0]`` 0x80000000, beat 1 0x0000BFFF, all other texels 65535
+
+Under ALWAYS lane 2 of the first quad passes with 65535 on a texel that holds 65535, and lane 1
+of the second quad writes 32768 over 16384, a larger depth that LESS rejects. Lanes 0 and 3 of
+the second quad are not covered, so texels (0, 0) and (1, 1) keep what the first quad wrote.
+
+All three bits of the field are loaded by the same register write. A release stores only the
+bits it knows, so a code written to an earlier release acts and reads back with the newer bits
+cleared. In release 1.0 codes 2 and 3 select LESS and LEQUAL and read back as 0 and 1, and in
+releases 1.1 to 1.3 codes 4 to 7 select the function in bits 1:0 and read back as 0 to 3.
+Software tells release 1.4 from earlier ones by ``id[7:4]``, which reads 2 there and 1 before.
+Releases 1.0 to 1.3 share one ``id`` value, so software that needs GREATER or GEQUAL writes
+``control[1]`` and reads it back to tell release 1.0 from the others.
 
 When the rasterizer offers a quad in every cycle the block accepts one quad per cycle (four
 fragments) except in the cycles listed under `Requests that meet`_ (a slot still being resolved,
@@ -1047,9 +1097,12 @@ Register writes and traffic
 ---------------------------
 
 A register write applies to quads and lookups accepted after its ``reg_ack``. For those
-accepted earlier the order is free, but every quad uses one depth function (``control[1:0]``,
+accepted earlier the order is free, but every quad uses one depth function (``control[2:0]``,
 the old value or the new) for all its lanes, and every lookup uses one compare function and one
-bias. Three registers have stronger rules:
+bias. Bit 2 follows the rule that stands for bits 1:0 and is taken together with them. A quad
+in flight when ALWAYS is set or cleared uses the old three-bit code or the new one for all its
+lanes, never bit 2 of one value with bits 1:0 of the other. Three registers have stronger
+rules:
 
 * ``clear_depth`` is captured per slot when a tile opens there. A write applies to every tile
   whose first quad is accepted after the acknowledge. A tile whose first quad was accepted
