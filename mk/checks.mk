@@ -1,6 +1,7 @@
 # Checks of the targets that the sign-off command does not measure
 # Each runs on the final layout by default. CHECK_NETLIST, CHECK_DEF and CHECK_SPEF point them at
-# another stage, such as the placed netlist with CHECK_SPEF left empty.
+# another stage, such as the placed netlist with CHECK_SPEF left empty. CHECK_POOL names a spare
+# pool's list, whose flops the gating and scan checks then count apart.
 
 include tools/checks.mk
 
@@ -37,7 +38,7 @@ check-vt: $(CHECK_DEF) scripts/check_vt.py
 	$(PYTHON) scripts/check_vt.py --def $(CHECK_DEF) --lef $(CHECK_LEFS) --limit $(SLVT_LIMIT_PCT)
 
 check-gating: $(CHECK_NETLIST) scripts/check_gating.py
-	$(PYTHON) scripts/check_gating.py --netlist $(CHECK_NETLIST) --top $(TOP) --lef $(CHECK_LEFS) --limit $(GATED_LIMIT_PCT)
+	$(PYTHON) scripts/check_gating.py --netlist $(CHECK_NETLIST) --top $(TOP) --lef $(CHECK_LEFS) --limit $(GATED_LIMIT_PCT)$(if $(CHECK_POOL), --pool $(CHECK_POOL))
 
 # Kit cell models for four-state netlist simulation
 $(CELL_MODELS): scripts/check_sim_models.py
@@ -97,7 +98,7 @@ SCAN_DIR := $(CHECK_DIR)/scan
 check-scan: $(CHECK_DEF) $(CHECK_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) tests/scan/scan_harness.sv scripts/check_scan.py
 	@mkdir -p $(SCAN_DIR)
 	$(PYTHON) scripts/check_scan.py trace --def $(CHECK_DEF) --lef $(CHECK_LEFS) --chains $(SCAN_CHAINS) \
-	    --record $(CHECK_SCAN_RECORD) --output $(SCAN_DIR)/scan_chains.svh --names $(SCAN_DIR)/chains.txt
+	    --record $(CHECK_SCAN_RECORD) --output $(SCAN_DIR)/scan_chains.svh --names $(SCAN_DIR)/chains.txt$(if $(CHECK_POOL), --pool $(CHECK_POOL))
 	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(CHECK_NETLIST) tests/scan/scan_harness.sv > $(SCAN_DIR)/files.f
 	$(call SIMULATE_NETLIST,$(SCAN_DIR)/files.f,scan_harness,+incdir+$(SCAN_DIR)) > $(SCAN_DIR)/sim.log 2>&1 || true
 	$(PYTHON) scripts/check_scan.py judge --log $(SCAN_DIR)/sim.log --names $(SCAN_DIR)/chains.txt

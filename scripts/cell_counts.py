@@ -4,6 +4,9 @@ import argparse
 import collections
 import gzip
 import re
+import sys
+
+from spare_pool import REASON, PoolError, misplaced, read_pool
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
 CONNECTION = re.compile(r"\.(\w+)\(([^()]*)\)")
@@ -36,7 +39,12 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--depth", type=int, default=3)
+    parser.add_argument("--pool", help="spare pool's list, whose cells are counted apart")
     args = parser.parse_args()
+    try:
+        spares = {spare.instance: spare for spare in read_pool(args.pool)} if args.pool else {}
+    except PoolError as error:
+        sys.exit(f"cell_counts: {error}")
 
     with open(args.netlist) as handle:
         text = handle.read()
@@ -47,8 +55,14 @@ def main():
     area = collections.Counter()
     gated_clocks = set()
     flop_clocks = []
+    spare_masters = {}
+    spare_area = 0.0
     for master, name, body in INSTANCE.findall(text):
         if master in ("module", "input", "output", "wire", "assign"):
+            continue
+        if name.lstrip("\\") in spares:
+            spare_masters[name.lstrip("\\")] = master
+            spare_area += areas.get(master, 0.0)
             continue
         pins = {pin: net.strip() for pin, net in CONNECTION.findall(body)}
         if master.startswith("ICG"):
@@ -69,6 +83,11 @@ def main():
         print(f"{unit:40} {counts[unit]:8d} {area[unit]:10.1f}")
     gated = sum(1 for clock in flop_clocks if clock in gated_clocks)
     print(f"flops behind clock gates: {gated} of {len(flop_clocks)} ({100 * gated / max(1, len(flop_clocks)):.1f}%)")
+    if args.pool:
+        print(f"spares: {len(spare_masters)} cells, {spare_area:.1f} um2, of {args.pool} counted apart ({REASON})")
+        problems = misplaced(list(spares.values()), spare_masters)
+        if problems:
+            sys.exit("cell_counts: " + "; ".join(problems))
 
 
 if __name__ == "__main__":

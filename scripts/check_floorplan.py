@@ -2,8 +2,12 @@
 """Floorplan and scan targets, held against the placed design and the layout settings."""
 import argparse
 import collections
+import json
+import math
 import re
 import sys
+
+from spare_pool import REASON, PoolError, misplaced, read_pool
 
 ORIENTATIONS = {"N": "R0", "FN": "MY", "FS": "MX", "S": "R180"}
 PIN_EDGE_WEST = {"N", "FS"}
@@ -349,9 +353,10 @@ def routing_layers(failures, design, settings):
     failures.check({"M8", "M9"} <= design["special_layers"], "the supply mesh lacks M8 or M9")
 
 
-def scan_chains(failures, design, settings):
+def scan_chains(failures, design, settings, spares=frozenset()):
     components = design["components"]
-    flops = {name for name, component in components.items() if SCAN_FLOP.match(component["master"])}
+    flops = {name for name, component in components.items()
+             if SCAN_FLOP.match(component["master"]) and name not in spares}
     plain = [name for name, component in components.items() if PLAIN_FLOP.match(component["master"])]
     failures.check(not plain, f"{len(plain)} flops without scan, such as {plain[:1]}")
     failures.check(len(flops) > 0, "no scan flops")
@@ -444,6 +449,93 @@ def scan_chains(failures, design, settings):
     if core:
         failures.check(max(core) - min(core) <= 2, f"core chains of {min(core)} to {max(core)} flops")
     return lengths
+
+
+def pool_checks(failures, design, sizes, classes, pool, spec):
+    """Spare clusters against their kinds' mix, and the distance from every logic cell to the nearest one."""
+    components = design["components"]
+    clusters = collections.defaultdict(list)
+    for spare in pool:
+        clusters[spare.cluster].append(spare)
+
+    loose = [spare.instance for spare in pool
+             if spare.instance in components and components[spare.instance]["x"] is None]
+    failures.check(not loose, f"{len(loose)} spares of the pool are not placed, such as {loose[:3]}")
+
+    # Cell mix of each cluster against its kind
+    mixes = spec["kinds"]
+    kinds = collections.Counter()
+    wrong = []
+    for cluster, spares in sorted(clusters.items()):
+        kind = {spare.kind for spare in spares}
+        if not failures.check(len(kind) == 1 and kind <= set(mixes),
+                              f"cluster {cluster} has kind {sorted(kind)}, not one of {sorted(mixes)}"):
+            continue
+        kind = kind.pop()
+        kinds[kind] += 1
+        held = collections.Counter(spare.master for spare in spares)
+        differences = [f"{held[master]} {master} where its kind has {mixes[kind].get(master, 0)}"
+                       for master in sorted(set(held) | set(mixes[kind])) if held[master] != mixes[kind].get(master, 0)]
+        if differences:
+            wrong.append(f"cluster {cluster} ({kind}) holds {', '.join(differences)}")
+    for item in wrong[:5]:
+        failures.check(False, item)
+    failures.check(len(wrong) <= 5, f"{len(wrong)} clusters differ from their kind's mix in all")
+    for kind in sorted(mixes):
+        expected = spec.get(f"{kind}_clusters")
+        if expected is not None:
+            failures.check(kinds[kind] == expected, f"{kinds[kind]} {kind} clusters, the pool's spec has {expected}")
+
+    # Bounding box of each cluster's placed cells
+    boxes = {}
+    for cluster, spares in clusters.items():
+        placed = [components[spare.instance] for spare in spares
+                  if spare.instance in components and components[spare.instance]["x"] is not None]
+        if placed:
+            boxes[cluster] = (min(cell["x"] for cell in placed), min(cell["y"] for cell in placed),
+                              max(cell["x"] + sizes[cell["master"]][0] for cell in placed),
+                              max(cell["y"] + sizes[cell["master"]][1] for cell in placed))
+
+    # Distance from each logic cell's centre to the nearest cluster; macros, fill, taps and spares aside
+    listed = {spare.instance for spare in pool}
+    worst = None
+    beyond = 0
+    limit = float(spec["max_distance_um"])
+    for name, component in components.items():
+        kind = classes.get(component["master"], "")
+        if name in listed or component["x"] is None or not kind.startswith("CORE") \
+                or kind in ("CORE SPACER", "CORE WELLTAP") or FILL_CELL.match(component["master"]):
+            continue
+        width, height = sizes[component["master"]]
+        x, y = component["x"] + width / 2, component["y"] + height / 2
+        distance, nearest = min(((math.hypot(max(x0 - x, 0.0, x - x1), max(y0 - y, 0.0, y - y1)), cluster)
+                                 for cluster, (x0, y0, x1, y1) in boxes.items()), default=(math.inf, None))
+        beyond += distance > limit
+        if worst is None or distance > worst[0]:
+            worst = (distance, nearest, name, component["master"], x, y)
+    failures.check(worst is not None, "no logic cell to measure the pool's distance from")
+    if worst is not None:
+        failures.check(worst[0] <= limit, f"{beyond} logic cells lie more than {limit:g} um from every spare cluster, "
+                                          f"the worst {worst[2]} at ({worst[4]:.3f}, {worst[5]:.3f}) um, "
+                                          f"{worst[0]:.3f} um from {worst[1] or 'any cluster'}")
+
+    area = sum(sizes[spare.master][0] * sizes[spare.master][1] for spare in pool if spare.master in sizes)
+    low, high = spec["clusters_expected"]
+    return {"clusters": len(clusters), "low": low, "high": high, "cells": len(pool), "area": area,
+            "kinds": kinds, "worst": worst, "limit": limit}
+
+
+def print_pool(pool_path, summary):
+    kinds = ", ".join(f"{count} {kind}" for kind, count in sorted(summary["kinds"].items()))
+    print(f"spare pool {pool_path}: {summary['clusters']} clusters ({kinds}), {summary['cells']} cells, "
+          f"{summary['area']:.1f} um2")
+    if not summary["low"] <= summary["clusters"] <= summary["high"]:
+        print(f"warning: {summary['clusters']} spare clusters, outside the expected "
+              f"{summary['low']} to {summary['high']}")
+    if summary["worst"] is not None:
+        distance, cluster, name, master, x, y = summary["worst"]
+        print(f"farthest logic cell from a spare cluster: {name} ({master}) at ({x:.3f}, {y:.3f}) um, "
+              f"{distance:.3f} um from {cluster or 'any cluster'} (limit {summary['limit']:g} um)")
 
 
 # Pin shapes in the DEF's own units, turned by the pin's orientation
@@ -753,9 +845,28 @@ def main():
                                                    "on the same edges in the same order, with the same layers, shape "
                                                    "sizes and chain count, in an outline and at positions of its own")
     parser.add_argument("--tech-lef", help="technology LEF, for the pitch of each pin layer")
+    parser.add_argument("--pool", help="spare pool's list, whose flops are left out of the chains")
+    parser.add_argument("--pool-spec", help="the pool's cell mix by kind, cluster count and distance limit (JSON), "
+                                            "which the pool is then held to")
     args = parser.parse_args()
     if args.order_reference and not args.tech_lef:
         parser.error("--order-reference needs --tech-lef")
+    if args.pool_spec and not args.pool:
+        parser.error("--pool-spec needs --pool")
+    pool, spec = None, None
+    try:
+        if args.pool:
+            pool = read_pool(args.pool)
+        if args.pool_spec:
+            with open(args.pool_spec) as handle:
+                spec = json.load(handle)
+            for key in ("kinds", "max_distance_um", "clusters_expected"):
+                if key not in spec:
+                    raise PoolError(f"{args.pool_spec} gives no {key}")
+    except (OSError, ValueError, PoolError) as error:
+        print(f"FAIL {error}")
+        sys.exit(1)
+    spares = frozenset(spare.instance for spare in pool or [])
 
     settings = read_settings(args.settings)
     sizes, classes = read_lef_sizes(args.lef)
@@ -782,7 +893,15 @@ def main():
     macro_checks(failures, placed, sizes, classes, settings, outline)
     pin_sides(failures, placed, settings, outline)
     routing_layers(failures, placed, settings)
-    lengths = scan_chains(failures, placed, settings)
+    lengths = scan_chains(failures, placed, settings, spares)
+    if pool is not None:
+        masters = {name: component["master"] for name, component in placed["components"].items()}
+        for problem in misplaced(pool, masters):
+            failures.check(False, problem)
+        spare_flops = sum(1 for name in spares if name in placed["components"]
+                          and SCAN_FLOP.match(placed["components"][name]["master"]))
+    if spec is not None:
+        summary = pool_checks(failures, placed, sizes, classes, pool, spec)
 
     # An earlier layout's outline, pins and chains, with the utilization only reported
     if args.reference:
@@ -818,6 +937,11 @@ def main():
               f"cfg_clk {held_chains['cfg_clk']}")
         print_pin_table(order)
     print(f"scan chains: core_clk {lengths['core_clk']}, cfg_clk {lengths['cfg_clk']}")
+    if pool is not None:
+        print(f"spares: {spare_flops} scan flops of {args.pool} left out of the chains and the scan-enable check "
+              f"({REASON})")
+    if spec is not None:
+        print_pool(args.pool, summary)
     for item in failures.items:
         print(f"FAIL {item}")
     if failures.items:

@@ -6,6 +6,7 @@ import re
 from collections import Counter
 
 from check_common import CheckError, Connectivity, fail, is_buffer, is_clock_gate, read_lef_pins, read_netlist
+from spare_pool import REASON, PoolError, misplaced, read_pool
 
 FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 
@@ -52,13 +53,21 @@ def main():
     parser.add_argument("--top", default=None)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--limit", type=float, required=True, help="smallest gated share, in percent")
+    parser.add_argument("--pool", help="spare pool's list, whose flops are left out of the share")
     arguments = parser.parse_args()
 
     try:
         netlist = read_netlist(arguments.netlist, arguments.top)
         connectivity = Connectivity(netlist, read_lef_pins(arguments.lef))
-    except (CheckError, OSError) as error:
+        pool = read_pool(arguments.pool) if arguments.pool else []
+    except (CheckError, OSError, PoolError) as error:
         fail(str(error))
+
+    spares = {spare.instance for spare in pool}
+    problems = misplaced(pool, netlist.masters)
+    if problems:
+        fail("; ".join(problems))
+    spare_flops = 0
 
     gated = Counter()
     total = Counter()
@@ -70,6 +79,12 @@ def main():
         if "CLK" not in pins:
             fail(f"flop {instance} ({master}) has no clock connected")
         kind, source = trace_clock(connectivity, pins["CLK"])
+        # A spare flop's clock pin is tied off, so a clock gate or port above it means a stale list
+        if instance in spares:
+            if kind in ("gate", "port"):
+                fail(f"spare flop {instance} is clocked from {kind} {source}, so the pool's list is not the layout's")
+            spare_flops += 1
+            continue
         domain = clock_port(connectivity, source) if kind == "gate" else (source if kind == "port" else f"({kind})")
         total[domain] += 1
         if kind == "gate":
@@ -82,6 +97,8 @@ def main():
         fail(f"no flip-flop in {arguments.netlist}")
     share = 100.0 * sum(gated.values()) / flops
     print(f"flip-flops in {arguments.netlist}: {flops}")
+    if arguments.pool:
+        print(f"spares: {spare_flops} flops of {arguments.pool} left out of the share ({REASON})")
     print(f"  {'clock':12} {'flops':>7} {'gated':>7} {'share':>8}")
     for domain in sorted(total):
         print(f"  {domain:12} {total[domain]:7d} {gated[domain]:7d} {100.0 * gated[domain] / total[domain]:7.2f}%")

@@ -6,6 +6,7 @@ import re
 import sys
 
 from check_common import CheckError, fail, is_buffer, read_def_components, read_def_nets, read_lef_pins
+from spare_pool import REASON, PoolError, misplaced, read_pool
 
 SCAN_FLOP = re.compile(r"^SDF")
 
@@ -115,18 +116,28 @@ def trace(arguments):
         design = Design(arguments.def_file, arguments.lef)
         chains = [design.chain(index) for index in range(arguments.chains)]
         record = read_record(arguments.record) if arguments.record else None
-    except (CheckError, OSError) as error:
+        pool = read_pool(arguments.pool) if arguments.pool else None
+    except (CheckError, OSError, PoolError) as error:
         fail(str(error))
 
     misses = []
     scan_flops = {name for name, master in design.masters.items() if SCAN_FLOP.match(master)}
     chained = [flop for flops, _ in chains for flop, _, _ in flops]
+    if pool is not None:
+        misses += misplaced(pool, design.masters)
+        spares = {spare.instance for spare in pool} & scan_flops
+        stitched = sorted(spares & set(chained))
+        if stitched:
+            misses.append(f"{len(stitched)} spare flops of the pool are in a chain, such as {stitched[:3]}")
+        scan_flops -= spares
     if len(set(chained)) != len(chained):
         misses.append("a flop is in two chains")
     left_out = scan_flops - set(chained)
     if left_out:
         misses.append(f"{len(left_out)} scan flops are in no chain, such as {sorted(left_out)[:3]}")
     print(f"scan chains of {arguments.def_file}: {len(chained)} of {len(scan_flops)} scan flops")
+    if pool is not None:
+        print(f"spares: {len(spares)} scan flops of {arguments.pool} left out, in no chain ({REASON})")
     for index, (flops, parity) in enumerate(chains):
         recorded = record.get(index) if record else None
         note = "" if recorded is None else f", recorded {recorded}"
@@ -204,6 +215,7 @@ def main():
     trace_parser.add_argument("--record", help="flow log with a 'scan chain N: L flops' line per chain")
     trace_parser.add_argument("--output", required=True, help="SystemVerilog include for the harness")
     trace_parser.add_argument("--names", required=True, help="flop of every chain position")
+    trace_parser.add_argument("--pool", help="spare pool's list, whose flops are in no chain")
     judge_parser = commands.add_parser("judge")
     judge_parser.add_argument("--log", required=True)
     judge_parser.add_argument("--names", required=True)

@@ -6,12 +6,14 @@ import pathlib
 import statistics
 import sys
 
+from spare_pool import FLOP, REASON, PoolError, read_pool
+
 CORNERS = ("SS", "TT", "FF")
 COLUMNS = ("clock", "pin", "kind", "arrival_ps", "port")
 
 
-def read_table(path):
-    """Flop and SRAM clock pins by clock, and the faults found in the table."""
+def read_table(path, spares=frozenset()):
+    """Flop and SRAM clock pins by clock, and the faults found in the table. Spares' pins are left out."""
     flops = {}
     srams = {}
     faults = []
@@ -26,6 +28,10 @@ def read_table(path):
     if tuple(reader.fieldnames or ()) != COLUMNS:
         return flops, srams, faults + [f"columns are {reader.fieldnames}, not {list(COLUMNS)}"]
     for number, row in enumerate(reader, start=2):
+        if row["pin"].replace("\\", "").rpartition("/")[0] in spares:
+            if row["arrival_ps"] != "none":
+                faults.append(f"spare {row['pin']} has a propagated clock, so the pool's list is not the layout's")
+            continue
         if row["arrival_ps"] == "none":
             faults.append(f"{row['pin']} has no propagated clock")
             continue
@@ -69,6 +75,7 @@ def main():
                         help="largest difference from the reference's mean at any corner")
     parser.add_argument("--port-registers", type=pathlib.Path,
                         help="file of register instances, one a line, that alone count as port registers")
+    parser.add_argument("--pool", type=pathlib.Path, help="spare pool's list, whose flops are left out")
     args = parser.parse_args()
     chosen = None
     found = set()
@@ -78,6 +85,14 @@ def main():
             sys.exit(f"clock_report: {args.port_registers} names no register")
     if (args.reference is None) != (args.reference_limit_ps is None):
         parser.error("--reference and --reference-limit-ps go together")
+    spares = frozenset()
+    if args.pool:
+        try:
+            pool = read_pool(args.pool)
+        except PoolError as error:
+            sys.exit(f"clock_report: {error}")
+        spares = frozenset(spare.instance for spare in pool)
+        spare_flops = sum(1 for spare in pool if FLOP.match(spare.master))
 
     tables = {}
     for entry in args.tables:
@@ -98,7 +113,7 @@ def main():
         if not path.is_file():
             failures.append(f"{corner}: no arrival table at {path}")
             continue
-        flops, srams, faults = read_table(path)
+        flops, srams, faults = read_table(path, spares)
         failures += [f"{corner}: {fault}" for fault in faults]
         if not flops:
             failures.append(f"{corner}: no register has a propagated clock")
@@ -165,6 +180,8 @@ def main():
                                     f"{difference:+.1f} ps from the reference's {reference[corner]:.1f} ps, "
                                     f"over {args.reference_limit_ps:g} ps")
         text += "\n" + "\n".join(reference_lines) + "\n"
+    if args.pool:
+        text += f"\nspares: {spare_flops} flops of {args.pool} left out of every figure ({REASON})\n"
     text += "".join(f"FAIL {failure}\n" for failure in failures)
     print(text, end="")
     if args.output:

@@ -2,6 +2,7 @@
 """Write the floorplan check's cases: small DEFs of the compact outline and of release 1.1's outline."""
 
 import argparse
+import json
 import os
 import sys
 
@@ -127,13 +128,14 @@ def flop_lines(y):
     return lines
 
 
-def nets_section():
+def nets_section(extra=()):
     nets = [("core_clk", ["( PIN core_clk )"] + [f"( chain{index}_flop CLK )" for index in range(8)]),
             ("cfg_clk", ["( PIN cfg_clk )", "( chain8_flop CLK )"]),
             ("scan_en", ["( PIN scan_en )"] + [f"( chain{index}_flop SE )" for index in range(9)])]
     for index in range(9):
         nets.append((f"scan_in[{index}]", [f"( PIN scan_in[{index}] )", f"( chain{index}_flop SI )"]))
         nets.append((f"scan_out[{index}]", [f"( chain{index}_flop QN )", f"( PIN scan_out[{index}] )"]))
+    nets += extra
     lines = [f"NETS {len(nets)} ;"]
     for name, terminals in nets:
         lines.append(f"    - {name} {' '.join(terminals)} + USE SIGNAL ;")
@@ -163,7 +165,7 @@ def tracks(die):
     return lines
 
 
-def write_def(die, components, places, reverse=False, with_tracks=True):
+def write_def(die, components, places, reverse=False, with_tracks=True, extra_nets=()):
     points = " ".join(f"( {x} {y} )" for x, y in die_points(die, reverse))
     lines = [HEADER, "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN gironde_smu ;",
              f"UNITS DISTANCE MICRONS {UNITS} ;", f"DIEAREA {points} ;"]
@@ -172,7 +174,7 @@ def write_def(die, components, places, reverse=False, with_tracks=True):
     lines += [f"COMPONENTS {len(components)} ;", *components, "END COMPONENTS"]
     lines += pins_section(die, places) if places else ["PINS 0 ;", "END PINS"]
     lines += special_nets(die)
-    lines += nets_section() if places else ["NETS 0 ;", "END NETS"]
+    lines += nets_section(extra_nets) if places else ["NETS 0 ;", "END NETS"]
     lines.append("END DESIGN")
     return "\n".join(lines) + "\n"
 
@@ -272,6 +274,93 @@ def cases():
     files["cases.tsv"] = "\n".join(
         [HEADER, "case\tstatus\tfloorplan\tplaced\treference\texpected"]
         + ["\t".join(map(str, row)) for row in table]) + "\n"
+    files.update(pool_cases(macros, flops, good_taps))
+    return files
+
+
+# Spare cells for the pool cases: a small mix of each kind, and the input pins that a cluster's
+# TIELO ties
+POOL_KINDS = {
+    "plain": {"SDFHx1_ASAP7_75t_L": 1, "NAND2x1_ASAP7_75t_L": 2, "INVx1_ASAP7_75t_L": 1,
+              "TIELOx1_ASAP7_75t_L": 1, "TIEHIx1_ASAP7_75t_L": 1},
+    "register": {"SDFHx1_ASAP7_75t_L": 1, "AO32x1_ASAP7_75t_L": 1, "INVx1_ASAP7_75t_L": 2,
+                 "TIELOx1_ASAP7_75t_L": 1, "TIEHIx1_ASAP7_75t_L": 1},
+}
+SPARE_WIDTHS = {"SDFHx1_ASAP7_75t_L": 1350, "NAND2x1_ASAP7_75t_L": 324, "NOR2x1_ASAP7_75t_L": 324,
+                "INVx1_ASAP7_75t_L": 162, "AO32x1_ASAP7_75t_L": 432, "TIELOx1_ASAP7_75t_L": 162,
+                "TIEHIx1_ASAP7_75t_L": 162}
+TIED_PINS = {"SDFHx1_ASAP7_75t_L": ["CLK", "D", "SE", "SI"], "NAND2x1_ASAP7_75t_L": ["A", "B"],
+             "NOR2x1_ASAP7_75t_L": ["A", "B"], "INVx1_ASAP7_75t_L": ["A"],
+             "AO32x1_ASAP7_75t_L": ["A1", "A2", "A3", "B1", "B2"]}
+
+
+def row_place(x, y):
+    """Lower left corner on the site grid in the row below y, with the row's orientation."""
+    row = (y - MARGIN) // ROW
+    return site_down(x), MARGIN + row * ROW, "N" if row % 2 == 0 else "FS"
+
+
+def pool_cases(macros, flops, taps):
+    """Spare clusters beside a few logic cells of the compact layout, and the pool's faults one at a time."""
+    files = {}
+    logic = {"logic_west": (8000, 30000), "logic_channel": (30000, 30000), "logic_east": (95000, 30000)}
+
+    # Cluster, kind and the lower left corner of its first cell: beside the chain flops, each logic cell
+    clusters = [("c00", "register", 8000, 26000), ("c01", "plain", 12000, 5000), ("c02", "plain", 29000, 25000),
+                ("c03", "plain", 95000, 25000)]
+
+    def layout(changes=None, extra_logic=None):
+        cells, nets, rows = [], [], []
+        for cluster, kind, x, y in clusters:
+            x, y, orientation = row_place(x, y)
+            masters = [master for master, count in POOL_KINDS[kind].items() for _ in range(count)]
+            tied = []
+            for index, master in enumerate(masters):
+                master = (changes or {}).get(f"spare_{cluster}_{index}", master)
+                name = f"spare_{cluster}_{index}"
+                cells.append(f"    - {name} {master} + PLACED ( {x} {y} ) {orientation} ;")
+                rows.append(f"{cluster}\t{kind}\t{name}\t{master}\t{x / UNITS:.3f}\t{y / UNITS:.3f}")
+                if master.startswith("TIELO"):
+                    tied.insert(0, f"( {name} L )")
+                tied += [f"( {name} {pin} )" for pin in TIED_PINS.get(master, [])]
+                x += SPARE_WIDTHS[master]
+            nets.append((f"spare_{cluster}_low", tied))
+        for name, (x, y) in {**logic, **(extra_logic or {})}.items():
+            x, y, orientation = row_place(x, y)
+            cells.append(f"    - {name} NAND2x1_ASAP7_75t_L + PLACED ( {x} {y} ) {orientation} ;")
+        placed = write_def(COMPACT, macro_lines(macros) + flops + taps + cells, pin_places(COMPACT), extra_nets=nets)
+        return placed, "\n".join(["\t".join(("cluster", "kind", "instance", "master", "x_um", "y_um"))] + rows) + "\n"
+
+    files["pool_good.def"], files["pool_good.tsv"] = layout()
+    files["pool_far.def"], _ = layout(extra_logic={"logic_far": (88000, 3000)})
+    files["pool_mix.def"], files["pool_mix.tsv"] = layout({"spare_c02_1": "NOR2x1_ASAP7_75t_L"})
+    _, files["pool_master.tsv"] = layout({"spare_c03_2": "NOR2x1_ASAP7_75t_L"})
+
+    # The pool's spec: the mix above, four clusters with one for the register file, and the distance limit
+    spec = {"max_distance_um": 11.0, "clusters_expected": [3, 5], "kinds": POOL_KINDS, "register_clusters": 1}
+    files["pool_spec.json"] = json.dumps(spec, indent=2) + "\n"
+    files["pool_spec_wide.json"] = json.dumps({**spec, "clusters_expected": [6, 8]}, indent=2) + "\n"
+
+    # Case, expected exit status, layout, pool list ("-" for none), spec ("-" for none), and a line the output must hold
+    table = [
+        ("pool_good", 0, "pool_good.def", "pool_good.tsv", "pool_spec.json",
+         "farthest logic cell from a spare cluster: chain0_flop (SDFHx1_ASAP7_75t_L) at (3.915, 2.295) um, 8.471 um"),
+        ("pool_count", 0, "pool_good.def", "pool_good.tsv", "pool_spec_wide.json",
+         "warning: 4 spare clusters, outside the expected 6 to 8"),
+        ("pool_far", 1, "pool_far.def", "pool_good.tsv", "pool_spec.json",
+         "1 logic cells lie more than 11 um from every spare cluster, the worst logic_far at (88.128, 3.105) um, "
+         "22.791 um from c03"),
+        ("pool_mix", 1, "pool_mix.def", "pool_mix.tsv", "pool_spec.json",
+         "cluster c02 (plain) holds 1 NAND2x1_ASAP7_75t_L where its kind has 2, "
+         "1 NOR2x1_ASAP7_75t_L where its kind has 0"),
+        ("pool_master", 1, "pool_good.def", "pool_master.tsv", "pool_spec.json",
+         "spare_c03_2 is a NAND2x1_ASAP7_75t_L, listed as NOR2x1_ASAP7_75t_L"),
+        ("pool_flops_only", 0, "pool_good.def", "pool_good.tsv", "-",
+         "spares: 4 scan flops of tests/cases/floorplan/pool_good.tsv left out of the chains"),
+        ("pool_none", 1, "pool_good.def", "-", "-", "4 scan flops on no chain"),
+    ]
+    files["pool_cases.tsv"] = "\n".join(
+        [HEADER, "case\tstatus\tplaced\tpool\tspec\texpected"] + ["\t".join(map(str, row)) for row in table]) + "\n"
     return files
 
 
