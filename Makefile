@@ -396,3 +396,7 @@ include mk/grade1200.mk
 
 # Compact outline
 include mk/compact.mk
+
+# Spare-cell base and ECO 2 on it
+include mk/spares.mk
+include mk/eco2.mk
