@@ -140,8 +140,9 @@ What was not run, and what is weak
   into an SI pin; flat timing at the parent may take 4 to 6 ps of that.
 * The plan's region limits are not all met: planned loads of 70% to 73% in three regions, and
   final densities of 65% to 71%, where the plan hoped for about 64% everywhere.
-* The tree moved by up to 100 buffers with the placement seed, so a small change of the
-  floorplan can move the idle ratio; the seed was chosen by the size of the tree.
+* The tree moved from 176 to 305 buffers over the four placement seeds tried, by up to about
+  130, so a small change of the floorplan can move the idle ratio; the seed was chosen by the
+  size of the tree.
 * The compact layout's scripts repeat parts of the release's (the macro procedure, the grid),
   since the release's scripts stay as released; ``duplicates`` lists them.
 * Flat timing of the outline inside a parent was not run, and the SRAM figures rest on
