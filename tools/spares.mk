@@ -1,0 +1,26 @@
+# Equivalence of the spare-cell base's final netlist with release 1.1's sources, and of ECO 2's
+# final netlist with the patched sources, with the release's command lines and the hints of
+# each layout's own synthesis
+
+SPARES_EQUIVALENCE_DIR = $(shell mkdir -p $(BUILD)/spares && cd $(BUILD)/spares && pwd -P)/equivalence-final
+ECO2_EQUIVALENCE_DIR = $(shell mkdir -p $(BUILD)/eco2 && cd $(BUILD)/eco2 && pwd -P)/equivalence
+
+# Private, so that no stage behind the targets takes these values
+.PHONY: spares-equivalence eco2-equivalence
+spares-equivalence: private EQUIVALENCE_DIR = $(SPARES_EQUIVALENCE_DIR)
+spares-equivalence: private RTL_FILES = $(SPARES_RTL)
+spares-equivalence: private SYNTH_DIR = $(SPARES_DIR)/synth
+spares-equivalence: $(SPARES_DIR)/final/$(TOP).v $(SPARES_DIR)/synth/$(TOP).v
+	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/inputs
+	$(PYTHON) scripts/remove_ports.py --top $(TOP) --port scan_out $< $(EQUIVALENCE_DIR)/inputs/netlist.v
+	$(WRITE_REFERENCE) 2>&1 | tee $(EQUIVALENCE_DIR)/reference.log
+	$(RUN_EQUIVALENCE) 2>&1 | tee $(EQUIVALENCE_DIR)/log.txt
+
+eco2-equivalence: private EQUIVALENCE_DIR = $(ECO2_EQUIVALENCE_DIR)
+eco2-equivalence: private RTL_FILES = $(ECO2_RTL)
+eco2-equivalence: private SYNTH_DIR = $(ECO2_DIR)/synth
+eco2-equivalence: $(ECO2_DIR)/final/$(TOP).v $(ECO2_SYNTH_NETLIST)
+	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/inputs
+	$(PYTHON) scripts/remove_ports.py --top $(TOP) --port scan_out $< $(EQUIVALENCE_DIR)/inputs/netlist.v
+	$(WRITE_REFERENCE) 2>&1 | tee $(EQUIVALENCE_DIR)/reference.log
+	$(RUN_EQUIVALENCE) 2>&1 | tee $(EQUIVALENCE_DIR)/log.txt
