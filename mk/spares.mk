@@ -48,7 +48,7 @@ SPARES_THREADS := 8
 SPARES_VARIABLES = BUILD=$(SPARES_DIR) FLOW=$(SPARES_FLOW) RTL="$(SPARES_RTL)" THREADS=$(SPARES_THREADS) \
     SYNTH_SCRIPT=tools/synth_spares.tcl CHECK_BENCH=$(SPARES_SRC)/tb/gironde_smu_tb.sv \
     G1200_RELEASE_DEF=$(abspath $(SPARES_RELEASE_DEF)) FLOORPLAN_INPUTS=$(abspath $(SPARES_RELEASE_DEF)) \
-    FLOW_SCRIPTS_SHARED="$(abspath $(SPARES_POOL_SPEC) $(SPARES_POOL_PLANNER))" \
+    FLOW_SCRIPTS_SHARED="$(abspath $(SPARES_POOL_SPEC) $(SPARES_POOL_PLANNER)) $(SPARES_FLOW)/pool.tcl" \
     POOL_SPEC=$(abspath $(SPARES_POOL_SPEC)) POOL_PLANNER=$(abspath $(SPARES_POOL_PLANNER))
 SPARES_MAKE = $(MAKE) $(SPARES_VARIABLES)
 
@@ -78,6 +78,9 @@ spares: spares-route
 
 spares-early: spares-place
 	signoff run signoff/$(TOP)_spares.toml --early $(SPARES_DIR)/place/place.def --out $(SPARES_DIR)/signoff-early
+
+# Equivalence of the final netlists
+include tools/spares.mk
 
 # Own checks of the pool, and the mask lister
 include mk/spares_checks.mk
