@@ -135,7 +135,26 @@ def main():
                 if index % 4 == 0:
                     candidates.append(point)
                 x += step
+
+    # Channels and strips: a point whose free row, or whose free column of rows, is narrower than
+    # a channel limit. Clusters there stand at most twice the channel radius apart along it.
+    def free_at(index, x):
+        return 0 <= index < len(rows) and any(a <= x <= b for a, b, origin in free[index])
+
+    level_of = {round(row["y"] / row_height): index for index, row in enumerate(rows)}
+    narrow = []
+    for x, y in points:
+        index = level_of[round((y - row_height / 2) / row_height)]
+        span = next(b - a for a, b, origin in free[index] if a <= x <= b)
+        low = index
+        while free_at(low - 1, x):
+            low -= 1
+        high = index
+        while free_at(high + 1, x):
+            high += 1
+        narrow.append(min(span, (high - low + 1) * row_height) < spec["channel_width_um"])
     radius = spec["coverage_radius_um"]
+    channel_radius = spec["channel_step_um"] / 2
     bins = collections.defaultdict(list)
     for number, (x, y) in enumerate(points):
         bins[(int(x // radius), int(y // radius))].append(number)
@@ -144,7 +163,8 @@ def main():
         near = []
         for bx in range(int(cx // radius) - 1, int(cx // radius) + 2):
             for by in range(int(cy // radius) - 1, int(cy // radius) + 2):
-                near += [n for n in bins.get((bx, by), ()) if math.hypot(points[n][0] - cx, points[n][1] - cy) <= radius]
+                near += [n for n in bins.get((bx, by), ())
+                         if math.hypot(points[n][0] - cx, points[n][1] - cy) <= (channel_radius if narrow[n] else radius)]
         reach.append(near)
     reached_by = collections.defaultdict(list)
     for number, near in enumerate(reach):
@@ -273,6 +293,7 @@ def main():
             handle.write(f"{name}\t{kind}\t{instance}\t{master}\t{x:.3f}\t{y:.3f}\n")
     area = sum(sizes[line[3]][0] * sizes[line[3]][1] for line in lines)
     row_area = sum(b - a for spans in free for a, b, origin in spans) * row_height
+    print(f"channels and strips: {sum(narrow)} of {len(points)} row points, covered within {channel_radius} um")
     print(f"pool: {len(centres)} clusters ({kinds.count('register')} register, {kinds.count('depth')} depth, "
           f"{kinds.count('strip')} without flops in narrow strips), "
           f"{len(lines)} cells, {area:.1f} um2; rows outside halos {row_area:.0f} um2, coverage radius {radius} um")
