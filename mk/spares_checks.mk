@@ -155,15 +155,17 @@ SPARES_SIGNOFF_SPEF ?= $(BUILD)/signoff/$(TOP)_spares/parasitics/SS.spef
 ECO2_SIGNOFF_SPEF ?= $(BUILD)/signoff/$(TOP)_eco2/parasitics/SS.spef
 
 .PHONY: spares-paths eco2-paths
+PATH_REPORT = DB=$(1)/final/$(TOP).odb SDC=$(FUNC_SDC) SPEF=$(2) CORNER=$(3) SIDE=$(4) LIBS="$($(3)_LIBS)" \
+    CELL_LEFS="$(CELL_LEFS)" $(call RUN_LAYOUT,$(SPARES_FLOW)/path_report.tcl) > $(1)/paths_$(3)_$(4).log 2>&1 \
+    || { tail -5 $(1)/paths_$(3)_$(4).log; exit 1; }; \
+    sed -n '/^worst .* slack at/,$$p' $(1)/paths_$(3)_$(4).log
 spares-paths:
-	DB=$(SPARES_DIR)/final/$(TOP).odb SDC=$(FUNC_SDC) SPEF=$(SPARES_SIGNOFF_SPEF) CONTROL_FLOPS= LIBS="$(SS_LIBS)" \
-	    CELL_LEFS="$(CELL_LEFS)" $(call RUN_LAYOUT,$(SPARES_FLOW)/path_report.tcl) > $(SPARES_DIR)/paths.log 2>&1 \
-	    || { tail -5 $(SPARES_DIR)/paths.log; exit 1; }
-	sed -n '/^worst setup slack at SS/,$$p' $(SPARES_DIR)/paths.log | tee $(SPARES_DIR)/paths.txt
+	export CONTROL_FLOPS=; { $(call PATH_REPORT,$(SPARES_DIR),$(SPARES_SIGNOFF_SPEF),SS,max); \
+	    $(call PATH_REPORT,$(SPARES_DIR),$(SPARES_SIGNOFF_SPEF),SS,min); \
+	    $(call PATH_REPORT,$(SPARES_DIR),$(subst SS.spef,FF.spef,$(SPARES_SIGNOFF_SPEF)),FF,min); } | tee $(SPARES_DIR)/paths.txt
 
 eco2-paths:
-	DB=$(ECO2_DIR)/final/$(TOP).odb SDC=$(FUNC_SDC) SPEF=$(ECO2_SIGNOFF_SPEF) LIBS="$(SS_LIBS)" CELL_LEFS="$(CELL_LEFS)" \
-	    CONTROL_FLOPS="$$(awk -F'\t' '$$4 ~ /^SDFH/ { print $$3 "/D" }' $(ECO2_DIR)/final/spares_used.tsv)" \
-	    $(call RUN_LAYOUT,$(SPARES_FLOW)/path_report.tcl) > $(ECO2_DIR)/paths.log 2>&1 \
-	    || { tail -5 $(ECO2_DIR)/paths.log; exit 1; }
-	sed -n '/^worst setup slack at SS/,$$p' $(ECO2_DIR)/paths.log | tee $(ECO2_DIR)/paths.txt
+	export CONTROL_FLOPS="$$(awk -F'\t' '$$4 ~ /^SDFH/ { print $$3 "/D" }' $(ECO2_DIR)/final/spares_used.tsv)"; \
+	{ $(call PATH_REPORT,$(ECO2_DIR),$(ECO2_SIGNOFF_SPEF),SS,max); \
+	    $(call PATH_REPORT,$(ECO2_DIR),$(ECO2_SIGNOFF_SPEF),SS,min); \
+	    $(call PATH_REPORT,$(ECO2_DIR),$(subst SS.spef,FF.spef,$(ECO2_SIGNOFF_SPEF)),FF,min); } | tee $(ECO2_DIR)/paths.txt

@@ -66,7 +66,7 @@ reason = "read data held by the core end while the acknowledge level is high; th
 start = "$build/spares/final/gironde_smu.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9", "V9", "Pad"]
-except = ["spare_c62_0"]
+except = ["spare_c75_9"]
 reason = "a metal-only change: every cell, fill included, stays as placed and sized, and M8, M9 and the vias V7 to V9 keep the base's shapes; the spare flop that takes control bit 2 joins cfg_depth_leq's leaf net of the clock tree as its one added sink"
 
 # No cell is added, removed, moved or resized

@@ -1,5 +1,5 @@
-# Worst setup slack at SS of the paths through the ECO hooks and the register bits that an edit
-# touches, on a routed layout with the given parasitics
+# Worst slack of the paths through the ECO hooks and the register bits that an edit touches, on
+# a routed layout with one corner's libraries and parasitics: setup (max) or hold (min)
 set flow [file dirname [info script]]
 source [file join $flow settings.tcl]
 source [file join $flow read_design.tcl]
@@ -10,8 +10,9 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 
+set side [expr {[info exists ::env(SIDE)] ? $::env(SIDE) : "max"}]
 proc worst {label args} {
-    with_output_to_variable text { report_checks -path_delay max {*}$args -digits 1 }
+    with_output_to_variable text { report_checks -path_delay $::side {*}$args -digits 1 }
     if {![regexp -line {^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $text -> slack]} {
         error "no path for $label"
     }
@@ -21,7 +22,7 @@ proc worst {label args} {
     return $slack
 }
 
-puts "worst setup slack at SS"
+puts "worst [expr {$side eq "max" ? "setup" : "hold"}] slack at $::env(CORNER)"
 for {set lane 0} {$lane < 4} {incr lane} {
     worst "pass bit $lane" -through [get_nets "u_depth.u_test.pass\[$lane\]"]
     worst "hook $lane, output" -through [get_pins eco_hook_pass$lane/Y]
