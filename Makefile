@@ -270,8 +270,8 @@ $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef &: $(FINAL_DB) $(FLOW)/view
 	    $(call RUN_LAYOUT,$(FLOW)/views.tcl) > $(VIEWS_DIR)/log_$*.txt 2>&1
 
 #
-# Sign-off: release 1.0, ECO 1, speed grade 1200 and the compact outline from a clean build to
-# GDS, then every check of all four
+# Sign-off: release 1.0, ECO 1, speed grade 1200, the compact outline, the spare-cell base and
+# ECO 2 from a clean build to GDS, then every check of all six
 #
 # Each run holds the release bars, so nothing may stand open, and compares its figures with
 # runs/signoff.csv. SIGNOFF_FLAGS adds options of the command's own.
@@ -285,12 +285,15 @@ signoff:
 	$(MAKE) eco1 eco1-synth
 	$(MAKE) g1200 g1200-synth
 	$(MAKE) compact compact-synth
+	$(MAKE) eco2 spares-synth eco2-synth
 	@mkdir -p build
 	status=0; \
 	signed=$$(sha256sum < $(FINAL_DEF)) || status=1; \
 	eco1_signed=$$(sha256sum < $(ECO1_FINAL_DEF)) || status=1; \
 	g1200_signed=$$(sha256sum < $(G1200_FINAL_DEF)) || status=1; \
 	compact_signed=$$(sha256sum < $(COMPACT_FINAL_DEF)) || status=1; \
+	spares_signed=$$(sha256sum < $(SPARES_FINAL_DEF)) || status=1; \
+	eco2_signed=$$(sha256sum < $(ECO2_FINAL_DEF)) || status=1; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) -D build=$(BUILD) --release $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff.log || status=1; \
 	$(MAKE) SIGNED_OFF=1 clock-report || status=1; \
 	$(MAKE) SIGNED_OFF=1 checks || status=1; \
@@ -306,10 +309,20 @@ signoff:
 	$(COMPACT_MAKE) $(COMPACT_LAYOUT) clock-report || status=1; \
 	$(COMPACT_MAKE) $(COMPACT_LAYOUT) checks || status=1; \
 	$(MAKE) compact-check-floorplan || status=1; \
+	signoff run signoff/$(TOP)_spares.toml -j $(THREADS) -D build=$(BUILD) --release $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-spares.log || status=1; \
+	$(SPARES_MAKE) $(SPARES_LAYOUT) clock-report || status=1; \
+	$(SPARES_MAKE) $(SPARES_LAYOUT) checks || status=1; \
+	$(MAKE) spares-check-floorplan || status=1; \
+	signoff run signoff/$(TOP)_eco2.toml -j $(THREADS) -D build=$(BUILD) --release $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-eco2.log || status=1; \
+	$(SPARES_MAKE) $(ECO2_LAYOUT) clock-report || status=1; \
+	$(SPARES_MAKE) $(ECO2_LAYOUT) checks || status=1; \
+	$(MAKE) eco2-check-floorplan || status=1; \
 	checked=$$(sha256sum < $(FINAL_DEF)) || status=1; \
 	eco1_checked=$$(sha256sum < $(ECO1_FINAL_DEF)) || status=1; \
 	g1200_checked=$$(sha256sum < $(G1200_FINAL_DEF)) || status=1; \
 	compact_checked=$$(sha256sum < $(COMPACT_FINAL_DEF)) || status=1; \
+	spares_checked=$$(sha256sum < $(SPARES_FINAL_DEF)) || status=1; \
+	eco2_checked=$$(sha256sum < $(ECO2_FINAL_DEF)) || status=1; \
 	if [ -z "$$signed" ] || [ "$$checked" != "$$signed" ]; then \
 	    echo "FAIL: $(FINAL_DEF) changed during the sign-off runs and the checks ($${signed%% *} before, $${checked%% *} after)"; \
 	    status=1; \
@@ -324,6 +337,14 @@ signoff:
 	fi; \
 	if [ -z "$$compact_signed" ] || [ "$$compact_checked" != "$$compact_signed" ]; then \
 	    echo "FAIL: $(COMPACT_FINAL_DEF) changed during the sign-off runs and the checks ($${compact_signed%% *} before, $${compact_checked%% *} after)"; \
+	    status=1; \
+	fi; \
+	if [ -z "$$spares_signed" ] || [ "$$spares_checked" != "$$spares_signed" ]; then \
+	    echo "FAIL: $(SPARES_FINAL_DEF) changed during the sign-off runs and the checks ($${spares_signed%% *} before, $${spares_checked%% *} after)"; \
+	    status=1; \
+	fi; \
+	if [ -z "$$eco2_signed" ] || [ "$$eco2_checked" != "$$eco2_signed" ]; then \
+	    echo "FAIL: $(ECO2_FINAL_DEF) changed during the sign-off runs and the checks ($${eco2_signed%% *} before, $${eco2_checked%% *} after)"; \
 	    status=1; \
 	fi; \
 	exit $$status
@@ -366,7 +387,8 @@ ci-flow:
 
 .PHONY: ci
 # Every step runs, and the summary counts them; any failure fails the whole run
-CI_STEPS := model-test convert-test function ci-flow check-floorplan-test eco1-model-test eco1-bench g1200-bench compact-ci-flow
+CI_STEPS := model-test convert-test function ci-flow check-floorplan-test eco1-model-test eco1-bench g1200-bench compact-ci-flow \
+    check-pool-test def-masks-test spares-ci-flow eco2-model-test eco2-bench
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
