@@ -15,7 +15,7 @@ SPARES_OWN_SCRIPTS := $(sort $(wildcard spares/flow/*.tcl))
 SPARES_BORROWED_SCRIPTS := grades/1200/flow/pins.tcl
 SPARES_RTL := $(patsubst rtl/%,$(SPARES_SRC)/rtl/%,$(RTL))
 # Release scripts that the base's own scripts of the same name run first, kept beside them
-SPARES_TWINS := clock_report.tcl
+SPARES_TWINS := clock_report.tcl cts.tcl
 SPARES_POOL_SPEC := spares/pool.json
 SPARES_POOL_PLANNER := scripts/plan_spares.py
 
