@@ -110,7 +110,7 @@ eco2-readback: eco2-views
 # unused spares, whose mix the edit has changed.
 SPARES_FLOORPLAN_DEF := $(SPARES_DIR)/floorplan/floorplan.def
 SPARES_FINAL_DEF := $(SPARES_DIR)/final/$(TOP).def
-ECO2_FINAL_DEF := $(ECO2_DIR)/final/$(TOP).def
+ECO2_FINAL_DEF := $(BUILD)/eco2/final/$(TOP).def
 
 spares-check-floorplan:
 	test -s $(SPARES_FINAL_DEF)
@@ -169,3 +169,7 @@ eco2-paths:
 	{ $(call PATH_REPORT,$(ECO2_DIR),$(ECO2_SIGNOFF_SPEF),SS,max); \
 	    $(call PATH_REPORT,$(ECO2_DIR),$(ECO2_SIGNOFF_SPEF),SS,min); \
 	    $(call PATH_REPORT,$(ECO2_DIR),$(subst SS.spef,FF.spef,$(ECO2_SIGNOFF_SPEF)),FF,min); } | tee $(ECO2_DIR)/paths.txt
+
+# Map of the spare pool for later ECOs, with what ECO 2 took
+doc/spare_pool.rst: $(SPARES_DIR)/place/pool.tsv $(BUILD)/eco2/final/spares_used.tsv scripts/pool_map.py
+	$(PYTHON) scripts/pool_map.py --pool $(SPARES_DIR)/place/pool.tsv --used $(BUILD)/eco2/final/spares_used.tsv --output $@
