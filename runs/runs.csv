@@ -75,3 +75,5 @@ compact-readback-1,2026-12-20,handoff,,,,,,,,"make compact-readback: READBACK PA
 ci-8,2026-12-20,ci,,,,,,,,"make ci THREADS=4 with an empty home on a clean clone of 6e31aa2, beside the release run: 8 passed, 0 failed (model-test, convert-test, function, ci-flow, eco1-model-test, eco1-bench, g1200-bench, compact-ci-flow), 808.0 s"
 release-1.3,2026-12-20,signoff,79.0,0,7.7,,0,3937.9,19599,"make signoff THREADS=8 on a clean clone of 6e31aa2 beside the lock: SIGNOFF PASS gironde_smu (29), gironde_smu_eco1 (30), gironde_smu_1200 (30), gironde_smu_compact (30); every own check passed on all four layouts; final DEFs 803576769aa9, 4bb8abb8b0b0, 5587aae92b08 as before, 75510a987a4d; 68.9 min (runs/release-1.3.rst)"
 ci-9,2026-12-20,ci,,,,,,,,".ci/run (make ci THREADS=8, empty home) on a clean clone of 3a7c5b1: 9 passed, 0 failed (with check-floorplan-test and compact-ci-flow), 630.4 s"
+spares-record-1,2026-12-21,signoff,67.1,0,9.5,,0,4268.4,19621,"make spares-record: SIGNOFF PASS gironde_smu_spares, 29 passed, rows of runs/signoff.csv written (runs/spares-record-1.txt); IR 2.67%/2.42% at 71.3 mW, port skew 22.8 ps, mutants 28/30 and 19/20"
+eco2-trial-2,2026-12-21,signoff,59.6,0,9.5,,,,,"signoff run gironde_smu_eco2 --only slack,electrical,parasitics,frozen,corners on make eco2 over the base: all passed; hooks +58.4 to +82.5 ps at SS, edited paths hold +33.5 ps at FF or more (runs/eco2-trial.rst)"

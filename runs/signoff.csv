@@ -80,3 +80,23 @@ gironde_smu_eco1,setup_slack_ns,0.07297
 gironde_smu_eco1,synth_cells,19599
 gironde_smu_eco1,timed_endpoints,29685
 gironde_smu_eco1,wire_length_um,201127
+gironde_smu_spares,bench_fragments_per_cycle,4
+gironde_smu_spares,bench_hit_latency_max_cycles,10
+gironde_smu_spares,bench_lanes,3
+gironde_smu_spares,bench_lookups_per_cycle,3
+gironde_smu_spares,bench_power_end_ns,1295
+gironde_smu_spares,bench_power_start_ns,271
+gironde_smu_spares,cell_area_um2,4268.41
+gironde_smu_spares,core_area_um2,17739.9
+gironde_smu_spares,die_area_um2,18943.4
+gironde_smu_spares,excepted_endpoints,916
+gironde_smu_spares,exceptions,5
+gironde_smu_spares,hold_slack_ns,0.009478
+gironde_smu_spares,lookups_per_lane_cycle,1
+gironde_smu_spares,max_delays_ns,1
+gironde_smu_spares,period_ns,1
+gironde_smu_spares,power_mw,71.3141
+gironde_smu_spares,setup_slack_ns,0.06708
+gironde_smu_spares,synth_cells,19621
+gironde_smu_spares,timed_endpoints,29685
+gironde_smu_spares,wire_length_um,203893
