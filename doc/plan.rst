@@ -902,3 +902,145 @@ clock tree, with the new flop as the only exception (it is one more sink of the 
 goals are that no start cell moves and that at most 250 cells are added, removed or resized
 together, about 1% of the placed cells. The project's own checks run again on the ECO's
 netlist, DEF, parasitics and chain log. ``make signoff`` signs off both configurations.
+
+Spare-cell base and ECO 2
+=========================
+
+Release 1.4 has two layouts. The spare-cell base (``gironde_smu_spares``) is release 1.1's
+netlist laid out anew at 1.0 GHz in release 1.1's outline, pins, grid and floorplan, so that it
+drops into the chip in release 1.1's place, with a pool of spare cells and an ECO hook on each
+lane's pass bit. ECO 2 (``gironde_smu_eco2``) then adds the ALWAYS depth function and ``id``
+version 2 on that base in metal only: no cell is added, removed, moved or resized, fill
+included, and only wires and vias change. Releases 1.0 to 1.3 stay as they are.
+
+The base runs the release's stages with its own scripts laid over a copy of the release's
+(``spares/flow``), in ``build/spares``. Clocks, constraints and port budgets are release 1.1's.
+
+ECO anchors
+-----------
+
+A late change of function lands where ECO 1's did, at the pass bits and in the register file.
+Synthesis flattens both: ECO 1 found each lane's pass bit spread over the merged-word and
+gate-enable logic, and the register read value merged into the read-hold multiplexers. The
+base's synthesis script (``tools/synth_spares.tcl``) keeps ``u_depth.u_test.pass[3:0]`` and
+``u_regs.read_value[31:0]`` as nets that all their readers take. This costs 22 cells and
+0.9 um2 (19,629 cells and 6,986.9 um2 against 19,607 and 6,986.0 for release 1.1's
+synthesis), and the RTL is unchanged.
+
+Each kept pass net then gets an ECO hook before placement: an AO21x2 with the pass bit on B
+and both A inputs on a TIELO of its own, so that it passes the bit unchanged. Every reader of
+the pass net moves to the hook's output (4, 5, 3 and 8 readers in lanes 0 to 3). The drivers are
+NOR2x1 and AND2x4 cells, and AO21x2 is the kit's largest AO21. The hooks carry dont_touch, so
+repair never removes or resizes them, and the base's repair sees their delay. A change at the
+pass bit then moves the two A inputs of each hook, and no spare has to drive the D3 data
+registers from a distance.
+
+Spare pool
+----------
+
+Spares come in clusters. Every cluster has its own TIELO and TIEHI, which tie all its inputs.
+Flops take clock, data, scan input and scan enable low; NOR, OR and OAI gates take their inputs
+high and the rest low. Spares drive nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - Kind
+     - Cells
+     - Mix
+   * - plain
+     - 18
+     - 2 SDFHx1, 4 NAND2x1, 2 NOR2x1, AO21x1, OAI21x1, AOI22x1, XOR2x2, 2 INVx1, BUFx4f
+       (20 um of wire), HB1xp67 (hold), TIELOx1, TIEHIx1
+   * - register
+     - 31
+     - the plain mix with two more NOR2x1 and INVx1, 2 AO32x1, 2 OA211x2, 3 AND2x2 and 2 OR2x2,
+       for a register bit's hold multiplexer with reset, its read-back and the ``id`` decode
+   * - depth
+     - 26
+     - the plain mix with two more NOR2x1, four more INVx1 and 2 AND2x2, for the shared term of
+       an edit at the pass bits and the lanes' mask bits
+   * - strip
+     - 16
+     - the plain mix without flops, for strips too narrow for a scan flop
+
+Clusters are placed by coverage of the real rows, not on a grid. The rows outside the macro
+halos (8,574 um2) are sampled every 20 sites, and a greedy cover picks cluster centres until
+every sample lies within 10 um of one. Channels and strips narrower than 12 um, where 28% of
+the samples lie, are covered within 7.5 um instead, so that clusters stand at most 15 um
+apart along them. Centres that others cover whole are dropped. The two clusters nearest the
+register file's cells become register clusters, and the cluster nearest the middle of each tile
+pair's channel becomes that pair's depth cluster. The strip east of the south cache pair is
+2.3 um wide with a tap in every row, too narrow for a scan flop, so its clusters are strip
+clusters.
+
+The pool is inserted after the scan stitch, since the stitch stops on a scan flop whose clock
+reaches no port, and before the timing-driven placement and the tree. Its cells are locked at
+legal sites, so placement and every repair go round them, and the spare logic carries
+dont_touch. Spare flops do not, since a dont_touch flop stops the tree builder. They sit on no
+clock net and in no chain, and they draw leakage only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Plan
+     - Placed rows
+   * - Clusters
+     - 70 to 80
+     - 99 (84 plain, 11 strip, 2 register, 2 depth)
+   * - Cells
+     - 1,300 to 1,450
+     - 1,802
+   * - Area (um2)
+     - 150 to 175
+     - 204.7
+   * - Share of the L-shaped core (14,340.9 um2)
+     - 1.1 points
+     - 1.43 points
+   * - Share of the rows outside the halos
+     - 2%
+     - 2.4%
+   * - Farthest logic cell from a cluster (um)
+     - 11 at most
+     - 9.4
+
+The pool is larger than the plan's estimate because of the channel rule, which a grid of
+15 um does not need in open rows. Every own script that walks flops or cells (clock report,
+scan trace, gating share, cell counts, floorplan check) reads the pool's list, which the
+placement writes as ``pool.tsv``, and counts spares apart.
+
+ECO 2
+-----
+
+``control[2]`` becomes a read-write bit (``cfg_depth_always``) that makes every covered lane of
+a quad pass, and ``id[7:4]`` reads 2. The RTL patch in ``eco/eco2/`` gives
+``pass[k] = ((pass_selected ^ greater) | always) && d2_valid_q && d2_mask_q[k]``.
+
+The layout edit (``make eco2``, ``scripts/eco2_netlist.py``) is found by query on the base's
+final netlist and built from spares only:
+
+* ``cfg_depth_leq``'s next-state cone, repeated from register-cluster spares for
+  ``held_wdata[2]`` (an OA211, an AO32 and two inverters), drives a spare scan flop of the same
+  cluster on ``cfg_depth_leq``'s leaf clock net. The flop goes into the chain right after
+  ``cfg_depth_leq``.
+* The ``control`` and ``id`` read-back work on the kept read value: four AND2 decode
+  ``held_addr[5:1] = 0``, an AO32 adds the new bit to ``read_value[2]`` at address 1, a NAND2
+  and an AND2 clear ``read_value[4]`` at address 0 and an AO21 sets ``read_value[5]`` there.
+* In each tile pair's depth cluster a NOR2 of the two flops' QN outputs gives
+  ``t = always & d2_valid_q``, and an inverter per lane gives ``d2_mask_q[k]``. Each hook's A
+  inputs take ``t`` and the mask bit, so it gives ``pass[k] | (t & d2_mask_q[k])``.
+
+That is 19 spares from four clusters, 19 new nets and 77 moved pins. ORing the new bit straight
+into the pass net would write uncovered lanes and write in idle cycles, which the bench's ALWAYS
+cases with masks 0x1 and 0x6 and idle cycles catch.
+
+Only nets whose pins change are routed. A net that lost a pin is routed anew below M6, and one
+that only gained pins keeps its wire, which the router extends. Every other wired net is held
+by writing the design into a scratch DEF in which it is a special net with its shapes as
+special wiring (``scripts/hold_wires.py``). The router routes the edit's nets around them, and
+their wiring is spliced back into the edited DEF. The stage then checks the whole layout for
+markers and opens without routing and writes the database. ``scripts/def_masks.py`` lists the
+masks that changed.

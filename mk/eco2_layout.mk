@@ -59,3 +59,8 @@ $(ECO2_FINAL_GDS): $(ECO2_FINAL_DEF) scripts/merge_gds.py
 	    $(foreach lef,$(TECH_LEF) $(CELL_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) \
 	    --allow-empty 'fake.*' --output $@ 2>&1 | tee $(ECO2_FINAL_DIR)/gds.log
 endif
+
+# ECO 2's figures for runs/signoff.csv, in a run of its own
+.PHONY: eco2-record
+eco2-record: eco2 eco2-synth
+	signoff run signoff/$(TOP)_eco2.toml -j $(THREADS) -D build=$(BUILD) --record 2>&1 | tee build/signoff-eco2-record.log
