@@ -390,3 +390,67 @@ the plan and the released design's scripts and figures. The run records
        pin channels, at the notch and in the corner.
      - ``compact-trial-3``: 114 in the pin channels and 122 in the corner after the first
        iteration, 6 and 13 after the third, none at the end
+
+Spare-cell base and ECO 2
+=========================
+
+The plan's section on the spare-cell base and the metal-only ECO 2 was reviewed once, after
+release 1.3, against the requirements, the plan and the released design's scripts, records and
+Liberty figures. The run records (``runs/spares.rst``, ``runs/eco2-trial.rst``,
+``runs/eco2.rst``) give the figures behind the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - A fixed-size spare on the pass bit cannot hold setup, and a metal-only change cannot
+       repair it. ECO 1's XOR2x2 per lane took setup at SS from +70.1 to +19.8 ps and needed
+       127 buffers.
+     - high
+     - The base keeps each lane's pass bit as one net (a synthesis setting) and puts an AO21x2
+       hook on it, paid for and repaired in the base. ECO 2's edit was tried on the base with
+       the sign-off's parasitics before the base was taken.
+     - ``spares-record-1`` with ``make spares-paths``: +66.2 to +90.9 ps through the hooks at
+       SS. ``eco2-trial-2``: +58.4 ps through the hooks after the edit, no hold buffer. The
+       ECO configuration's slack check in ``eco2-record-1``
+   * - S2
+     - ORing the new bit into the kept pass net writes uncovered lanes and writes in idle
+       cycles, and keeps the depth unit's clock gate open.
+     - medium
+     - The edit makes ``t = always & d2_valid_q`` once per tile pair, and each hook's A inputs
+       take ``t`` and the lane's mask bit.
+     - ECO 2's bench (``registers``, ``depth_cases``, ``core_reset``, ``cfg_reset``,
+       ``random``): the wrong edit, and the edit without the mask or without the valid term,
+       each fail ``depth_cases`` and four other runs on scratch RTL. The bench on the ECO
+       netlist (gate-level runs of ``eco2-record-1``), the idle ratio on the ECO layout
+       (14.8%) and ``make eco2-equivalence``
+   * - S3
+     - A 15 um grid leaves tile pair 2's channel, the channel below the notch and the strip
+       above it without a cluster, with cells 20 to 56 um from one.
+     - medium
+     - Clusters are placed by coverage of the rows outside the halos, within 10 um, and within
+       7.5 um in channels and strips under 12 um wide. The floorplan check fails on any logic
+       cell more than 11 um from a cluster.
+     - ``make spares-check-floorplan``: 99 clusters, worst cell 9.4 um from a cluster. The
+       pool cases of ``make check-pool-test``: a cell 22.8 um from every cluster and a cluster
+       with the wrong mix both fail
+   * - S4
+     - The clock report fails on a tied-off spare flop, and the scan stitch stops on a scan
+       flop whose clock reaches no port.
+     - medium
+     - Spares go in after the stitch. The clock report, the scan trace, the gating share and
+       the cell counts read the pool's list and count spares apart.
+     - ``make spares-clock-report`` and ``make spares-checks`` (176 spare flops left out of
+       each figure, with the reason); the ECO layout's checks with its 175 unused spare flops
+   * - S5
+     - A register bit's edit needs 15 to 20 cells of types a plain cluster lacks.
+     - low
+     - The two register clusters carry AO32, OA211, AND2, OR2 and extra NOR2 and inverters.
+     - ``eco2-trial-2`` and ``runs/eco2.rst``: cluster c75 gave 11 spares (the flop, its next
+       state, the address decode and the read-back) and c79 two AND2
