@@ -162,15 +162,23 @@ def plan(netlist, pool):
                 progress = True
     if bit0_pins["D"] not in tainted:
         raise EditError(f"the next state of {bit0} does not read its own output and held_wdata[0]")
-    for number, instance in enumerate(reversed(copies)):
-        cell = netlist.library[netlist.masters[instance]]
-        inputs = {pin: tainted.get(net) or net for pin, net in netlist.pins[instance].items() if pin in cell.inputs}
-        if any(net is None for net in inputs.values()):
-            raise EditError(f"the copy of {instance} reads a copy not yet made")
-        output, _ = edit.gate(family(netlist.masters[instance]), {"register"}, place[flop.instance], inputs,
-                              f"u_regs.eco2_depth_always_next{number}")
-        tainted[netlist.output(instance)] = output
-        edit.note(f"next state: {instance} ({netlist.masters[instance]}) repeated")
+    # Copies are made inputs first, so each reads the copies of the gates before it
+    pending = list(copies)
+    number = 0
+    while pending:
+        ready = [instance for instance in pending
+                 if all(tainted.get(net, "") is not None for net in view.inputs(instance))]
+        if not ready:
+            raise EditError(f"the copies of {pending} read each other")
+        for instance in ready:
+            cell = netlist.library[netlist.masters[instance]]
+            inputs = {pin: tainted.get(net, net) for pin, net in netlist.pins[instance].items() if pin in cell.inputs}
+            output, _ = edit.gate(family(netlist.masters[instance]), {"register"}, place[flop.instance], inputs,
+                                  f"u_regs.eco2_depth_always_next{number}")
+            tainted[netlist.output(instance)] = output
+            edit.note(f"next state: {instance} ({netlist.masters[instance]}) repeated")
+            pending.remove(instance)
+            number += 1
     edit.move(flop.instance, "D", tainted[bit0_pins["D"]])
     bit2 = next((tainted[net] for net, inversion in netlist.tree(bit0_pins["QN"]).items()
                  if inversion == 1 and tainted.get(net)), None)

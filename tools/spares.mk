@@ -18,8 +18,11 @@ spares-equivalence: $(SPARES_DIR)/final/$(TOP).v $(SPARES_DIR)/synth/$(TOP).v
 
 eco2-equivalence: private EQUIVALENCE_DIR = $(ECO2_EQUIVALENCE_DIR)
 eco2-equivalence: private RTL_FILES = $(ECO2_RTL)
-eco2-equivalence: private SYNTH_DIR = $(ECO2_DIR)/synth
-eco2-equivalence: $(ECO2_DIR)/final/$(TOP).v $(ECO2_SYNTH_NETLIST)
+eco2-equivalence: private SYNTH_DIR = $(BUILD)/eco2/synth
+# Control bit 2 is a spare flop of the base under its own name, which eqcheck pairs with the
+# RTL's register only from a reset, so the job names both resets
+eco2-equivalence: private EQCHECK_JOB_TEMPLATE = tools/eqcheck_job_eco2.yaml
+eco2-equivalence: $(BUILD)/eco2/final/$(TOP).v $(BUILD)/eco2/synth/$(TOP).v
 	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/inputs
 	$(PYTHON) scripts/remove_ports.py --top $(TOP) --port scan_out $< $(EQUIVALENCE_DIR)/inputs/netlist.v
 	$(WRITE_REFERENCE) 2>&1 | tee $(EQUIVALENCE_DIR)/reference.log
