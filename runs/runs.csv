@@ -77,3 +77,7 @@ release-1.3,2026-12-20,signoff,79.0,0,7.7,,0,3937.9,19599,"make signoff THREADS=
 ci-9,2026-12-20,ci,,,,,,,,".ci/run (make ci THREADS=8, empty home) on a clean clone of 3a7c5b1: 9 passed, 0 failed (with check-floorplan-test and compact-ci-flow), 630.4 s"
 spares-record-1,2026-12-21,signoff,67.1,0,9.5,,0,4268.4,19621,"make spares-record: SIGNOFF PASS gironde_smu_spares, 29 passed, rows of runs/signoff.csv written (runs/spares-record-1.txt); IR 2.67%/2.42% at 71.3 mW, port skew 22.8 ps, mutants 28/30 and 19/20"
 eco2-trial-2,2026-12-21,signoff,59.6,0,9.5,,,,,"signoff run gironde_smu_eco2 --only slack,electrical,parasitics,frozen,corners on make eco2 over the base: all passed; hooks +58.4 to +82.5 ps at SS, edited paths hold +33.5 ps at FF or more (runs/eco2-trial.rst)"
+spares-readback-1,2026-12-21,handoff,,,,,,,,"make spares-readback: READBACK PASS, outputs up to 13.4 ps (SS) / 9.9 ps (FF) pessimistic, 903 signal pins in the abstract"
+eco2-record-1,2026-12-21,signoff,,,,,,,,"make eco2-record on the first ECO 2 layout: SIGNOFF FAIL gironde_smu_eco2 (equiv, rtl, gatesim): the repeated next-state gates read bit 0 and held_wdata[0]; fixed in scripts/eco2_netlist.py (runs/eco2.rst)"
+eco2-equivalence-2,2026-12-21,equivalence,,,,,,,,"make eco2-equivalence (eqcheck) on the corrected layout, resets named: INCONCLUSIVE (exit 2) after 1,210 s; the spare flop of control bit 2 finds no partner (runs/eco2.rst)"
+eco2-record-2,2026-12-21,signoff,60.8,0,9.5,,0,4268.4,19540,"make eco2-record: SIGNOFF PASS gironde_smu_eco2, 29 passed, rows of runs/signoff.csv written (runs/eco2-record-2.txt); 0 cells added, removed, moved or resized, 55 nets rerouted, IR 2.67%/2.42% at 71.3 mW"

@@ -80,6 +80,26 @@ gironde_smu_eco1,setup_slack_ns,0.07297
 gironde_smu_eco1,synth_cells,19599
 gironde_smu_eco1,timed_endpoints,29685
 gironde_smu_eco1,wire_length_um,201127
+gironde_smu_eco2,bench_fragments_per_cycle,4
+gironde_smu_eco2,bench_hit_latency_max_cycles,10
+gironde_smu_eco2,bench_lanes,3
+gironde_smu_eco2,bench_lookups_per_cycle,3
+gironde_smu_eco2,bench_power_end_ns,1295
+gironde_smu_eco2,bench_power_start_ns,271
+gironde_smu_eco2,cell_area_um2,4268.41
+gironde_smu_eco2,core_area_um2,17739.9
+gironde_smu_eco2,die_area_um2,18943.4
+gironde_smu_eco2,excepted_endpoints,920
+gironde_smu_eco2,exceptions,5
+gironde_smu_eco2,hold_slack_ns,0.009478
+gironde_smu_eco2,lookups_per_lane_cycle,1
+gironde_smu_eco2,max_delays_ns,1
+gironde_smu_eco2,period_ns,1
+gironde_smu_eco2,power_mw,71.3189
+gironde_smu_eco2,setup_slack_ns,0.060816
+gironde_smu_eco2,synth_cells,19540
+gironde_smu_eco2,timed_endpoints,29690
+gironde_smu_eco2,wire_length_um,204710
 gironde_smu_spares,bench_fragments_per_cycle,4
 gironde_smu_spares,bench_hit_latency_max_cycles,10
 gironde_smu_spares,bench_lanes,3
