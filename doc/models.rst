@@ -135,6 +135,11 @@ model checks, so GREATER needs no model of its own. GEQUAL maps to LEQUAL in the
 left out with it. The RTL forms both by inverting the LEQUAL and LESS compares, so the
 forwarding and clear flag logic is the same under every function.
 
+Release 1.4 adds ALWAYS (``control[2]``), under which every covered lane writes. It is not in
+the model: the pass bit then no longer depends on the stored depth, and the forwarding and
+clear flag logic that the model checks is the same as under LESS. ECO 2's bench covers it,
+with partial masks, idle cycles and back-to-back quads on one texel.
+
 The sizes were cut to fit the five-minute limit. With depths 0 to 2 (clear depth 2) the first
 version of the model, which read the flag in D2 and counted the resolve share in every cycle a
 tile waited, was still exploring after 160 s at 5.2 million states, so the depths were cut to 0
