@@ -417,8 +417,8 @@ Liberty figures. The run records (``runs/spares.rst``, ``runs/eco2-trial.rst``,
        hook on it, paid for and repaired in the base. ECO 2's edit was tried on the base with
        the sign-off's parasitics before the base was taken.
      - ``spares-record-1`` with ``make spares-paths``: +66.2 to +90.9 ps through the hooks at
-       SS. ``eco2-trial-2``: +58.4 ps through the hooks after the edit, no hold buffer. The
-       ECO configuration's slack check in ``eco2-record-1``
+       SS. ``eco2-trial-2``: +58.4 ps through the hooks after the edit, no hold buffer; +59.7 ps on
+       the corrected edit's sign-off parasitics (``eco2-record-2``), whose slack check passes
    * - S2
      - ORing the new bit into the kept pass net writes uncovered lanes and writes in idle
        cycles, and keeps the depth unit's clock gate open.
@@ -428,8 +428,9 @@ Liberty figures. The run records (``runs/spares.rst``, ``runs/eco2-trial.rst``,
      - ECO 2's bench (``registers``, ``depth_cases``, ``core_reset``, ``cfg_reset``,
        ``random``): the wrong edit, and the edit without the mask or without the valid term,
        each fail ``depth_cases`` and four other runs on scratch RTL. The bench on the ECO
-       netlist (gate-level runs of ``eco2-record-1``), the idle ratio on the ECO layout
-       (14.8%) and ``make eco2-equivalence``
+       netlist, which failed six runs on the first layout (``eco2-record-1``) and passes on the
+       corrected one (``eco2-record-2``), the idle ratio on the ECO layout and the sign-off's
+       equivalence check
    * - S3
      - A 15 um grid leaves tile pair 2's channel, the channel below the notch and the strip
        above it without a cluster, with cells 20 to 56 um from one.

@@ -51,4 +51,17 @@ c50       depth     NOR2x1 (lanes 2 and 3), two INVx1 (mask bits 2 and 3)
 ========  ========  ==============================================================
 
 The edit closed on the first try, so the base was taken unchanged. The trial does not run the
-bench, equivalence, power or DRC, which ``eco2-record-1`` runs on the same layout.
+bench, equivalence, power or DRC. The first full record run, ``eco2-record-1``, then found the
+trial's edit wrong on the register side: its repeated next-state gates read bit 0 and
+``held_wdata[0]`` instead of their copies (``runs/eco2.rst``). The corrected edit moves the
+same spares' inputs, and on the parasitics of ``eco2-record-2`` the edited paths read:
+
+==============================  =============  ==============  ==============
+Paths                           Setup at SS    Hold at SS      Hold at FF
+==============================  =============  ==============  ==============
+Hook outputs (pass bits)        +59.7 ps       +195.9 ps       +96.1 ps
+Hook A1 (``always & valid``)    +402.7 ps      +262.2 ps       +137.8 ps
+Hook A2 (mask bit)              +464.9 ps      +240.2 ps       +120.4 ps
+Register read-back              +464.3 ps      +76.5 ps        +33.5 ps
+Register load, control bits     +566.5 ps      +83.0 ps        +35.3 ps
+==============================  =============  ==============  ==============
