@@ -82,3 +82,4 @@ eco2-record-1,2026-12-21,signoff,,,,,,,,"make eco2-record on the first ECO 2 lay
 eco2-equivalence-2,2026-12-21,equivalence,,,,,,,,"make eco2-equivalence (eqcheck) on the corrected layout, resets named: INCONCLUSIVE (exit 2) after 1,210 s; the spare flop of control bit 2 finds no partner (runs/eco2.rst)"
 eco2-record-2,2026-12-21,signoff,60.8,0,9.5,,0,4268.4,19540,"make eco2-record: SIGNOFF PASS gironde_smu_eco2, 29 passed, rows of runs/signoff.csv written (runs/eco2-record-2.txt); 0 cells added, removed, moved or resized, 55 nets rerouted, IR 2.67%/2.42% at 71.3 mW"
 ci-10,2026-12-21,ci,,,,,,,,"make ci THREADS=4 with an empty home on a clean clone of d0135f3, beside the release run: 14 passed, 0 failed (with check-pool-test, def-masks-test, spares-ci-flow, eco2-model-test, eco2-bench), 1005 s"
+eco2-readback-1,2026-12-21,handoff,,,,,,,,"make eco2-readback: READBACK PASS, outputs up to 13.4 ps (SS) / 10.4 ps (FF) pessimistic; the LEF pins of the base and of ECO 2 equal release 1.1's, 905 of 905"
