@@ -79,7 +79,7 @@ spares-record-1,2026-12-21,signoff,67.1,0,9.5,,0,4268.4,19621,"make spares-recor
 eco2-trial-2,2026-12-21,signoff,59.6,0,9.5,,,,,"signoff run gironde_smu_eco2 --only slack,electrical,parasitics,frozen,corners on make eco2 over the base: all passed; hooks +58.4 to +82.5 ps at SS, edited paths hold +33.5 ps at FF or more (runs/eco2-trial.rst)"
 spares-readback-1,2026-12-21,handoff,,,,,,,,"make spares-readback: READBACK PASS, outputs up to 13.4 ps (SS) / 9.9 ps (FF) pessimistic, 903 signal pins in the abstract"
 eco2-record-1,2026-12-21,signoff,,,,,,,,"make eco2-record on the first ECO 2 layout: SIGNOFF FAIL gironde_smu_eco2 (equiv, rtl, gatesim): the repeated next-state gates read bit 0 and held_wdata[0]; fixed in scripts/eco2_netlist.py (runs/eco2.rst)"
-eco2-equivalence-2,2026-12-21,equivalence,,,,,,,,"make eco2-equivalence (eqcheck) on the corrected layout, resets named: INCONCLUSIVE (exit 2) after 1,210 s; the spare flop of control bit 2 finds no partner (runs/eco2.rst)"
+eco2-equivalence-2,2026-12-21,equivalence,,,,,,,,"make eco2-equivalence (the equivalence checker) on the corrected layout, resets named: INCONCLUSIVE (exit 2) after 1,210 s; the spare flop of control bit 2 finds no partner (runs/eco2.rst)"
 eco2-record-2,2026-12-21,signoff,60.8,0,9.5,,0,4268.4,19540,"make eco2-record: SIGNOFF PASS gironde_smu_eco2, 29 passed, rows of runs/signoff.csv written (runs/eco2-record-2.txt); 0 cells added, removed, moved or resized, 55 nets rerouted, IR 2.67%/2.42% at 71.3 mW"
 ci-10,2026-12-21,ci,,,,,,,,"make ci THREADS=4 with an empty home on a clean clone of d0135f3, beside the release run: 14 passed, 0 failed (with check-pool-test, def-masks-test, spares-ci-flow, eco2-model-test, eco2-bench), 1005 s"
 eco2-readback-1,2026-12-21,handoff,,,,,,,,"make eco2-readback: READBACK PASS, outputs up to 13.4 ps (SS) / 10.4 ps (FF) pessimistic; the LEF pins of the base and of ECO 2 equal release 1.1's, 905 of 905"
