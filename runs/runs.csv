@@ -83,3 +83,4 @@ eco2-equivalence-2,2026-12-21,equivalence,,,,,,,,"make eco2-equivalence (the equ
 eco2-record-2,2026-12-21,signoff,60.8,0,9.5,,0,4268.4,19540,"make eco2-record: SIGNOFF PASS gironde_smu_eco2, 29 passed, rows of runs/signoff.csv written (runs/eco2-record-2.txt); 0 cells added, removed, moved or resized, 55 nets rerouted, IR 2.67%/2.42% at 71.3 mW"
 ci-10,2026-12-21,ci,,,,,,,,"make ci THREADS=4 with an empty home on a clean clone of d0135f3, beside the release run: 14 passed, 0 failed (with check-pool-test, def-masks-test, spares-ci-flow, eco2-model-test, eco2-bench), 1005 s"
 eco2-readback-1,2026-12-21,handoff,,,,,,,,"make eco2-readback: READBACK PASS, outputs up to 13.4 ps (SS) / 10.4 ps (FF) pessimistic; the LEF pins of the base and of ECO 2 equal release 1.1's, 905 of 905"
+release-1.4,2026-12-21,signoff,60.8,0,9.5,,0,4268.4,19540,"make signoff THREADS=8 on a clean clone of d0135f3 beside the lock: SIGNOFF PASS gironde_smu (29), gironde_smu_eco1, gironde_smu_1200, gironde_smu_compact, gironde_smu_spares, gironde_smu_eco2 (30 each); every own check passed on all six layouts; final DEFs 803576769aa9, 4bb8abb8b0b0, 5587aae92b08, 75510a987a4d as before, ddec2093d06b and 909473e20504 as in their records; 100.8 min (runs/release-1.4.rst)"
