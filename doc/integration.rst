@@ -14,6 +14,91 @@ say what each changes. The views were read back in ``handoff-readback-2``
 on the same layout.
 
 
+Release 1.4 (spare-cell base and ECO 2)
+=======================================
+
+Release 1.4 has two layouts of the block at 1.0 GHz in release 1.1's outline and pins. The
+spare-cell base (``gironde_smu_spares``) is release 1.1's function laid out anew with a pool of
+spare cells and an ECO hook on each lane's pass bit, so that a later change of function can be
+made in the metal masks alone. ECO 2 (``gironde_smu_eco2``) is such a change on the base: the
+ALWAYS depth function and ``id`` version 2, made with spares and wires only. The figures come
+from ``spares-record-1`` and ``eco2-record-2``, the runs that recorded the two
+configurations, from the own checks on the same layouts and from the read-back of the base's
+views.
+
+The base drops in for release 1.1:
+
+* The outline, the pins (905, every shape and place equal to release 1.1's by the sign-off's
+  frozen check and the floorplan check), the grid and its M9 supply pins are release 1.1's.
+* The mean ``core_clk`` insertion delay is 202.9, 147.4 and 116.6 ps at SS, TT and FF, 5.1,
+  5.1 and 4.8 ps less than release 1.1's, and the furthest register lies 22.8 ps from the mean
+  at SS by the sign-off (limit 50 ps).
+* The block's own static drop is 2.67% on VDD and 2.42% on VSS at 71.3 mW, as release 1.1's.
+* The port paths through the block at SS: ``rsv_ready`` +95.8 ps, ``scan_en`` +98.2 ps,
+  ``core_rst_n`` +206.9 ps and ``fill_req_ready`` +238.0 ps. Output paths read up to 13.4 ps
+  worse through the views than in the block at SS, and 9.9 ps at FF.
+* Hold at FF inside the block is 9.5 ps (release 1.1: 8.4 ps).
+* The pool adds 1,802 cells (204.7 um2) that draw leakage only. The idle ratio is 14.8%
+  (release 1.1: 13.9%).
+
+ECO 2 changes the register file and the depth test:
+
+* ``control[2]`` is a read-write bit, reset 0 by ``core_rst_n``; codes 4 to 7 of
+  ``control[2:0]`` are ALWAYS, and bits 1 and 0 keep their value and read back. The read-back
+  mask of ``control`` is 0xF77 (0xF73 in release 1.1).
+* ``id`` reads 0x534D5523 at LANES = 3; ``id[7:4]`` = 2 tells release 1.4 from 1.1.
+* The ECO changes no cell, fill included. Its masks are M1 to M7 and V1 to V6. M6, M7 and V6
+  change little (38 shapes on M6, 3 on M7, 2 vias), where nets that gained a pin were
+  extended on their own upper wiring.
+  M8, M9 and V7 to V9 are the base's. 56 nets are rerouted, and every other net's wiring is
+  held.
+* One sink joins the clock tree: the spare flop that holds the new bit, on ``cfg_depth_leq``'s
+  leaf net. Insertion, port timing and IR are the base's within a picosecond.
+* Scan chain 1 is one flop longer (627), with the new flop right after ``cfg_depth_leq``; the
+  block has 5,128 scan flops.
+
+The pool's map for later ECOs is in Spare pool of release 1.4 (``doc/spare_pool.rst``,
+generated from the layouts): 99 clusters, each with its place, kind and free cells. Register
+clusters c75 and c79 sit beside the register file and carry AO32, OA211, AND2 and OR2; depth
+clusters c41 and c50 sit in the tile pairs' channels; each lane's pass bit has an AO21x2 hook
+(``eco_hook_pass0`` to ``eco_hook_pass3``) whose A inputs now carry ECO 2's term. The views
+come from ``make spares-views`` and ``make eco2-views`` in ``build/spares/views/`` and
+``build/eco2/views/`` under the release's file names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.1
+     - Base
+     - ECO 2
+   * - setup slack at SS, ``func``
+     - +73.0 ps
+     - +67.1 ps
+     - +60.8 ps
+   * - hold slack at FF
+     - +8.4 ps
+     - +9.5 ps
+     - +9.5 ps
+   * - mean core clock insertion at SS, TT, FF
+     - 208.0, 152.5, 121.4 ps
+     - 202.9, 147.4, 116.6 ps
+     - 202.9, 147.4, 116.6 ps
+   * - static IR drop on VDD, VSS
+     - 2.67%, 2.43%
+     - 2.67%, 2.42%
+     - 2.67%, 2.42%
+   * - power in the workload (TT)
+     - 70.9 mW
+     - 71.3 mW
+     - 71.3 mW
+   * - idle and depth-only power ratios
+     - 13.9%, 41.4%
+     - 14.8%, 42.1%
+     - 14.8%, 42.1%
+
+
 Release 1.3 (compact outline)
 =============================
 

@@ -2,6 +2,107 @@
 Gironde-SMU releases
 ====================
 
+Release 1.4
+===========
+
+Release 1.4 has two configurations. The spare-cell base is release 1.1's function at 1.0 GHz,
+laid out anew in release 1.1's outline and pins with 99 clusters of spare cells and an ECO hook
+on each lane's pass bit. ECO 2 adds the ALWAYS depth function (``control[2]``) and ``id``
+version 2 on the base in metal only: no cell is added, removed, moved or resized, fill
+included. Releases 1.0 to 1.3 are unchanged and still rebuild bit for bit. The two are signed
+off as ``signoff/gironde_smu_spares.toml`` and ``signoff/gironde_smu_eco2.toml``, each under
+the locked limits of the block at 1.0 GHz. The figures here come from ``spares-record-1`` and
+``eco2-record-2``, the runs that recorded the two configurations, and from their own checks.
+The release run ``release-1.4``, a ``make signoff`` on a clean checkout of commit d0135f3,
+rebuilt all six configurations, releases 1.0 to 1.3 to the same final DEFs as before and the
+base and ECO 2 to those of their record runs, and signed off all six with the release bars (30
+checks for each of the new two), with every own check passing on all six layouts, in 100.8
+minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Content
+   * - Sources
+     - The base: release 1.1's RTL, synthesized with each lane's pass bit and the register read
+       value kept as nets (``tools/synth_spares.tcl``). ECO 2: the same with the patches of
+       ``eco/eco2/`` (RTL, bench, model, cases) applied after ECO 1's.
+   * - Layout
+     - ``make spares``: release 1.1's outline, pins and grid, the hooks before placement, the
+       pool after the scan stitch, a clock tree at 30 ps of skew with one late unit gate fed
+       earlier, and the release's routing and ECO round (``runs/spares.rst``). ``make eco2``:
+       the edit from 19 spares found by query, routed with every other net held
+       (``runs/eco2-trial.rst``, ``runs/eco2.rst``).
+   * - Views
+     - ``make spares-views`` and ``make eco2-views`` write the views into
+       ``build/spares/views/`` and ``build/eco2/views/`` under the release's names;
+       ``make spares-readback`` and ``make eco2-readback`` read them back.
+   * - Documents
+     - The interface's release 1.4 part, the plan's "Spare-cell base and ECO 2" section, the
+       integration notes' release 1.4 section, the spare pool's map, the design review's
+       findings S1 to S5, and the run records ``spares``, ``eco2-trial`` and ``eco2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Target
+     - Base (``spares-record-1``)
+     - ECO 2 (``eco2-record-2``)
+     - Specification
+   * - Setup at SS, ``func``
+     - +67.1 ps
+     - +60.8 ps
+     - met, every mode
+   * - Hold at FF
+     - +9.5 ps
+     - +9.5 ps
+     - met
+   * - Fragments per cycle, lookups per cycle
+     - 4.000, 3.000
+     - 4.000, 3.000
+     - 4, 1 per lane
+   * - Worst hit, accepted to result
+     - 10 cycles
+     - 10 cycles
+     - at most 10
+   * - SLVT share, flops behind clock gates
+     - 0.00%, 95.98%
+     - 0.00%, 95.96%
+     - at most 25%, at least 90%
+   * - Idle and depth-only power
+     - 14.8% and 42.1%
+     - 14.8% and 42.1%
+     - at most 15% and 50%
+   * - Static IR drop (estimate)
+     - 2.67% on VDD, 2.42% on VSS at 71.3 mW
+     - 2.67% and 2.42% at 71.3 mW
+     - at most 3% per rail
+   * - Cells changed by the ECO
+     - 
+     - 0 added, removed, moved or resized; 55 nets rerouted
+     - none; at most 60 nets
+   * - Coverage, mutants
+     - 100% and 100%; 28 of 30 and 19 of 20
+     - 100% and 100%; 28 of 30 and 19 of 20
+     - 90%; 85% and 70%
+
+Known limits of release 1.4, beyond those of the earlier releases below:
+
+* The idle power ratio has 0.2 points of margin (14.8%) on both layouts; the base's
+  combinational logic draws 0.2 mW more in the idle run than release 1.1's, and the cause was
+  not traced.
+* The pool has 99 clusters where the plan estimated 70 to 80, since channels and strips take
+  one every 15 um.
+* ECO 2 changes M6, M7 and V6 a little (38 shapes and 2 vias), where the plan aimed to keep
+  them; M8, M9 and V7 to V9 are the base's.
+* The equivalence checker gave no answer on ECO 2's netlist (the spare flop of control bit 2 finds no
+  partner); the sign-off's equivalence and RTL checks pass.
+* The base's clock tree rests on a skew limit of 30 ps and one unit gate fed a buffer earlier.
+
+
 Release 1.3
 ===========
 

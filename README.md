@@ -8,26 +8,33 @@ from a direct-mapped cache of the shadow map (four single-port banks), compares 
 lookup's reference and returns the exact bilinear visibility. The block is one flat level in
 ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with eight SRAM macros and an L-shaped outline, built with
 three sampler lanes (`LANES = 3`), as speed grade 1200 at 1.2 GHz for the chip's faster
-part, and in a compact outline of 15,370 um2 for the chip's next floorplan.
+part, in a compact outline of 15,370 um2 for the chip's next floorplan, and as a base with
+spare cells on which later changes of function are made in the metal masks alone.
 
 <img src="runs/layout-eco1.png" alt="Routed layout of the L-shaped block, release 1.1" width="420">
 <img src="runs/layout-g1200.png" alt="Routed layout of speed grade 1200, release 1.2" width="420">
 <img src="runs/layout-compact.png" alt="Routed layout of the compact outline, release 1.3" width="378">
+<img src="runs/layout-spares-pool.png" alt="Placement of the spare-cell base, release 1.4, with the spare clusters marked" width="420">
 
 Release 1.1 adds the GREATER and GEQUAL depth functions (`control[1:0]`, for a reversed depth
 buffer) to release 1.0 as a functional ECO on the released layout. Release 1.2 is speed grade
 1200: release 1.1's function implemented anew at a core period of 832 ps, in release 1.1's
 outline and pins, for the chip's faster part. Release 1.3 is the compact outline: release
 1.1's function at 1.0 GHz laid out anew in a 156.816 x 98.010 um L at 65% utilization, with
-release 1.1's ports on the same edges in the same order. The four are signed off as their own
-configurations, and one `make signoff` rebuilds and signs off all four with the release bars.
+release 1.1's ports on the same edges in the same order. Release 1.4 is a spare-cell base of
+release 1.1's function in release 1.1's outline and pins, with 99 clusters of spare cells and
+an ECO hook on each lane's pass bit, and ECO 2 on it in metal only: the ALWAYS depth function
+(`control[2]`) and `id` version 2, with no cell added, removed, moved or resized. The six are
+signed off as their own configurations, and one `make signoff` rebuilds and signs off all six
+with the release bars.
 
 | release | what it is | run behind it | commit |
 |---|---|---|---|
-| 1.0 | the block as released, rebuilt unchanged from its frozen RTL and scripts | `release-1` (clean checkout of 0953e9d), `release-2` (271309a), and again in `release-1.1`, `release-1.2` and `release-1.3` with the same final DEF | 271309a |
-| 1.1 | release 1.0 with ECO 1: RTL, bench, model and case patches in `eco/eco1/`, the layout edit by `make eco1`, its own sign-off configuration `signoff/gironde_smu_eco1.toml` | `release-1.1` (clean checkout of 17722c5, both configurations, 62 min on eight cores), and again in `release-1.2` and `release-1.3` with the same final DEF | 17722c5 |
-| 1.2 | speed grade 1200: release 1.1's sources at 832 ps, a new layout by `make g1200` in release 1.1's outline and pins, its own sign-off configuration `signoff/gironde_smu_1200.toml` | `release-1.2` (clean checkout of 3d1a7a5, all three configurations, 54.7 min on eight cores), and again in `release-1.3` with the same final DEF | 3d1a7a5 |
-| 1.3 | the compact outline: release 1.1's sources at 1.0 GHz, a new layout by `make compact` in a 15,370 um2 L, its own sign-off configuration `signoff/gironde_smu_compact.toml` | `release-1.3` (clean checkout of 6e31aa2, all four configurations, 68.9 min on eight cores) | 6e31aa2; later commits change only records, documents and CI's step list |
+| 1.0 | the block as released, rebuilt unchanged from its frozen RTL and scripts | `release-1` (clean checkout of 0953e9d), `release-2` (271309a), and again in `release-1.1` to `release-1.4` with the same final DEF | 271309a |
+| 1.1 | release 1.0 with ECO 1: RTL, bench, model and case patches in `eco/eco1/`, the layout edit by `make eco1`, its own sign-off configuration `signoff/gironde_smu_eco1.toml` | `release-1.1` (clean checkout of 17722c5, both configurations, 62 min on eight cores), and again in `release-1.2` to `release-1.4` with the same final DEF | 17722c5 |
+| 1.2 | speed grade 1200: release 1.1's sources at 832 ps, a new layout by `make g1200` in release 1.1's outline and pins, its own sign-off configuration `signoff/gironde_smu_1200.toml` | `release-1.2` (clean checkout of 3d1a7a5, all three configurations, 54.7 min on eight cores), and again in `release-1.3` and `release-1.4` with the same final DEF | 3d1a7a5 |
+| 1.3 | the compact outline: release 1.1's sources at 1.0 GHz, a new layout by `make compact` in a 15,370 um2 L, its own sign-off configuration `signoff/gironde_smu_compact.toml` | `release-1.3` (clean checkout of 6e31aa2, all four configurations, 68.9 min on eight cores), and again in `release-1.4` with the same final DEF | 6e31aa2 |
+| 1.4 | the spare-cell base (`make spares`, `signoff/gironde_smu_spares.toml`) and ECO 2 on it in metal only (`make eco2`, RTL, bench, model and case patches in `eco/eco2/`, `signoff/gironde_smu_eco2.toml`) | `release-1.4` (clean checkout of d0135f3, all six configurations, 100.8 min on eight cores) | d0135f3; later commits change only records and documents |
 
 The ECO's layout is release 1.0's with 142 cells added (15 for the function, 127 repair
 buffers) and none removed, resized or moved. The grade's layout is new: synthesis at 832 ps,
@@ -41,6 +48,63 @@ release delivers and its known limits, and doc/integration.rst says what changes
 
 One table for each sign-off configuration. The runs are recorded in [runs/](runs/) (table in
 `runs/runs.csv`).
+
+### gironde_smu_eco2 (release 1.4, core clock 1.0 ns, ECO 2 on the spare-cell base)
+
+Every figure is from `eco2-record-2` (the record run of ECO 2's layout) and the own checks on
+the same layout, unless the row names another run.
+
+| target | specification | release 1.4, ECO 2 | status |
+|---|---|---|---|
+| setup at SS, every mode | met at 1.0 GHz (func), 100 MHz (shift) | +60.8 ps func | met |
+| hold at SS and FF, every mode | met | +9.5 ps at FF | met |
+| fragments per cycle | 4 | 4.000 | met |
+| lookups per lane and cycle | 1 (rate follows LANES) | 3.000 per cycle at LANES = 3 | met |
+| hit latency, accepted to result | at most 10 cycles | 10 | met, no margin |
+| SLVT share of cells | at most 25% | 0.00% | met |
+| flops behind clock gates | at least 90% | 95.96% (175 spare flops counted apart) | met |
+| idle standard-cell power | at most 15% of full load | 14.8% (2.060 of 13.908 mW) | met, 0.2 points of margin |
+| depth-only standard-cell power | at most 50% of full load | 42.1% (5.862 of 13.908 mW) | met |
+| operand isolation | no converter or multiplier input toggles without a valid operand | none found | met |
+| static IR drop, with 3 mW a SRAM | at most 3% per rail | 2.67% on VDD (18.7 mV), 2.42% on VSS at 71.3 mW | met (estimate) |
+| metal-only change | no cell added, removed, moved or resized; rerouted nets within the edit's list | 0, 0, 0, 0; 55 nets rerouted (at most 60); M8, M9, V7 to V9 held, M1 to M7 and V1 to V6 changed (`build/eco2/final/masks.txt`) | met; M6, M7 and V6 not held |
+| outline, pins and clock tree | the base's | frozen ports, pins, pin order, outline, base layers, clock tree: 0 changes (one sink added, listed) | met |
+| clock insertion | mean `core_clk` insertion within 10 ps of release 1.1's at SS, TT, FF | 202.9, 147.4, 116.6 ps (-5.1, -5.1, -4.8); furthest port register 22.8 ps from the mean (at most 50) | met |
+| slack through the ECO hooks | at least 40 ps at SS | +59.7 ps (`make eco2-paths`) | met |
+| equivalence | the ECO netlist proved against the patched RTL | the sign-off's `equiv` (against the patched RTL's synthesis) and `rtl` checks pass; the equivalence checker (`make eco2-equivalence`) gave no answer | met by the sign-off; own check open |
+| size | at most 40,000 synthesized | 19,540 synthesized | met |
+| scan | nine chains shift | nine chains, 5,128 flops | met |
+| coverage | 90% of lines and branches | 100% and 100% | met |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks in the record run `eco2-record-2`; SIGNOFF PASS with `--release`, 30 checks (`release-1.4`) | met |
+
+### gironde_smu_spares (release 1.4, core clock 1.0 ns, spare-cell base)
+
+Every figure is from `spares-record-1` (the record run of the base's layout) and the own checks
+on the same layout, unless the row names another run.
+
+| target | specification | release 1.4, base | status |
+|---|---|---|---|
+| setup at SS, every mode | met at 1.0 GHz (func), 100 MHz (shift) | +67.1 ps func | met |
+| hold at SS and FF, every mode | met | +9.5 ps at FF | met |
+| fragments per cycle | 4 | 4.000 | met |
+| lookups per lane and cycle | 1 (rate follows LANES) | 3.000 per cycle at LANES = 3 | met |
+| hit latency, accepted to result | at most 10 cycles | 10 | met, no margin |
+| SLVT share of cells | at most 25% | 0.00% | met |
+| flops behind clock gates | at least 90% | 95.98% (176 spare flops counted apart) | met |
+| idle standard-cell power | at most 15% of full load | 14.8% (2.057 of 13.903 mW) | met, 0.2 points of margin |
+| depth-only standard-cell power | at most 50% of full load | 42.1% (5.857 of 13.903 mW) | met |
+| operand isolation | no converter or multiplier input toggles without a valid operand | none found | met |
+| static IR drop, with 3 mW a SRAM | at most 3% per rail | 2.67% on VDD (18.7 mV), 2.42% on VSS at 71.3 mW | met (estimate) |
+| outline and pins | release 1.1's outline and pins | held by the frozen check (ports, pins, pin order, outline: 0 changes) and `make spares-check-floorplan` (905 pins by shape) | met |
+| clock insertion | mean `core_clk` insertion within 10 ps of release 1.1's at SS, TT, FF | 202.9, 147.4, 116.6 ps (-5.1, -5.1, -4.8); furthest port register 22.8 ps from the mean (at most 50) | met |
+| slack through the ECO hooks | at least 40 ps at SS | +66.2 to +90.9 ps (`make spares-paths`) | met |
+| spare pool | a cluster every 15 um along channels and strips, no cell more than 11 um from one | 99 clusters, 1,802 cells, 204.7 um2; worst cell 9.4 um from a cluster (`make spares-check-floorplan`) | met; 99 clusters against the plan's 70 to 80 |
+| size | at most 40,000 synthesized | 19,621 synthesized | met |
+| scan | nine chains shift | nine chains, 5,127 flops (176 spare flops in none) | met |
+| coverage | 90% of lines and branches | 100% and 100% | met |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks in the record run `spares-record-1`; SIGNOFF PASS with `--release`, 30 checks (`release-1.4`) | met |
 
 ### gironde_smu_compact (release 1.3, core clock 1.0 ns, compact outline)
 
@@ -69,7 +133,7 @@ unless the row names another run.
 | scan | nine chains shift | nine chains, 5,127 flops | met |
 | coverage | 90% of lines and branches | 100% and 100% | met |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (survivors 3, 14 and, in control, 96) | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks (`release-1.3`); 29 in the record run `compact-record-1` | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks (`release-1.3`, again in `release-1.4`); 29 in the record run `compact-record-1` | met |
 
 ### gironde_smu_1200 (release 1.2, core clock 832 ps)
 
@@ -96,7 +160,7 @@ unless the row names another run.
 | scan | nine chains shift | nine chains, 5,127 flops | met |
 | coverage | 90% of lines and branches | 100% and 100% | met |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks (`release-1.2`, again in `release-1.3`); 29 in the record run `g1200-record-1` | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks (`release-1.2`, again in `release-1.3` and `release-1.4`); 29 in the record run `g1200-record-1` | met |
 
 ### gironde_smu_eco1 (release 1.1, core clock 1.0 ns)
 
@@ -124,7 +188,7 @@ row names another run.
 | scan | nine chains shift | nine chains, 5,127 flops (chain 1 holds the new flop) | met |
 | coverage | 90% of lines and branches | 100% and 100% (patched RTL) | met |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (patched RTL) | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks (again in `release-1.2` and `release-1.3`) | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks (again in `release-1.2` to `release-1.4`) | met |
 
 ### gironde_smu (release 1.0, core clock 1.0 ns)
 
@@ -144,9 +208,16 @@ Every figure is from `release-1` (`make signoff` on a clean checkout of 0953e9d)
 | clock insertion and skew | port registers within 5% of the period or 30 ps of the mean | 207.8 ps at SS, skew 27.7 ps, furthest port register 15.0 ps | met |
 | scan | nine chains shift | nine chains, 5,126 flops | met |
 | coverage, mutants | 90%; 85% of 30, 70% of 20 | 100%, 100%; 27 of 30, 19 of 20 | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks (again in `release-1.1`, `release-1.2` and `release-1.3`) | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks (again in `release-1.1` to `release-1.4`) | met |
 
 The records in `runs/` give the paths and reasons behind these figures:
+[spares](runs/spares.rst) (the base's layout, its pool, hooks and clock tree, its paths and a
+before-and-after table against release 1.1, with an excerpt of its record run in
+`runs/spares-record-1.txt`), [eco2-trial](runs/eco2-trial.rst) (ECO 2's edit tried on the base
+with the sign-off's parasitics, and the spares each cluster gave),
+[eco2](runs/eco2.rst) (ECO 2's metal-only stage, its masks, the failed first record and its
+fix, its sign-off against the base, with an excerpt in `runs/eco2-record-2.txt`),
+[release-1.4](runs/release-1.4.rst) (the release run of all six),
 [compact-trial](runs/compact-trial.rst) (the outline's trial, its routing, regions and IR, and
 the decision, with a placement picture and a congestion map),
 [compact](runs/compact.rst) (the outline's layout, the idle-power fix, its sign-off and a
@@ -230,7 +301,11 @@ eco1-model-test eco1-bench`), the locked bench on speed grade 1200's sources at 
 (`make g1200-bench`), with the converter's own test (`make convert-test`), and the compact
 outline's flow through placement with its equivalence check, early sign-off run and
 floorplan check (`make compact-ci-flow`, which builds release 1.0's layout and ECO 1's edit
-first, since the outline's pins come from release 1.1's final DEF). `.ci/run` took
+first, since the outline's pins come from release 1.1's final DEF). Last come the pool
+check's and the mask lister's own cases (`make check-pool-test def-masks-test`), the spare-cell
+base's flow through placement with its equivalence check, early sign-off run and floorplan
+check with the pool (`make spares-ci-flow`), and ECO 2's patched model tests and bench (`make
+eco2-model-test eco2-bench`). `make ci` took 16.8 minutes on four cores with an empty home on a clean clone of d0135f3 beside the release run (`ci-10`, fourteen steps passed). Earlier, `.ci/run` took
 10.5 minutes on eight cores with an empty home on a clean clone of 3a7c5b1 (run `ci-9`, nine
 steps passed), and `make ci` 13.5 minutes on four cores beside the release run (`ci-8`, on
 6e31aa2, before `check-floorplan-test` joined).
@@ -267,12 +342,20 @@ steps passed), and `make ci` 13.5 minutes on four cores beside the release run (
 | `make compact-bench`, `compact-equivalence`, `compact-ci-flow` | the locked bench on the outline's sources; its final netlist proved equal to them; its flow through placement as CI runs it |
 | `make compact-views`, `compact-readback`, `compact-clock-report`, `compact-checks`, `compact-check-floorplan` | views, read-back, clock report (within 10 ps of release 1.1's insertion), own checks and floorplan check (outline, band, halos, pins held to release 1.1's edges and order) on the outline's layout |
 | `make check-floorplan-test` | the floorplan check on its own good and bad cases (`tests/cases/floorplan/`) |
-| `make signoff`, `make release` | rebuild release 1.0, ECO 1, speed grade 1200 and the compact outline to GDS and run the whole sign-off of each with the release bars, with the clock report and the own checks of each |
-| `make record`, `make eco1-record`, `make g1200-record`, `make compact-record` | a sign-off run of one configuration that writes its rows of `runs/signoff.csv`, which release runs compare with |
+| `make spares` | the spare-cell base from synthesis to GDS in `build/spares/final`, through the release's stages with the base's scripts (`spares/flow`): ECO hooks before placement, the spare pool after the scan stitch, on eight threads |
+| `make spares-bench`, `spares-equivalence`, `spares-ci-flow`, `spares-paths` | the locked bench on the base's sources; its final netlist proved equal to them; its flow through placement as CI runs it; worst slack through the hooks, pass bits, register read-back and load logic on the sign-off's parasitics |
+| `make spares-views`, `spares-readback`, `spares-clock-report`, `spares-checks`, `spares-check-floorplan` | views, read-back, clock report (within 10 ps of release 1.1's insertion, spares counted apart), own checks and floorplan check (pins held to release 1.1's, the pool's clusters, mix and distance) on the base |
+| `make eco2` | ECO 2 on the base's final database in metal only (`build/eco2/final`), one stage on four threads: edit by query from spares, the other wires held, masks listed |
+| `make eco2-source`, `eco2-model-test`, `eco2-bench`, `eco2-function`, `eco2-synth`, `eco2-equivalence`, `eco2-paths` | ECO 2's patched copy of the sources, its model tests, bench, bench with coverage and mutants, synthesis, the equivalence check of the ECO netlist, and its edited paths' slack |
+| `make eco2-views`, `eco2-readback`, `eco2-clock-report`, `eco2-checks`, `eco2-check-floorplan` | the same views and checks on ECO 2's layout, with its unused spares counted apart |
+| `make check-pool-test`, `def-masks-test`, `doc/spare_pool.rst`, `runs/layout-spares-pool.png` | the pool check's and the mask lister's own cases; the spare pool's map; the base's picture with the clusters marked |
+| `make signoff`, `make release` | rebuild release 1.0, ECO 1, speed grade 1200, the compact outline, the spare-cell base and ECO 2 to GDS and run the whole sign-off of each with the release bars, with the clock report and the own checks of each |
+| `make record`, `make eco1-record`, `make g1200-record`, `make compact-record`, `make spares-record`, `make eco2-record` | a sign-off run of one configuration that writes its rows of `runs/signoff.csv`, which release runs compare with |
 
 The sign-off is the installed `signoff` command, configured in `signoff/gironde_smu.toml`,
 for ECO 1 `signoff/gironde_smu_eco1.toml`, for speed grade 1200
-`signoff/gironde_smu_1200.toml` and for the compact outline `signoff/gironde_smu_compact.toml`; only
+`signoff/gironde_smu_1200.toml`, for the compact outline `signoff/gironde_smu_compact.toml`, and for
+release 1.4's base and ECO 2 `signoff/gironde_smu_spares.toml` and `signoff/gironde_smu_eco2.toml`; only
 `SIGNOFF PASS` signs the block off. The flow also needs Verilator, OpenROAD, KLayout, Python 3
 and the ASAP7 platform under `$FLOW_HOME`, and the synthesis, layout, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), which also says which tool runs
@@ -287,6 +370,7 @@ each step. `build/` may be a link to a cache folder.
 | `eco/eco1/` | ECO 1's patches to the RTL, bench, model and cases, and its design description |
 | `grades/1200/` | speed grade 1200's constraints (its clocks), layout scripts laid over the release's, and design description |
 | `compact/` | the compact outline's layout scripts laid over the release's, its region table and its design description |
+| `spares/` | the spare-cell base's layout scripts laid over the release's (with ECO 2's stages), the pool's cell mix and coverage, and its design description |
 | `tb/` | the self-checking testbench; `tests/cases/` its generated cases |
 | `model/` | the Python reference model, its case generator and the two Murphi models |
 | `constraints/` | SDC by clock and interface, for `func` and `shift` |
