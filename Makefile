@@ -422,3 +422,6 @@ include mk/compact.mk
 # Spare-cell base and ECO 2 on it
 include mk/spares.mk
 include mk/eco2.mk
+
+# Standard-cell power by kind of cell
+include mk/power_split.mk
