@@ -423,5 +423,8 @@ include mk/compact.mk
 include mk/spares.mk
 include mk/eco2.mk
 
+# Power recovery on the compact outline
+include mk/lp.mk
+
 # Standard-cell power by kind of cell
 include mk/power_split.mk

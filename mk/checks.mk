@@ -21,6 +21,11 @@ SLVT_LIMIT_PCT := 25
 GATED_LIMIT_PCT := 90
 IDLE_POWER_LIMIT_PCT := 15
 DEPTH_POWER_LIMIT_PCT := 50
+# Further limits of a layout's own, such as a full-load figure
+POWER_FLAGS ?=
+# Further checks of a layout's own, such as its input isolation and the flops behind named gates
+ISOLATION_FLAGS ?=
+GATING_FLAGS ?=
 
 # Bench clock period in ns: the sign-off's core period (a speed grade sets its own)
 BENCH_PERIOD_NS ?= 1
@@ -38,7 +43,7 @@ check-vt: $(CHECK_DEF) scripts/check_vt.py
 	$(PYTHON) scripts/check_vt.py --def $(CHECK_DEF) --lef $(CHECK_LEFS) --limit $(SLVT_LIMIT_PCT)
 
 check-gating: $(CHECK_NETLIST) scripts/check_gating.py
-	$(PYTHON) scripts/check_gating.py --netlist $(CHECK_NETLIST) --top $(TOP) --lef $(CHECK_LEFS) --limit $(GATED_LIMIT_PCT)$(if $(CHECK_POOL), --pool $(CHECK_POOL))
+	$(PYTHON) scripts/check_gating.py --netlist $(CHECK_NETLIST) --top $(TOP) --lef $(CHECK_LEFS) --limit $(GATED_LIMIT_PCT)$(if $(CHECK_POOL), --pool $(CHECK_POOL))$(if $(GATING_FLAGS), $(GATING_FLAGS))
 
 # Kit cell models for four-state netlist simulation
 $(CELL_MODELS): scripts/check_sim_models.py
@@ -72,7 +77,7 @@ $(POWER_DIR)/%.power.txt: $(POWER_DIR)/%.vcd $(CHECK_SPEF) tests/power/report_po
 check-power: $(POWER_REPORTS) scripts/check_power.py
 	$(PYTHON) scripts/check_power.py $(foreach run,$(POWER_RUNS),--run $(run) $(POWER_DIR)/$(run).power.txt $(POWER_DIR)/$(run).log) \
 	    --full workload --limit idle $(IDLE_POWER_LIMIT_PCT) --limit depth_only $(DEPTH_POWER_LIMIT_PCT) \
-	    --traffic workload $(FULL_FRAGMENTS) $(LANES) --traffic depth_only $(FULL_FRAGMENTS) 0 --traffic idle 0 0 \
+	    --traffic workload $(FULL_FRAGMENTS) $(LANES) --traffic depth_only $(FULL_FRAGMENTS) 0 --traffic idle 0 0 $(POWER_FLAGS) \
 	    | tee $(POWER_DIR)/result.txt
 
 # The whole workload run adds its warm-up, its misses and the lanes that never pair, so cycles
@@ -87,7 +92,7 @@ $(POWER_DIR)/workload_run.vcd: $(CHECK_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) $
 
 check-isolation: $(POWER_DUMPS) $(POWER_DIR)/workload_run.vcd $(CHECK_NETLIST) scripts/check_isolation.py
 	$(PYTHON) scripts/check_isolation.py --netlist $(CHECK_NETLIST) --lef $(CHECK_LEFS) --scope $(POWER_SCOPE) \
-	    $(foreach run,$(POWER_RUNS) workload_run,--vcd $(run) $(POWER_DIR)/$(run).vcd) | tee $(POWER_DIR)/isolation.txt
+	    $(foreach run,$(POWER_RUNS) workload_run,--vcd $(run) $(POWER_DIR)/$(run).vcd)$(if $(ISOLATION_FLAGS), $(ISOLATION_FLAGS)) | tee $(POWER_DIR)/isolation.txt
 
 #
 # Scan shift through every chain of the stitched layout

@@ -90,6 +90,8 @@ def main():
     parser.add_argument("--full", required=True, help="the run that gives full load")
     parser.add_argument("--limit", nargs=2, action="append", metavar=("NAME", "PERCENT"), required=True,
                         help="largest share of full load for a run")
+    parser.add_argument("--full-limit", type=float, help="largest standard-cell power of the full-load run, in mW")
+    parser.add_argument("--limit-source", default="the specification's", help="whose limits the ratios are held to")
     parser.add_argument("--annotated", type=float, default=95.0, help="smallest share of pins with activity, in percent")
     parser.add_argument("--traffic", nargs=3, action="append", default=[], metavar=("NAME", "FRAGMENTS", "LOOKUPS"),
                         help="fragments and lookups a cycle that a run's window must hold, with no miss and no "
@@ -148,12 +150,19 @@ def main():
         print(f"FIGURE power_ratio_{name}_pct {ratio:.1f}")
         verdict = "within" if ratio <= float(percent) else "over"
         print(f"run {name}: {runs[name][0]:.4f} mW is {ratio:.1f}% of run {arguments.full} ({full:.4f} mW), "
-              f"{verdict} the specification's {percent}%")
+              f"{verdict} {arguments.limit_source} {percent}%")
         if ratio > float(percent):
             misses.append(f"{name} {ratio:.1f}% > {percent}%")
+    if arguments.full_limit is not None:
+        print(f"FIGURE power_cells_full_limit_mw {arguments.full_limit:g}")
+        verdict = "within" if full <= arguments.full_limit else "over"
+        print(f"run {arguments.full}: {full:.4f} mW, {verdict} the limit of {arguments.full_limit:g} mW")
+        if full > arguments.full_limit:
+            misses.append(f"{arguments.full} {full:.4f} mW > {arguments.full_limit:g} mW")
     if misses:
-        fail("power ratios over their limits: " + ", ".join(misses))
-    print("PASS: every power ratio is within its limit")
+        fail("power over its limits: " + ", ".join(misses))
+    print("PASS: every power figure is within its limit" if arguments.full_limit is not None
+          else "PASS: every power ratio is within its limit")
 
 
 if __name__ == "__main__":
