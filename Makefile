@@ -425,6 +425,7 @@ include mk/eco2.mk
 
 # Power recovery on the compact outline
 include mk/lp.mk
+include mk/lp_walk.mk
 
 # Standard-cell power by kind of cell
 include mk/power_split.mk

@@ -23,7 +23,13 @@ LP_LAYOUT = SIGNED_OFF=1 CLOCK_REPORT_FLAGS="--reference $(COMPACT_DIR)/clocks/r
     --reference-clock core_clk --reference-limit-ps $(LP_INSERTION_LIMIT_PS)" \
     NOTCH_CORNER="$(shell awk '/^set notch_[xy] / { print $$3 }' compact/flow/settings.tcl)" \
     IDLE_POWER_LIMIT_PCT=$(LP_IDLE_LIMIT_PCT) \
-    POWER_FLAGS="--full-limit $(LP_FULL_LIMIT_MW) --limit-source \"the target of\""
+    POWER_FLAGS="--full-limit $(LP_FULL_LIMIT_MW) --limit-source \"the target of\"" \
+    ISOLATION_FLAGS="$(LP_ISOLATION_FLAGS)" GATING_FLAGS="$(LP_GATING_FLAGS)"
+# Every data input behind an AND with its link's valid, and the strobe gates with their flops
+LP_ISOLATION_FLAGS := --input-isolation rast_valid=rast_qx,rast_qy,rast_mask,rast_depth,rast_last,rast_tile \
+    --input-isolation tex_req_valid=tex_req_u,tex_req_v,tex_req_ref,tex_req_tag \
+    --input-isolation fill_rsp_valid=fill_rsp_data --input-isolation reg_req=reg_write,reg_addr,reg_wdata
+LP_GATING_FLAGS := --gate-kinds --expect-gate u_regs.u_write_gate.u_icg=97 --expect-gate u_regs.u_read_gate.u_icg=32
 
 .PHONY: lp-views lp-clock-report lp-checks lp-power lp-readback lp-check-floorplan
 

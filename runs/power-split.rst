@@ -43,8 +43,9 @@ Kinds of cell
      - The ``input`` and ``output`` buffers of the port buffering, traced to their port through
        buffers (a hold buffer may stand between a port and its buffer).
    * - isolation gates
-     - AND cells with one input from a data input through at most its port buffer and another
-       from a valid or other control input through buffers.
+     - AND cells with one input from a data input and another from a valid or other control
+       input, each through buffers alone, so a hold buffer may stand between the port buffer
+       and the gate.
    * - hold buffers
      - By the path they serve: inside the cone of a data input before its first flop, into a
        scan-in pin only, behind another input, or else register to register.

@@ -387,18 +387,27 @@ def scan_chains(failures, design, settings, spares=frozenset()):
                 found.append((inst, pin))
         return found
 
-    # The port behind a net, through buffers, clock gates and, with clocks, inverters
-    def source_port(net):
+    # The port behind a net, through buffers, clock gates and, with clocks, inverters. Any other
+    # cell ends the walk, so that an isolation AND on scan_en or a clock is not taken for a buffer.
+    def source_port(net, clock=False):
+        inverted = False
         for _ in range(64):
             if net is None:
                 return None
             ports = [pin for inst, pin in design["nets"][net] if inst == "PIN"]
             if ports:
-                return ports[0]
+                return ports[0] if clock or not inverted else None
             driver = drivers.get(net)
             if driver is None:
                 return None
-            net = net_of.get((driver[0], "CLK")) or net_of.get((driver[0], "A"))
+            master = components[driver[0]]["master"]
+            if clock and master.startswith("ICG"):
+                net = net_of.get((driver[0], "CLK"))
+            elif is_buffer(driver[0]) or master.startswith("CKINV"):
+                inverted ^= master.startswith(("INV", "CKINV"))
+                net = net_of.get((driver[0], "A"))
+            else:
+                return None
         return None
 
     def reaches_port(net, port):
@@ -413,7 +422,7 @@ def scan_chains(failures, design, settings, spares=frozenset()):
     failures.check(not loose, f"{len(loose)} SE pins not on scan_en, such as {loose[:1]}")
 
     def clock_port(flop):
-        return source_port(net_of.get((flop, "CLK")))
+        return source_port(net_of.get((flop, "CLK")), clock=True)
 
     core_chains = int(settings["scan_chains_core"])
     chain_count = core_chains + int(settings["scan_chains_cfg"])
