@@ -270,11 +270,13 @@ $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef &: $(FINAL_DB) $(FLOW)/view
 	    $(call RUN_LAYOUT,$(FLOW)/views.tcl) > $(VIEWS_DIR)/log_$*.txt 2>&1
 
 #
-# Sign-off: release 1.0, ECO 1, speed grade 1200, the compact outline, the spare-cell base and
-# ECO 2 from a clean build to GDS, then every check of all six
+# Sign-off: release 1.0, ECO 1, speed grade 1200, the compact outline, the spare-cell base,
+# ECO 2 and the power recovery from a clean build to GDS, then every check of all seven
 #
 # Each run holds the release bars, so nothing may stand open, and compares its figures with
-# runs/signoff.csv. SIGNOFF_FLAGS adds options of the command's own.
+# runs/signoff.csv. SIGNOFF_FLAGS adds options of the command's own. The power recovery alone
+# runs without them while signoff/pending lists one of its items, and an own check of its
+# fails the run unless signoff/pending lists it as own:gironde_smu_lp:TARGET.
 # The clock reports and the checks read the signed-off layouts as they are (SIGNED_OFF), and
 # the run fails if a final DEF has changed between the start of the sign-off and the end of the
 # checks, since the figures would then belong to another layout.
@@ -286,6 +288,7 @@ signoff:
 	$(MAKE) g1200 g1200-synth
 	$(MAKE) compact compact-synth
 	$(MAKE) eco2 spares-synth eco2-synth
+	$(MAKE) lp lp-synth
 	@mkdir -p build
 	status=0; \
 	signed=$$(sha256sum < $(FINAL_DEF)) || status=1; \
@@ -294,6 +297,7 @@ signoff:
 	compact_signed=$$(sha256sum < $(COMPACT_FINAL_DEF)) || status=1; \
 	spares_signed=$$(sha256sum < $(SPARES_FINAL_DEF)) || status=1; \
 	eco2_signed=$$(sha256sum < $(ECO2_FINAL_DEF)) || status=1; \
+	lp_signed=$$(sha256sum < $(LP_FINAL_DEF)) || status=1; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) -D build=$(BUILD) --release $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff.log || status=1; \
 	$(MAKE) SIGNED_OFF=1 clock-report || status=1; \
 	$(MAKE) SIGNED_OFF=1 checks || status=1; \
@@ -317,12 +321,25 @@ signoff:
 	$(SPARES_MAKE) $(ECO2_LAYOUT) clock-report || status=1; \
 	$(SPARES_MAKE) $(ECO2_LAYOUT) checks || status=1; \
 	$(MAKE) eco2-check-floorplan || status=1; \
+	$(MAKE) power-split-test isolation-check-test || status=1; \
+	lp_release=--release; grep -q '^$(TOP)_lp:' signoff/pending 2>/dev/null && lp_release=; \
+	signoff run signoff/$(TOP)_lp.toml -j $(THREADS) -D build=$(BUILD) $$lp_release $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-lp.log || status=1; \
+	for check in clock-report $(LP_OWN_CHECKS); do \
+	    $(LP_MAKE) $(LP_LAYOUT) $$check && continue; \
+	    if grep -q "^own:$(TOP)_lp:$$check " signoff/pending 2>/dev/null; then \
+	        echo "OPEN: $$check of $(TOP)_lp fails, as signoff/pending lists"; \
+	    else \
+	        status=1; \
+	    fi; \
+	done; \
+	$(MAKE) lp-check-floorplan || status=1; \
 	checked=$$(sha256sum < $(FINAL_DEF)) || status=1; \
 	eco1_checked=$$(sha256sum < $(ECO1_FINAL_DEF)) || status=1; \
 	g1200_checked=$$(sha256sum < $(G1200_FINAL_DEF)) || status=1; \
 	compact_checked=$$(sha256sum < $(COMPACT_FINAL_DEF)) || status=1; \
 	spares_checked=$$(sha256sum < $(SPARES_FINAL_DEF)) || status=1; \
 	eco2_checked=$$(sha256sum < $(ECO2_FINAL_DEF)) || status=1; \
+	lp_checked=$$(sha256sum < $(LP_FINAL_DEF)) || status=1; \
 	if [ -z "$$signed" ] || [ "$$checked" != "$$signed" ]; then \
 	    echo "FAIL: $(FINAL_DEF) changed during the sign-off runs and the checks ($${signed%% *} before, $${checked%% *} after)"; \
 	    status=1; \
@@ -345,6 +362,10 @@ signoff:
 	fi; \
 	if [ -z "$$eco2_signed" ] || [ "$$eco2_checked" != "$$eco2_signed" ]; then \
 	    echo "FAIL: $(ECO2_FINAL_DEF) changed during the sign-off runs and the checks ($${eco2_signed%% *} before, $${eco2_checked%% *} after)"; \
+	    status=1; \
+	fi; \
+	if [ -z "$$lp_signed" ] || [ "$$lp_checked" != "$$lp_signed" ]; then \
+	    echo "FAIL: $(LP_FINAL_DEF) changed during the sign-off runs and the checks ($${lp_signed%% *} before, $${lp_checked%% *} after)"; \
 	    status=1; \
 	fi; \
 	exit $$status
@@ -388,7 +409,7 @@ ci-flow:
 .PHONY: ci
 # Every step runs, and the summary counts them; any failure fails the whole run
 CI_STEPS := model-test convert-test function ci-flow check-floorplan-test eco1-model-test eco1-bench g1200-bench compact-ci-flow \
-    check-pool-test def-masks-test spares-ci-flow eco2-model-test eco2-bench
+    check-pool-test def-masks-test spares-ci-flow eco2-model-test eco2-bench lp-ci-flow
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -31,6 +31,9 @@ LP_ISOLATION_FLAGS := --input-isolation rast_valid=rast_qx,rast_qy,rast_mask,ras
     --input-isolation fill_rsp_valid=fill_rsp_data --input-isolation reg_req=reg_write,reg_addr,reg_wdata
 LP_GATING_FLAGS := --gate-kinds --expect-gate u_regs.u_write_gate.u_icg=97 --expect-gate u_regs.u_read_gate.u_icg=32
 
+# The release's own checks, each a target of its own so that every one runs
+LP_OWN_CHECKS := check-vt check-gating check-power check-isolation check-scan check-reset-x
+
 .PHONY: lp-views lp-clock-report lp-checks lp-power lp-readback lp-check-floorplan
 
 lp-views: lp
