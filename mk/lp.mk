@@ -86,3 +86,6 @@ lp-early: lp-place
 
 # Bench, record and own checks of the power recovery
 include mk/lp_checks.mk
+
+# The patched RTL against release 1.1's sources at the ports
+include tools/lp.mk

@@ -135,14 +135,28 @@ RTL and netlist, and the floorplan check with the unused spares all passed. The 
 (``eco2-readback-1``: READBACK PASS, outputs up to 13.4 ps pessimistic at SS and 10.4 ps at FF),
 and their LEF pins equal release 1.1's.
 
+Equivalence after release 1.4
+-----------------------------
+
+``make eco2-equivalence`` now decides. Run ``eco2-equivalence-3`` (``build/eco2/equivalence``,
+four threads, 83 s) proved ECO 2's final netlist equivalent to the patched RTL, with registers
+free, ``scan_en`` held at 0 and no reset assumed, as for the base. The earlier run had no answer
+because the spare flop that holds control bit 2 (``spare_c75_9``) pairs with no register of the
+RTL by name, and the hints of the patched RTL's synthesis lead only to that synthesis's own
+netlist, where the bit is ``u_regs.cfg_depth_always``. The checker's job takes no register
+pairing, but its hints can map one storage cell onto another as a guess that it then proves or
+drops. The target therefore builds the run's own hints. The patched RTL's synthesis becomes a
+middle netlist, reached from the RTL under its own stages, and a map line pairs the spare flop
+named in the ECO's list of used spares with ``cfg_depth_always``. Both links were proved. To see
+the check fail, we ran the same target on a copy of the netlist in which ``spare_c50_8``, the
+inverter of lane 0's mask in the ALWAYS edit, was made a buffer. It reported NOT-EQUIVALENT at
+tile bank 0's write enable after 58 s (``build/eco2/equivalence-bad-input``). The checker's
+lines of all three runs are in ``tools/logs/eco2-equivalence.txt``. The layout of release 1.4
+did not change.
+
 Open
 ----
 
-* ``make eco2-equivalence`` gave no answer: the equivalence checker pairs the spare flop that
-  holds control bit 2 with the RTL's ``cfg_depth_always`` neither by name nor by behaviour, and
-  with both resets named in its job it used up its 1,210 s budget (``tools/logs``). The
-  sign-off's ``equiv`` check proves the ECO netlist against the patched RTL's synthesis, and
-  its ``rtl`` check compares it with the RTL, 340 of 16,578 points by 20,000 random cycles.
 * M6, M7 and V6 change (35 shapes added and 3 removed on M6, 3 added on M7, 2 vias added on
   V6), where the plan aimed to keep them: nets that gained a pin were extended on their own
   upper wiring.

@@ -84,3 +84,5 @@ eco2-record-2,2026-12-21,signoff,60.8,0,9.5,,0,4268.4,19540,"make eco2-record: S
 ci-10,2026-12-21,ci,,,,,,,,"make ci THREADS=4 with an empty home on a clean clone of d0135f3, beside the release run: 14 passed, 0 failed (with check-pool-test, def-masks-test, spares-ci-flow, eco2-model-test, eco2-bench), 1005 s"
 eco2-readback-1,2026-12-21,handoff,,,,,,,,"make eco2-readback: READBACK PASS, outputs up to 13.4 ps (SS) / 10.4 ps (FF) pessimistic; the LEF pins of the base and of ECO 2 equal release 1.1's, 905 of 905"
 release-1.4,2026-12-21,signoff,60.8,0,9.5,,0,4268.4,19540,"make signoff THREADS=8 on a clean clone of d0135f3 beside the lock: SIGNOFF PASS gironde_smu (29), gironde_smu_eco1, gironde_smu_1200, gironde_smu_compact, gironde_smu_spares, gironde_smu_eco2 (30 each); every own check passed on all six layouts; final DEFs 803576769aa9, 4bb8abb8b0b0, 5587aae92b08, 75510a987a4d as before, ddec2093d06b and 909473e20504 as in their records; 100.8 min (runs/release-1.4.rst)"
+eco2-equivalence-3,2026-12-21,equivalence,,,,,,,,"make eco2-equivalence with the spare flop of control bit 2 mapped onto the synthesis's cfg_depth_always by the run's own hints: EQUIVALENT in 83 s on four threads; NOT-EQUIVALENT on a copy with spare_c50_8 made a buffer (runs/eco2.rst)"
+lp-equivalence-release-2,2026-12-21,equivalence,,,,,,,,"make lp-equivalence-release: the power patch's synthesis against release 1.1's sources, INCONCLUSIVE after 667 s with 39 differing points, all data pins of the register port's input flops (write_in, addr_in, wdata_in); NOT-EQUIVALENT on a copy whose fill data isolation took rast_valid (runs/lp.rst)"
