@@ -84,3 +84,22 @@ lp-ci-flow:
 lp-check-floorplan-placed:
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(LP_FLOORPLAN_DEF) --placed $(LP_DIR)/place/place.def \
 	    --settings $(LP_FLOW)/settings.tcl --lef $(CHECK_LEFS) --order-reference $(COMPACT_FINAL_DEF) --tech-lef $(TECH_LEF)
+
+# Port paths of the valid inputs and the data inputs behind them, on the final layouts of the
+# power recovery and of release 1.3, at SS for setup and FF for hold
+LP_PORT_GROUPS := rast_valid {tex_req_valid[0]} {tex_req_valid[1]} {tex_req_valid[2]} fill_rsp_valid reg_req \
+    {rast_depth[*]} {rast_tile[*]} {tex_req_u[*]} {tex_req_v[*]} {tex_req_ref[*]} {tex_req_tag[*]} {fill_rsp_data[*]} \
+    {reg_wdata[*]} {reg_addr[*]}
+LP_PATH_PORTS := rast_valid {tex_req_valid[0]} fill_rsp_valid reg_req
+
+.PHONY: lp-port-paths
+lp-port-paths: lp compact
+	@mkdir -p $(LP_DIR)/port-paths
+	for layout in compact lp; do \
+	    FLOW=$(BUILD)/$$layout/flow DB=$(BUILD)/$$layout/final/$(TOP).odb SPEF=$(BUILD)/$$layout/final/extracted.spef \
+	    SDC=$(FUNC_SDC) LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" CELL_LEFS="$(CELL_LEFS)" \
+	    PORT_GROUPS='$(LP_PORT_GROUPS)' PATH_PORTS='$(LP_PATH_PORTS)' \
+	    $(call RUN_LAYOUT,scripts/port_paths.tcl) > $(LP_DIR)/port-paths/$$layout.txt 2>&1 || exit 1; \
+	done
+	for layout in compact lp; do echo "== $$layout"; sed -n '/^group /,/^$$/p' $(LP_DIR)/port-paths/$$layout.txt; done \
+	    | tee $(LP_DIR)/port-paths/report.txt
