@@ -160,7 +160,17 @@ corner_slack "eco downsize"
 set found [violations]
 puts "eco: downsizing leaves $found path groups and limits failing or under the margins"
 
-# A last repair round where the new sizes moved hold or a limit under its margin
+# A last repair round where the new sizes moved hold or a limit under its margin. Hold repair
+# runs only for a hold path under the margin, because it pads every endpoint that meets hold
+# narrowly, and a slew or load limit takes the design repair alone.
+proc hold_short {} {
+    with_output_to_variable text { report_checks -path_delay min -format slack_only }
+    foreach {line slack} [regexp -all -inline -line {^\S.*?\s+(-?[0-9.]+)$} $text] {
+        if {$slack < $::eco_hold_margin} { return 1 }
+    }
+    return 0
+}
+
 if {$found} {
     remove_fillers
     global_route -start_incremental
@@ -169,7 +179,9 @@ if {$found} {
         if {[$inst getPlacementStatus] eq "PLACED"} { lappend standing [list [$inst getName] [[$inst getMaster] getName]] }
     }
     repair_design
-    repair_timing -hold -hold_margin $eco_hold_margin
+    if {[hold_short]} {
+        repair_timing -hold -hold_margin $eco_hold_margin
+    }
     set locked {}
     foreach entry $standing {
         lassign $entry name master
