@@ -106,7 +106,7 @@ gironde_smu_lp,bench_lanes,3
 gironde_smu_lp,bench_lookups_per_cycle,3
 gironde_smu_lp,bench_power_end_ns,1295
 gironde_smu_lp,bench_power_start_ns,271
-gironde_smu_lp,cell_area_um2,4004.5
+gironde_smu_lp,cell_area_um2,3958.21
 gironde_smu_lp,core_area_um2,14287.4
 gironde_smu_lp,die_area_um2,15369.5
 gironde_smu_lp,excepted_endpoints,924
@@ -115,11 +115,11 @@ gironde_smu_lp,hold_slack_ns,0.010514
 gironde_smu_lp,lookups_per_lane_cycle,1
 gironde_smu_lp,max_delays_ns,1
 gironde_smu_lp,period_ns,1
-gironde_smu_lp,power_mw,70.8754
-gironde_smu_lp,setup_slack_ns,0.074236
+gironde_smu_lp,power_mw,70.7656
+gironde_smu_lp,setup_slack_ns,0.07424
 gironde_smu_lp,synth_cells,20157
 gironde_smu_lp,timed_endpoints,29691
-gironde_smu_lp,wire_length_um,198384
+gironde_smu_lp,wire_length_um,197875
 gironde_smu_spares,bench_fragments_per_cycle,4
 gironde_smu_spares,bench_hit_latency_max_cycles,10
 gironde_smu_spares,bench_lanes,3
