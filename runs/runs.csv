@@ -86,3 +86,20 @@ eco2-readback-1,2026-12-21,handoff,,,,,,,,"make eco2-readback: READBACK PASS, ou
 release-1.4,2026-12-21,signoff,60.8,0,9.5,,0,4268.4,19540,"make signoff THREADS=8 on a clean clone of d0135f3 beside the lock: SIGNOFF PASS gironde_smu (29), gironde_smu_eco1, gironde_smu_1200, gironde_smu_compact, gironde_smu_spares, gironde_smu_eco2 (30 each); every own check passed on all six layouts; final DEFs 803576769aa9, 4bb8abb8b0b0, 5587aae92b08, 75510a987a4d as before, ddec2093d06b and 909473e20504 as in their records; 100.8 min (runs/release-1.4.rst)"
 eco2-equivalence-3,2026-12-21,equivalence,,,,,,,,"make eco2-equivalence with the spare flop of control bit 2 mapped onto the synthesis's cfg_depth_always by the run's own hints: EQUIVALENT in 83 s on four threads; NOT-EQUIVALENT on a copy with spare_c50_8 made a buffer (runs/eco2.rst)"
 lp-equivalence-release-2,2026-12-21,equivalence,,,,,,,,"make lp-equivalence-release: the power patch's synthesis against release 1.1's sources, INCONCLUSIVE after 667 s with 39 differing points, all data pins of the register port's input flops (write_in, addr_in, wdata_in); NOT-EQUIVALENT on a copy whose fill data isolation took rast_valid (runs/lp.rst)"
+power-split-1,2026-12-21,power,,,,,,,,"make power-split-all: release 1.3 13.829/5.697/2.038 mW by kind of cell, every run within 0.000% of the power check; release 1.1 and the spare base; the base's +0.195 mW of idle combinational power is +0.191 mW in hold buffers behind the data inputs (786 against 364) (runs/power-split.rst)"
+lp-try-e1,2026-12-21,final,74.0,0,8.0,0,,,,"release 1.3's sources through make lp with every lever off: 181 clock buffers, 13.829/5.697/2.038 mW, as release 1.3 (runs/lp.rst)"
+lp-try-m0,2026-12-21,final,,,,,,,,"release 1.3's sources, register-group gates merged at 28 registers (291 removed): 342 clock buffers, 14.198/6.113/2.245 mW; dropped"
+lp-try-e4,2026-12-21,final,,,9.0,,,,,"merging at 14 registers into ICGx2: 349 clock buffers, 14.073/5.874/2.064 mW; dropped (e5 with ICGx3: 358, 14.265 mW)"
+lp-try-e6,2026-12-21,final,,,,,,,,"leaves behind the unit gates set to BUFx6f: 181 clock buffers, 307 more hold buffers, 13.895/5.909/2.274 mW; dropped"
+lp-try-e7,2026-12-21,final,,,,,,,,"power patch and downsizing with the builder's own clusters: 252 clock buffers, latency 244.6-258.2 ps at SS (36 ps late), 14.029/5.218/1.205 mW"
+lp-try-e8,2026-12-21,final,,,,,,,,"e7 with clusters of 40 um: 171 clock buffers, 203.2-221.9 ps, 13.463/4.838/1.063 mW (e9 without downsizing 13.497)"
+lp-try-f2,2026-12-21,final,,,,,,,,"clusters 40 um / 20 sinks and merging at 14 into ICGx2: 191 buffers, 13.293 mW, mean insertion +24.0 ps at SS; dropped (f4 with 50 um: 13.318 mW, a port register 38.8 ps from the mean)"
+lp-layout-1,2026-12-21,final,67.1,0,11.5,0,0,,,"make lp: power patch, clusters 40 um / 20 sinks, downsizing 1,195 cells; 156 clock buffers; 13.443/4.807/0.962 mW (idle 7.2%); final DEF 4174fcf01ebf (runs/lp.rst)"
+lp-record-1,2026-12-21,signoff,74.2,0,10.5,,0,4004.5,20157,"make lp-record on lp-layout-1: SIGNOFF OPEN gironde_smu_lp, 28 passed, power_mw 70.875 against 70.1 open in signoff/pending"
+lp-try-f3,2026-12-21,final,,,,,,,,"lp-layout-1 with flops and clock gates in downsizing (9 gates, 53 flops): 13.440 mW; dropped"
+lp-layout-2,2026-12-21,final,67.2,0,11.0,0,0,,,"make lp with hold repair after downsizing only for a hold miss (553 narrow-hold buffers and 353 resizes no longer added): 13.332/4.749/0.954 mW, idle 7.2%, depth-only 35.6%; final DEF 2ca0f830c162, the same on a rebuild (runs/lp.rst)"
+lp-try-f6,2026-12-21,final,,,,,,,,"lp-layout-2 without downsizing: 13.360/4.761/0.955 mW; the 1,194 downsized cells draw 0.438 mW there and 0.402 mW in lp-layout-2"
+lp-record-2,2026-12-21,signoff,74.2,0,10.5,,0,3958.2,20157,"make lp-record on lp-layout-2: SIGNOFF OPEN gironde_smu_lp, 28 passed, power_mw 70.766 against 70.1 open in signoff/pending; rows of runs/signoff.csv written (runs/lp-record-2.txt)"
+lp-checks-2,2026-12-21,checks,,,,,,,,"own checks on lp-layout-2: clock report -1.7/-2.1/-2.2 ps against release 1.3, SLVT 0%, gating 98.50% (97 and 32 behind the strobe gates), isolation of 562 data bits, scan 5,127 flops, reset X, floorplan; power FAIL on full load 13.332 > 12.72 mW (listed), idle 7.2%, depth-only 35.6%"
+lp-readback-1,2026-12-21,handoff,,,,,,,,"make lp-readback on lp-layout-2: READBACK PASS, outputs up to 15.0 ps (SS) / 9.7 ps (FF) pessimistic, LEF 156.816 x 98.01 um, 905 pins equal to release 1.3's"
+lp-ci-flow-1,2026-12-21,ci,,,,,,,,"make lp-ci-flow: placed netlist EQUIVALENT, early checks, floorplan check at placement passed"
