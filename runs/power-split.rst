@@ -278,7 +278,12 @@ Name            Layout              Power check               Workload   Depth-o
 release-1.1     ``build/eco1``      ``eco1/checks/power``     13.5244    5.5931      1.8742
 release-1.3     ``build/compact``   ``compact/checks/power``  13.8285    5.6972      2.0382
 spare-base      ``build/spares``    ``spares/checks/power``   13.9029    5.8569      2.0570
+release-1.5     ``build/lp``        ``lp/checks/power``       13.3320    4.7488      0.9537
+lp-try-f6       ``build/f6``        ``f6/checks/power``       13.3600    4.7611      0.9546
 ==============  ==================  ========================  =========  ==========  =======
+
+The power recovery's layout (release 1.5) and its trial without downsizing were split the same
+way after they were built, and ``runs/lp.rst`` compares them with release 1.3.
 
 The kinds add up to the Sequential, Combinational and Clock lines of each power report. The
 power check's own result line (total less macros) reads 13.9031 and 5.8570 mW for the base's
@@ -294,8 +299,8 @@ Not checked
 * A leaf net is shared out by its number of sinks, not by their capacitance.
 * The stage of each hold buffer rests on the resizer's numbering. In release 1.1 and the base
   the stage counts from the logs add up to the hold buffers of the final netlist.
-* The rows for isolation gates and strobe gates are empty on these three layouts. Their
-  recognition has been seen only on a synthesized netlist of the power patch, not on a layout.
+* The rows for isolation gates and strobe gates are empty on the first three layouts. On the
+  power recovery's layout the split finds the 562 isolation gates and the two strobe gates.
 * The hold slacks come from our own timing, not the sign-off's. It reads release 1.1's worst
   ``rast_depth`` path at +7.7 ps at FF, where the sign-off's worst hold over all paths is
   +8.4 ps.
