@@ -455,3 +455,62 @@ Liberty figures. The run records (``runs/spares.rst``, ``runs/eco2-trial.rst``,
      - The two register clusters carry AO32, OA211, AND2, OR2 and extra NOR2 and inverters.
      - ``eco2-trial-2`` and ``runs/eco2.rst``: cluster c75 gave 11 spares (the flop, its next
        state, the address decode and the read-back) and c79 two AND2
+
+Power recovery on the compact outline
+=====================================
+
+The plan's section on the power recovery was reviewed once, after release 1.4, against the
+requirements, the plan, the locked limits and the released design's records. The run records
+(``runs/power-split.rst``, ``runs/lp.rst``) give the figures behind the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - Moving the unit gates up the tree saves nothing in idle, since the root tree's leaf
+       clusters serve ungated flops, input gates and SRAM taps in every region, and each level
+       up costs the lane gates' enables 25 to 35 ps.
+     - high
+     - The unit gates stay where release 1.3 has them; the root tree shrinks only through
+       fewer ungated sinks and the tree's clusters.
+     - ``runs/lp.rst``: the tree above the gates 0.526 to 0.427 mW (59 to 43 cells), the same in
+       every run; ``make lp-port-paths``: every valid and data input keeps at least 124 ps at
+       SS
+   * - P2
+     - The first levers lower full load only and would raise the idle ratio to about 14%.
+     - high
+     - Input isolation and the write and read strobe gates, sized from the split.
+     - ``runs/lp.rst``: idle 2.038 to 0.954 mW (isolation 0.822, strobe gates 0.164); own
+       power check 7.2% idle and 35.6% depth-only; the isolation check (562 bits) and the
+       gating check (97 and 32 flops behind the strobe gates), each failing on release 1.3 and
+       on ``make isolation-check-test``. The full-load target is not met (13.33 mW against
+       12.72) and stands in ``signoff/pending``
+   * - P3
+     - An AND on the scan inputs saves little and breaks the chain walks, which follow only
+       buffers, inverters and hold cells.
+     - medium
+     - No AND on scan inputs; hold cells on scan paths are left to the repair.
+     - The split's hold rows in ``runs/lp.rst`` (1,587 buffers into scan-in pins, 0.206 mW);
+       the scan check through all nine chains (5,127 flops); the floorplan check's walks, now
+       failing on an AND on ``scan_en`` or a clock (``make isolation-check-test``)
+   * - P4
+     - Merged register-group gates see their clock 25 to 35 ps earlier, against 64 to 66 ps of
+       slack on the D2 compare's enables.
+     - high
+     - Gates enabled from the coverage mask or the pass bits are never merged (124 kept); the
+       merge was then dropped because the tree answered every merge with a later or wider tree.
+     - ``build/lp/place/kept_gates.txt`` and the merge trials in ``runs/lp.rst`` (no gate merged
+       in the signed-off layout); the sign-off's slack check, which passes in ``lp-record-2``
+   * - P5
+     - Placement seeds move the tree by about 1.4 mW, more than the job's saving.
+     - high
+     - Floorplan and seed fixed, the tree's clusters set to bring the insertion back to
+       release 1.3's, and each lever credited from the cells it touches.
+     - The lever table and the cluster trials in ``runs/lp.rst``; the clock report against
+       release 1.3 (-1.7, -2.1 and -2.2 ps at SS, TT and FF)

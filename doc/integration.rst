@@ -9,10 +9,54 @@ Gironde-SMU interface, and its floorplan and budgets are derived in Gironde-SMU 
 gives what the chip needs to place, power, clock, test and time the block.
 
 The figures come from the release run ``release-1``, a ``make signoff`` on a clean checkout of
-release 1.0, unless another run or release is named. The sections on releases 1.3, 1.2 and 1.1
-say what each changes. The views were read back in ``handoff-readback-2``
+release 1.0, unless another run or release is named. The sections on releases 1.5 to 1.1 say
+what each changes. The views were read back in ``handoff-readback-2``
 on the same layout.
 
+
+Release 1.5 (power recovery on the compact outline)
+===================================================
+
+Release 1.5 (``gironde_smu_lp``) is release 1.3's function in release 1.3's compact outline,
+laid out again for less power. It drops in for release 1.3: the outline (156.816 x 98.010 um,
+the same L), the 905 pins with their shapes, layers, edges and order, the grid and its M9
+supply pins are release 1.3's, held by the sign-off's frozen check against release 1.3's final
+DEF and by the floorplan check, and the LEF's pins equal release 1.3's. The behaviour at every
+port is release 1.3's, resets included. ECO 2's ``control[2]`` and ``id`` version 2 are not in
+this release. The figures come from the record run ``lp-record-2`` and the own checks on the
+same layout.
+
+The block is **not signed off** on its power goal: the standard cells draw 13.33 mW at full load
+against the job's 12.72 mW, and the sign-off's power figure is 70.77 mW against 70.1 mW. Every
+other check of the sign-off and every other own check passes. Both open items are listed in
+``signoff/pending``.
+
+* Power per instance, at TT from the locked workload: 70.77 mW at full load, of which 13.33 mW
+  is standard cells, 33.33 mW the SRAM views and 24 mW the 3 mW a macro that the specification
+  sets. In the idle run the standard cells draw 0.95 mW (7.2% of full load) and in the
+  depth-only run 4.75 mW (35.6%); the SRAM views charge clock power whatever the enable
+  (33.31 mW in idle). Release 1.3's standard cells drew 13.83, 2.04 and 5.70 mW.
+* The block's own static drop is 1.13% on VDD and 0.98% on VSS at 70.77 mW.
+* The mean ``core_clk`` insertion delay is 201.8, 146.4 and 115.4 ps at SS, TT and FF, 1.7, 2.1
+  and 2.2 ps less than release 1.3's, and the furthest port register lies 20.3 ps from the mean
+  at SS by the sign-off (limit 50 ps).
+* Each data input now passes an AND with its link's valid right behind the pin, so payload
+  that the chip drives on an idle link no longer toggles inside the block. The valid inputs
+  drive those ANDs (155 on ``rast_valid``, 80 on each ``tex_req_valid`` bit, 128 on
+  ``fill_rsp_valid``, 39 on ``reg_req``), and their worst setup slack through the block at SS
+  fell by 53 to 115 ps, to +178.5 ps (``rast_valid``), +134.0 to +239.1 ps
+  (``tex_req_valid``), +124.3 ps (``fill_rsp_valid``) and +2,221.7 ps (``reg_req``). The data
+  inputs keep their slack (``rast_depth`` +363.0 ps, ``fill_rsp_data`` +219.9 ps), and their
+  hold at FF is 18.7 to 29.2 ps. The pins' capacitance is unchanged, since each pin still
+  drives one port buffer.
+* Setup at SS is +74.2 ps and hold at FF +10.5 ps inside the block (release 1.3: +79.0 and
+  +7.7 ps). Output paths read up to 15.0 ps worse through the views than in the block at SS,
+  and 9.7 ps at FF.
+* 98.50% of the flops are behind clock gates; the 97 configuration bits and the 32 read-hold
+  bits now are too. The scan chains keep nine chains and 5,127 flops.
+
+The views come from ``make lp-views`` in ``build/lp/views/`` under the release's file names,
+and ``make lp-readback`` reads them back through the parent netlist.
 
 Release 1.4 (spare-cell base and ECO 2)
 =======================================

@@ -1044,3 +1044,64 @@ special wiring (``scripts/hold_wires.py``). The router routes the edit's nets ar
 their wiring is spliced back into the edited DEF. The stage then checks the whole layout for
 markers and opens without routing and writes the database. ``scripts/def_masks.py`` lists the
 masks that changed.
+
+Power recovery on the compact outline
+=====================================
+
+Release 1.5 (``gironde_smu_lp``) is release 1.3's function laid out again in the compact
+outline for less standard-cell power, with release 1.3's clocks, constraints, outline, pins and
+pin order. The four instances of the chip's next floorplan make its power what the chip's
+budget sees. The function does not change at any port: the RTL gets a power patch on top of
+ECO 1's (``lp/rtl.patch``), and ECO 2's ``control[2]`` stays with release 1.4.
+
+Where the power is
+------------------
+
+Leakage is not a lever. The kit's LVT cells leak about 0.04 mW in the whole block at TT, so
+cells stay LVT and no SLVT is used. Release 1.3's 13.83 mW at full load split by kind of cell
+(``runs/power-split.rst``) gives the levers their size:
+
+* The flops behind the register-group gates draw 4.91 mW and the logic 3.22 mW. Both switch
+  with the work, and nothing in this job reaches them.
+* The register-group gates with their gated nets draw 1.63 mW and the tree 2.28 mW, of which
+  0.70 mW toggles in idle (the tree above the gates and the SRAM clock buffers).
+* In idle, 0.63 mW goes into the port buffers and hold buffers behind the data inputs, and
+  another 0.42 mW into the data pins of the first flops and the logic behind them, because the
+  bench drives payload on idle links.
+* The 97 write-loaded configuration bits and the 32 read-hold bits draw 0.165 mW in every run,
+  since they are clocked every cycle.
+
+Power patch
+-----------
+
+Each data input of a link passes an AND2 with its link's valid right behind the pin
+(``rtl/smu_isolate.sv``, one kit cell a bit, 562 in all). The registers behind load only with
+a valid beat, except the register port's input flops, which load every ``cfg_clk`` cycle and
+are read only when the request flop sampled at the same edge is set, so nothing observable
+changes. The 97 configuration bits sit behind one gate enabled by the write strobe and the 32
+read-hold bits behind one enabled by the read strobe, each forced on in reset like every other
+gate. ``read_hold`` keeps its own load condition under its gate, because a gate that opens in
+reset would otherwise reload it during a core reset while a read may still be crossing back.
+Scan inputs, clocks, resets, valids and readies get no AND (review finding P3).
+
+Layout
+------
+
+The layout (``make lp``) runs the release's stages with the compact outline's scripts and three
+of its own (``lp/flow``), in ``build/lp``. The floorplan and the placement seed stay release
+1.3's, so that a lever is judged on the cells it touches (P5).
+
+* The clock tree builder's lowest clusters are set to 40 um and 20 sinks. On the fixed
+  placement this brought the mean insertion back to release 1.3's (within 2.2 ps at every
+  corner) with 156 buffers, where the builder's own choice gave 252 and 36 ps more. The root
+  tree's oversized leaves are still set back as in release 1.3, and the unit gates stay where
+  they are (P1).
+* After the release's ECO round, cells on paths with more than 100 ps of setup at SS and at least
+  20 ps of hold step down one size, each kept only if its paths keep 100 ps, and are routed in
+  one more round.
+* Gate merging (P4) is in the placement stage, with the gates of the coverage mask and the pass
+  bits kept apart, but it is off: every merge made the tree later or wider.
+
+The targets, and what the layout reached, are in the README's table for ``gironde_smu_lp``.
+Full load reached 13.33 mW, 3.6% under release 1.3's, against the job's 8%, and that figure
+stands open in ``signoff/pending``.

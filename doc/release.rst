@@ -2,6 +2,98 @@
 Gironde-SMU releases
 ====================
 
+Release 1.5
+===========
+
+Release 1.5 is the power recovery on the compact outline (``gironde_smu_lp``): release 1.3's
+function, clocks, constraints, outline and pins, laid out again for less standard-cell power.
+Each data input passes an AND with its link's valid behind the pin, and the 97 configuration
+bits and the 32 read-hold bits sit behind clock gates on the write and read strobes; no port
+behaves differently. Releases 1.0 to 1.4 are unchanged and still rebuild bit for bit. The
+figures come from ``lp-record-2``, the run that recorded the configuration, and from its own
+checks. RELEASE_NOTE_RUN
+
+Release 1.5 is **not signed off**: its standard cells draw 13.33 mW at full load, 3.6% under
+release 1.3's, against the 8% (12.72 mW) the job asked, and the sign-off's power figure is
+70.77 mW against the locked goal of 70.1 mW. Both stand in ``signoff/pending`` with their
+cause, and the hand-off goes on from this layout. Every other check passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Content
+   * - Sources
+     - Release 1.1's RTL (release 1.0's with ECO 1's patches) and the power patch
+       (``lp/rtl.patch``), applied to a copy by ``make lp-source``. The bench, cases and power
+       harness are the locked ones.
+   * - Layout
+     - ``make lp``: release 1.3's floorplan, macros, pins, grid and placement seed, the tree's
+       clusters set to bring the insertion back to release 1.3's, and a downsizing step after
+       the release's ECO round (``runs/lp.rst``).
+   * - Views
+     - ``make lp-views`` writes the views into ``build/lp/views/`` under the release's names;
+       ``make lp-readback`` reads them back.
+   * - Documents
+     - The plan's "Power recovery on the compact outline" section, the integration notes'
+       release 1.5 section, the design review's findings P1 to P5, and the run records
+       ``power-split`` and ``lp``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Target
+     - Release 1.3 (``compact-record-1``)
+     - Release 1.5 (``lp-record-2``)
+     - Limit
+   * - Standard cells at full load
+     - 13.829 mW
+     - 13.332 mW
+     - at most 12.72 mW (not met)
+   * - Sign-off power figure
+     - 71.23 mW
+     - 70.77 mW
+     - at most 70.1 mW (not met)
+   * - Idle and depth-only power
+     - 14.7% and 41.2%
+     - 7.2% and 35.6%
+     - at most 13.0% and 50%
+   * - Setup at SS, hold at FF
+     - +79.0 ps, +7.7 ps
+     - +74.2 ps, +10.5 ps
+     - met
+   * - Mean insertion at SS, TT, FF
+     - 203.5, 148.5, 117.6 ps
+     - 201.8, 146.4, 115.4 ps
+     - within 10 ps of release 1.3's
+   * - Static IR drop
+     - 1.13% and 0.98% at 71.2 mW
+     - 1.13% and 0.98% at 70.8 mW
+     - at most 3% per rail
+   * - Flops behind clock gates
+     - 95.98%
+     - 98.50%
+     - at least 90%
+   * - Coverage, mutants
+     - 100% and 100%; 28 of 30 and 19 of 20
+     - 100% and 100%; 27 of 30 and 19 of 20
+     - 90%; 85% and 70%
+
+Known limits of release 1.5, beyond those of the earlier releases below:
+
+* Full-load power misses its target by 0.61 mW. The flops' clocks and the logic, most of full
+  load, switch with the work, and merging register-group gates made the clock tree later or
+  wider in every trial.
+* The isolation ANDs draw 0.18 mW at full load.
+* The register port's input flops hold 0 while ``reg_req`` is low, where release 1.1 holds the
+  payload, so the equivalence checker leaves 39 points open against release 1.1; the locked
+  bench's register, reset and random runs stand in.
+* A new surviving mutant (an isolation AND's valid stuck at 1) is invisible at the ports by
+  design.
+
+
 Release 1.4
 ===========
 
@@ -92,14 +184,16 @@ minutes.
 Known limits of release 1.4, beyond those of the earlier releases below:
 
 * The idle power ratio has 0.2 points of margin (14.8%) on both layouts; the base's
-  combinational logic draws 0.2 mW more in the idle run than release 1.1's, and the cause was
-  not traced.
+  combinational logic draws 0.2 mW more in the idle run than release 1.1's. Traced after the
+  release (``runs/power-split.rst``): 422 more hold buffers behind the data inputs, from ECO
+  rounds that repeated for a setup margin and padded narrow hold endpoints.
 * The pool has 99 clusters where the plan estimated 70 to 80, since channels and strips take
   one every 15 um.
 * ECO 2 changes M6, M7 and V6 a little (38 shapes and 2 vias), where the plan aimed to keep
   them; M8, M9 and V7 to V9 are the base's.
 * The equivalence checker gave no answer on ECO 2's netlist (the spare flop of control bit 2 finds no
-  partner); the sign-off's equivalence and RTL checks pass.
+  partner); the sign-off's equivalence and RTL checks pass. Decided after the release with the
+  spare flop mapped in the run's hints: EQUIVALENT (``eco2-equivalence-3``, ``runs/eco2.rst``).
 * The base's clock tree rests on a skew limit of 30 ps and one unit gate fed a buffer earlier.
 
 

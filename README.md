@@ -8,13 +8,15 @@ from a direct-mapped cache of the shadow map (four single-port banks), compares 
 lookup's reference and returns the exact bilinear visibility. The block is one flat level in
 ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with eight SRAM macros and an L-shaped outline, built with
 three sampler lanes (`LANES = 3`), as speed grade 1200 at 1.2 GHz for the chip's faster
-part, in a compact outline of 15,370 um2 for the chip's next floorplan, and as a base with
-spare cells on which later changes of function are made in the metal masks alone.
+part, in a compact outline of 15,370 um2 for the chip's next floorplan, as a base with spare cells
+on which later changes of function are made in the metal masks alone, and in the compact
+outline again with less power.
 
 <img src="runs/layout-eco1.png" alt="Routed layout of the L-shaped block, release 1.1" width="420">
 <img src="runs/layout-g1200.png" alt="Routed layout of speed grade 1200, release 1.2" width="420">
 <img src="runs/layout-compact.png" alt="Routed layout of the compact outline, release 1.3" width="378">
 <img src="runs/layout-spares-pool.png" alt="Placement of the spare-cell base, release 1.4, with the spare clusters marked" width="420">
+<img src="runs/layout-lp.png" alt="Routed layout of the power recovery on the compact outline, release 1.5" width="378">
 
 Release 1.1 adds the GREATER and GEQUAL depth functions (`control[1:0]`, for a reversed depth
 buffer) to release 1.0 as a functional ECO on the released layout. Release 1.2 is speed grade
@@ -24,9 +26,16 @@ outline and pins, for the chip's faster part. Release 1.3 is the compact outline
 release 1.1's ports on the same edges in the same order. Release 1.4 is a spare-cell base of
 release 1.1's function in release 1.1's outline and pins, with 99 clusters of spare cells and
 an ECO hook on each lane's pass bit, and ECO 2 on it in metal only: the ALWAYS depth function
-(`control[2]`) and `id` version 2, with no cell added, removed, moved or resized. The six are
-signed off as their own configurations, and one `make signoff` rebuilds and signs off all six
-with the release bars.
+(`control[2]`) and `id` version 2, with no cell added, removed, moved or resized. Release 1.5
+is release 1.3's function and outline laid out again for less power, with each data input
+ANDed with its link's valid behind the pin and the configuration and read-hold registers behind
+clock gates on their strobes. Each is signed off as its own configuration, and one `make
+signoff` rebuilds and runs the sign-off of all seven with the release bars.
+
+**Release 1.5 is not signed off on its power target.** Its standard cells draw 13.33 mW at full
+load against the 12.72 mW (8% under release 1.3) that the job set, and the sign-off's power
+figure is 70.77 mW against the locked goal of 70.1 mW, so `gironde_smu_lp` gives SIGNOFF OPEN
+with those two items listed in `signoff/pending`. Every other check of it passes.
 
 | release | what it is | run behind it | commit |
 |---|---|---|---|
@@ -34,20 +43,50 @@ with the release bars.
 | 1.1 | release 1.0 with ECO 1: RTL, bench, model and case patches in `eco/eco1/`, the layout edit by `make eco1`, its own sign-off configuration `signoff/gironde_smu_eco1.toml` | `release-1.1` (clean checkout of 17722c5, both configurations, 62 min on eight cores), and again in `release-1.2` to `release-1.4` with the same final DEF | 17722c5 |
 | 1.2 | speed grade 1200: release 1.1's sources at 832 ps, a new layout by `make g1200` in release 1.1's outline and pins, its own sign-off configuration `signoff/gironde_smu_1200.toml` | `release-1.2` (clean checkout of 3d1a7a5, all three configurations, 54.7 min on eight cores), and again in `release-1.3` and `release-1.4` with the same final DEF | 3d1a7a5 |
 | 1.3 | the compact outline: release 1.1's sources at 1.0 GHz, a new layout by `make compact` in a 15,370 um2 L, its own sign-off configuration `signoff/gironde_smu_compact.toml` | `release-1.3` (clean checkout of 6e31aa2, all four configurations, 68.9 min on eight cores), and again in `release-1.4` with the same final DEF | 6e31aa2 |
-| 1.4 | the spare-cell base (`make spares`, `signoff/gironde_smu_spares.toml`) and ECO 2 on it in metal only (`make eco2`, RTL, bench, model and case patches in `eco/eco2/`, `signoff/gironde_smu_eco2.toml`) | `release-1.4` (clean checkout of d0135f3, all six configurations, 100.8 min on eight cores) | d0135f3; later commits change only records and documents |
+| 1.4 | the spare-cell base (`make spares`, `signoff/gironde_smu_spares.toml`) and ECO 2 on it in metal only (`make eco2`, RTL, bench, model and case patches in `eco/eco2/`, `signoff/gironde_smu_eco2.toml`) | `release-1.4` (clean checkout of d0135f3, all six configurations, 100.8 min on eight cores), and again in `release-1.5` with the same final DEFs | d0135f3 |
+| 1.5 | the power recovery on the compact outline: release 1.3's sources with a power patch (`lp/rtl.patch`), a new layout by `make lp` in release 1.3's outline and pins, its own sign-off configuration `signoff/gironde_smu_lp.toml`; SIGNOFF OPEN on its power goal | RELEASE_RUN_TEXT | RELEASE_COMMIT_TEXT |
 
 The ECO's layout is release 1.0's with 142 cells added (15 for the function, 127 repair
 buffers) and none removed, resized or moved. The grade's layout is new: synthesis at 832 ps,
 placement, clock tree and routing in release 1.1's outline, with release 1.1's pins (every LEF
 pin equal to the byte) and its mean clock insertion within 10 ps at every corner, so it drops
 into the chip in release 1.1's place. The compact outline's layout is new too, with release
-1.1's pins respread over the shorter edges in their order. The release note (doc/release.rst) lists what each
+1.1's pins respread over the shorter edges in their order, and release 1.5 keeps release 1.3's
+outline and pins exactly. The release note (doc/release.rst) lists what each
 release delivers and its known limits, and doc/integration.rst says what changes for the chip.
 
 ## Targets and results
 
 One table for each sign-off configuration. The runs are recorded in [runs/](runs/) (table in
 `runs/runs.csv`).
+
+### gironde_smu_lp (release 1.5, core clock 1.0 ns, power recovery on the compact outline)
+
+Every figure is from `lp-record-2` (the record run of the layout `lp-layout-2`) and the own
+checks on the same layout, unless the row names another run. The targets of the job are
+against release 1.3 (`compact-record-1`).
+
+| target | specification and job | release 1.5 | status |
+|---|---|---|---|
+| standard-cell power at full load (own check, TT) | at most 12.72 mW, 8% under release 1.3's 13.829 mW | 13.332 mW, 3.6% under | **not met**, listed in `signoff/pending` |
+| power in the sign-off's workload, macros included | at most 70.1 mW (locked goal) | 70.766 mW (71.233 in release 1.3) | **not met**, SIGNOFF OPEN on this goal |
+| idle standard-cell power | at most 13.0% of full load (the specification's 15%) | 7.2% (0.954 of 13.332 mW) | met |
+| depth-only standard-cell power | at most 50% of full load | 35.6% (4.749 of 13.332 mW) | met |
+| setup at SS, every mode | met at 1.0 GHz (func), 100 MHz (shift); release 1.3 +79.0 ps | +74.2 ps func, +472.5 ps shift | met |
+| hold at SS and FF, every mode | met, with the release's hold margin | +25.5 ps at SS, +10.5 ps at FF | met |
+| fragments per cycle, lookups per lane and cycle | 4, 1 | 4.000, 3.000 per cycle at LANES = 3 | met |
+| hit latency, accepted to result | at most 10 cycles | 10 | met, no margin |
+| SLVT share of cells | at most 25%; none in this job | 0.00% | met |
+| flops behind clock gates | at least 90% | 98.50%, with 97 behind the write gate and 32 behind the read gate | met |
+| operand and input isolation | no converter or multiplier input toggles without a valid operand; every data input behind an AND with its link's valid | none found; 562 of 562 data bits isolated, no AND output changing while its valid is low | met |
+| static IR drop, with 3 mW a SRAM | at most 3% per rail | 1.13% on VDD (7.9 mV), 0.98% on VSS at 70.8 mW | met (estimate) |
+| die area, outline, pins | at most 15,400 um2; release 1.3's outline, pins and pin order | 15,370 um2; frozen `ports`, `pins`, `pin_order`, `outline` against release 1.3's final DEF: 0 changes; 905 LEF pins equal to release 1.3's | met |
+| clock insertion | mean `core_clk` insertion within 10 ps of release 1.3's at SS, TT, FF; port registers within 50 ps of the mean | 201.8, 146.4, 115.4 ps (-1.7, -2.1, -2.2); furthest port register 20.3 ps from the mean | met |
+| size | at most 40,000 synthesized | 20,157 synthesized, 25,182 placed | met |
+| scan | nine chains shift | nine chains, 5,127 flops | met |
+| coverage | 90% of lines and branches | 100% and 100% | met |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (survivors 3, 15, 26 and, in control, 96; 26 is an isolation AND's valid stuck at 1, which no port can see) | met |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, the power goal open (`lp-record-2`; RELEASE_LP_TEXT) | **not signed off** |
 
 ### gironde_smu_eco2 (release 1.4, core clock 1.0 ns, ECO 2 on the spare-cell base)
 
@@ -304,8 +343,12 @@ floorplan check (`make compact-ci-flow`, which builds release 1.0's layout and E
 first, since the outline's pins come from release 1.1's final DEF). Last come the pool
 check's and the mask lister's own cases (`make check-pool-test def-masks-test`), the spare-cell
 base's flow through placement with its equivalence check, early sign-off run and floorplan
-check with the pool (`make spares-ci-flow`), and ECO 2's patched model tests and bench (`make
-eco2-model-test eco2-bench`). `make ci` took 16.8 minutes on four cores with an empty home on a clean clone of d0135f3 beside the release run (`ci-10`, fourteen steps passed). Earlier, `.ci/run` took
+check with the pool (`make spares-ci-flow`), ECO 2's patched model tests and bench (`make
+eco2-model-test eco2-bench`), and the power recovery's flow through placement with its
+equivalence check, early sign-off run and floorplan check (`make lp-ci-flow`). The power
+split's and the isolation check's own cases (`make power-split-test isolation-check-test`) read
+release 1.3's routed layout, so `make signoff` runs them once it has rebuilt that layout, and CI
+leaves them out. `make ci` took 16.8 minutes on four cores with an empty home on a clean clone of d0135f3 beside the release run (`ci-10`, fourteen steps passed). Earlier, `.ci/run` took
 10.5 minutes on eight cores with an empty home on a clean clone of 3a7c5b1 (run `ci-9`, nine
 steps passed), and `make ci` 13.5 minutes on four cores beside the release run (`ci-8`, on
 6e31aa2, before `check-floorplan-test` joined).
@@ -349,14 +392,20 @@ steps passed), and `make ci` 13.5 minutes on four cores beside the release run (
 | `make eco2-source`, `eco2-model-test`, `eco2-bench`, `eco2-function`, `eco2-synth`, `eco2-equivalence`, `eco2-paths` | ECO 2's patched copy of the sources, its model tests, bench, bench with coverage and mutants, synthesis, the equivalence check of the ECO netlist, and its edited paths' slack |
 | `make eco2-views`, `eco2-readback`, `eco2-clock-report`, `eco2-checks`, `eco2-check-floorplan` | the same views and checks on ECO 2's layout, with its unused spares counted apart |
 | `make check-pool-test`, `def-masks-test`, `doc/spare_pool.rst`, `runs/layout-spares-pool.png` | the pool check's and the mask lister's own cases; the spare pool's map; the base's picture with the clusters marked |
-| `make signoff`, `make release` | rebuild release 1.0, ECO 1, speed grade 1200, the compact outline, the spare-cell base and ECO 2 to GDS and run the whole sign-off of each with the release bars, with the clock report and the own checks of each |
-| `make record`, `make eco1-record`, `make g1200-record`, `make compact-record`, `make spares-record`, `make eco2-record` | a sign-off run of one configuration that writes its rows of `runs/signoff.csv`, which release runs compare with |
+| `make power-split`, `power-split-all`, `power-split-test` | standard-cell power of a routed layout (`POWER_SPLIT_LAYOUT`) by kind of cell in the power check's three runs; the same for releases 1.1, 1.3 and the spare base; the split on its bad cases (`tests/cases/power_split/`) |
+| `make lp` | the power recovery from synthesis to GDS in `build/lp/final`: the power patch (`lp/rtl.patch`) on ECO 1's sources, the compact outline's stages and scripts with its own (`lp/flow`: gate merging, off; the tree's clusters; downsizing after routing), on eight threads |
+| `make lp-source`, `lp-bench`, `lp-record`, `lp-ci-flow` | the patched sources in `build/lp/src`; the locked bench on them; the record run; the flow through placement as CI runs it |
+| `make lp-views`, `lp-readback`, `lp-clock-report`, `lp-checks`, `lp-power`, `lp-check-floorplan`, `lp-port-paths` | views, read-back, clock report (within 10 ps of release 1.3's insertion), own checks (power held to 13.0% idle and 12.72 mW at full load, input isolation, the strobe gates' flops), floorplan check (release 1.3's outline and pins) and the valid and data inputs' port paths beside release 1.3's |
+| `make lp-equivalence-release`, `isolation-check-test` | the patched RTL's synthesis against release 1.1's sources (open on the register port's input flops, which hold 0 while idle); the isolation, gating and floorplan walks on their bad cases (`tests/cases/input_isolation/`) |
+| `make signoff`, `make release` | rebuild release 1.0, ECO 1, speed grade 1200, the compact outline, the spare-cell base, ECO 2 and the power recovery to GDS and run the whole sign-off of each with the release bars, with the clock report and the own checks of each; the power recovery runs without the release bars while `signoff/pending` lists one of its items, and an own check of it may fail only where `signoff/pending` lists it |
+| `make record`, `make eco1-record`, `make g1200-record`, `make compact-record`, `make spares-record`, `make eco2-record`, `make lp-record` | a sign-off run of one configuration that writes its rows of `runs/signoff.csv`, which release runs compare with |
 
 The sign-off is the installed `signoff` command, configured in `signoff/gironde_smu.toml`,
 for ECO 1 `signoff/gironde_smu_eco1.toml`, for speed grade 1200
 `signoff/gironde_smu_1200.toml`, for the compact outline `signoff/gironde_smu_compact.toml`, and for
-release 1.4's base and ECO 2 `signoff/gironde_smu_spares.toml` and `signoff/gironde_smu_eco2.toml`; only
-`SIGNOFF PASS` signs the block off. The flow also needs Verilator, OpenROAD, KLayout, Python 3
+release 1.4's base and ECO 2 `signoff/gironde_smu_spares.toml` and `signoff/gironde_smu_eco2.toml`, and
+for release 1.5 `signoff/gironde_smu_lp.toml`; only `SIGNOFF PASS` signs the block off, and
+release 1.5 has SIGNOFF OPEN on its power goal (see above). The flow also needs Verilator, OpenROAD, KLayout, Python 3
 and the ASAP7 platform under `$FLOW_HOME`, and the synthesis, layout, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), which also says which tool runs
 each step. `build/` may be a link to a cache folder.
@@ -371,6 +420,7 @@ each step. `build/` may be a link to a cache folder.
 | `grades/1200/` | speed grade 1200's constraints (its clocks), layout scripts laid over the release's, and design description |
 | `compact/` | the compact outline's layout scripts laid over the release's, its region table and its design description |
 | `spares/` | the spare-cell base's layout scripts laid over the release's (with ECO 2's stages), the pool's cell mix and coverage, and its design description |
+| `lp/` | the power recovery's RTL patch, its layout scripts laid over the compact outline's, and its design description |
 | `tb/` | the self-checking testbench; `tests/cases/` its generated cases |
 | `model/` | the Python reference model, its case generator and the two Murphi models |
 | `constraints/` | SDC by clock and interface, for `func` and `shift` |
