@@ -11,7 +11,7 @@ Each data input passes an AND with its link's valid behind the pin, and the 97 c
 bits and the 32 read-hold bits sit behind clock gates on the write and read strobes; no port
 behaves differently. Releases 1.0 to 1.4 are unchanged and still rebuild bit for bit. The
 figures come from ``lp-record-2``, the run that recorded the configuration, and from its own
-checks. RELEASE_NOTE_RUN
+checks. The release run ``release-1.5`` is a ``make signoff`` on a clean checkout of commit e21edee.
 
 Release 1.5 is **not signed off**: its standard cells draw 13.33 mW at full load, 3.6% under
 release 1.3's, against the 8% (12.72 mW) the job asked, and the sign-off's power figure is
