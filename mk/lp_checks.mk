@@ -73,7 +73,8 @@ runs/layout-lp.png: $(LP_FINAL_DEF) flow/picture.tcl
 	    openroad -no_init -exit flow/picture.tcl > $(LP_DIR)/picture.log 2>&1
 
 # The flow through placement for CI, with the placed netlist's equivalence, the sign-off's
-# early checks and the floorplan check at placement
+# early checks and the floorplan check at placement. CI builds no release 1.3 layout, so the
+# placed pins are held to release 1.1's final DEF, whose edges and order release 1.3 keeps.
 .PHONY: lp-ci-flow lp-check-floorplan-placed
 lp-ci-flow:
 	$(MAKE) lp-place
@@ -83,7 +84,7 @@ lp-ci-flow:
 
 lp-check-floorplan-placed:
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(LP_FLOORPLAN_DEF) --placed $(LP_DIR)/place/place.def \
-	    --settings $(LP_FLOW)/settings.tcl --lef $(CHECK_LEFS) --order-reference $(COMPACT_FINAL_DEF) --tech-lef $(TECH_LEF)
+	    --settings $(LP_FLOW)/settings.tcl --lef $(CHECK_LEFS) --order-reference $(COMPACT_RELEASE_DEF) --tech-lef $(TECH_LEF)
 
 # Port paths of the valid inputs and the data inputs behind them, on the final layouts of the
 # power recovery and of release 1.3, at SS for setup and FF for hold
