@@ -103,3 +103,4 @@ lp-record-2,2026-12-21,signoff,74.2,0,10.5,,0,3958.2,20157,"make lp-record on lp
 lp-checks-2,2026-12-21,checks,,,,,,,,"own checks on lp-layout-2: clock report -1.7/-2.1/-2.2 ps against release 1.3, SLVT 0%, gating 98.50% (97 and 32 behind the strobe gates), isolation of 562 data bits, scan 5,127 flops, reset X, floorplan; power FAIL on full load 13.332 > 12.72 mW (listed), idle 7.2%, depth-only 35.6%"
 lp-readback-1,2026-12-21,handoff,,,,,,,,"make lp-readback on lp-layout-2: READBACK PASS, outputs up to 15.0 ps (SS) / 9.7 ps (FF) pessimistic, LEF 156.816 x 98.01 um, 905 pins equal to release 1.3's"
 lp-ci-flow-1,2026-12-21,ci,,,,,,,,"make lp-ci-flow: placed netlist EQUIVALENT, early checks, floorplan check at placement passed"
+ci-11,2026-12-21,ci,,,,,,,,"make ci THREADS=4 with an empty home on a clean clone of e21edee, beside the release run: 14 passed, 1 failed (lp-ci-flow: its placed floorplan check read release 1.3's final DEF, which CI does not build; fixed to release 1.1's), 1438 s"
