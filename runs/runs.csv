@@ -104,3 +104,4 @@ lp-checks-2,2026-12-21,checks,,,,,,,,"own checks on lp-layout-2: clock report -1
 lp-readback-1,2026-12-21,handoff,,,,,,,,"make lp-readback on lp-layout-2: READBACK PASS, outputs up to 15.0 ps (SS) / 9.7 ps (FF) pessimistic, LEF 156.816 x 98.01 um, 905 pins equal to release 1.3's"
 lp-ci-flow-1,2026-12-21,ci,,,,,,,,"make lp-ci-flow: placed netlist EQUIVALENT, early checks, floorplan check at placement passed"
 ci-11,2026-12-21,ci,,,,,,,,"make ci THREADS=4 with an empty home on a clean clone of e21edee, beside the release run: 14 passed, 1 failed (lp-ci-flow: its placed floorplan check read release 1.3's final DEF, which CI does not build; fixed to release 1.1's), 1438 s"
+ci-12,2026-12-21,ci,,,,,,,,"make ci THREADS=4 with an empty home on a clean clone of cc75fa6, beside the release run: 15 passed, 0 failed (with lp-ci-flow), 1336 s"

@@ -348,7 +348,7 @@ eco2-model-test eco2-bench`), and the power recovery's flow through placement wi
 equivalence check, early sign-off run and floorplan check (`make lp-ci-flow`). The power
 split's and the isolation check's own cases (`make power-split-test isolation-check-test`) read
 release 1.3's routed layout, so `make signoff` runs them once it has rebuilt that layout, and CI
-leaves them out. `make ci` took 16.8 minutes on four cores with an empty home on a clean clone of d0135f3 beside the release run (`ci-10`, fourteen steps passed). Earlier, `.ci/run` took
+leaves them out. `make ci` took 22.3 minutes on four cores with an empty home on a clean clone of cc75fa6 beside the release run (`ci-12`, fifteen steps passed), and 16.8 minutes on d0135f3 before `lp-ci-flow` joined (`ci-10`, fourteen steps). Earlier, `.ci/run` took
 10.5 minutes on eight cores with an empty home on a clean clone of 3a7c5b1 (run `ci-9`, nine
 steps passed), and `make ci` 13.5 minutes on four cores beside the release run (`ci-8`, on
 6e31aa2, before `check-floorplan-test` joined).
