@@ -24,7 +24,7 @@ supply pins are release 1.3's, held by the sign-off's frozen check against relea
 DEF and by the floorplan check, and the LEF's pins equal release 1.3's. The behaviour at every
 port is release 1.3's, resets included. ECO 2's ``control[2]`` and ``id`` version 2 are not in
 this release. The figures come from the record run ``lp-record-2`` and the own checks on the
-same layout.
+same layout, which the release run ``release-1.5`` rebuilt to the same final DEF.
 
 The block is **not signed off** on its power goal: the standard cells draw 13.33 mW at full load
 against the job's 12.72 mW, and the sign-off's power figure is 70.77 mW against 70.1 mW. Every

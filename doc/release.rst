@@ -11,7 +11,11 @@ Each data input passes an AND with its link's valid behind the pin, and the 97 c
 bits and the 32 read-hold bits sit behind clock gates on the write and read strobes; no port
 behaves differently. Releases 1.0 to 1.4 are unchanged and still rebuild bit for bit. The
 figures come from ``lp-record-2``, the run that recorded the configuration, and from its own
-checks. The release run ``release-1.5`` is a ``make signoff`` on a clean checkout of commit e21edee.
+checks. The release run ``release-1.5``, a ``make signoff`` on a clean checkout of commit
+e21edee, rebuilt all seven configurations, releases 1.0 to 1.4 to the same final DEFs as before
+and release 1.5 to that of its record run, signed off the six earlier ones with the release bars
+and gave SIGNOFF OPEN for release 1.5 on its power goal alone, in 134.8 minutes. Every own check
+passed on all seven layouts but release 1.5's full-load power figure.
 
 Release 1.5 is **not signed off**: its standard cells draw 13.33 mW at full load, 3.6% under
 release 1.3's, against the 8% (12.72 mW) the job asked, and the sign-off's power figure is

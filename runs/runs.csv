@@ -105,3 +105,4 @@ lp-readback-1,2026-12-21,handoff,,,,,,,,"make lp-readback on lp-layout-2: READBA
 lp-ci-flow-1,2026-12-21,ci,,,,,,,,"make lp-ci-flow: placed netlist EQUIVALENT, early checks, floorplan check at placement passed"
 ci-11,2026-12-21,ci,,,,,,,,"make ci THREADS=4 with an empty home on a clean clone of e21edee, beside the release run: 14 passed, 1 failed (lp-ci-flow: its placed floorplan check read release 1.3's final DEF, which CI does not build; fixed to release 1.1's), 1438 s"
 ci-12,2026-12-21,ci,,,,,,,,"make ci THREADS=4 with an empty home on a clean clone of cc75fa6, beside the release run: 15 passed, 0 failed (with lp-ci-flow), 1336 s"
+release-1.5,2026-12-21,signoff,74.2,0,10.5,,0,3958.2,20157,"make signoff THREADS=8 on a clean clone of e21edee beside the lock: SIGNOFF PASS gironde_smu (29), gironde_smu_eco1, gironde_smu_1200, gironde_smu_compact, gironde_smu_spares, gironde_smu_eco2 (30 each); SIGNOFF OPEN gironde_smu_lp (29 passed, power_mw 70.766 over 70.1, listed); every own check passed but the power recovery's full-load figure (13.332 > 12.72 mW, listed); final DEFs 803576769aa9, 4bb8abb8b0b0, 5587aae92b08, 75510a987a4d, ddec2093d06b, 909473e20504 as before, 2ca0f830c162 as lp-record-2; 134.8 min (runs/release-1.5.rst)"

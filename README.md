@@ -39,12 +39,12 @@ with those two items listed in `signoff/pending`. Every other check of it passes
 
 | release | what it is | run behind it | commit |
 |---|---|---|---|
-| 1.0 | the block as released, rebuilt unchanged from its frozen RTL and scripts | `release-1` (clean checkout of 0953e9d), `release-2` (271309a), and again in `release-1.1` to `release-1.4` with the same final DEF | 271309a |
-| 1.1 | release 1.0 with ECO 1: RTL, bench, model and case patches in `eco/eco1/`, the layout edit by `make eco1`, its own sign-off configuration `signoff/gironde_smu_eco1.toml` | `release-1.1` (clean checkout of 17722c5, both configurations, 62 min on eight cores), and again in `release-1.2` to `release-1.4` with the same final DEF | 17722c5 |
-| 1.2 | speed grade 1200: release 1.1's sources at 832 ps, a new layout by `make g1200` in release 1.1's outline and pins, its own sign-off configuration `signoff/gironde_smu_1200.toml` | `release-1.2` (clean checkout of 3d1a7a5, all three configurations, 54.7 min on eight cores), and again in `release-1.3` and `release-1.4` with the same final DEF | 3d1a7a5 |
-| 1.3 | the compact outline: release 1.1's sources at 1.0 GHz, a new layout by `make compact` in a 15,370 um2 L, its own sign-off configuration `signoff/gironde_smu_compact.toml` | `release-1.3` (clean checkout of 6e31aa2, all four configurations, 68.9 min on eight cores), and again in `release-1.4` with the same final DEF | 6e31aa2 |
+| 1.0 | the block as released, rebuilt unchanged from its frozen RTL and scripts | `release-1` (clean checkout of 0953e9d), `release-2` (271309a), and again in `release-1.1` to `release-1.5` with the same final DEF | 271309a |
+| 1.1 | release 1.0 with ECO 1: RTL, bench, model and case patches in `eco/eco1/`, the layout edit by `make eco1`, its own sign-off configuration `signoff/gironde_smu_eco1.toml` | `release-1.1` (clean checkout of 17722c5, both configurations, 62 min on eight cores), and again in `release-1.2` to `release-1.5` with the same final DEF | 17722c5 |
+| 1.2 | speed grade 1200: release 1.1's sources at 832 ps, a new layout by `make g1200` in release 1.1's outline and pins, its own sign-off configuration `signoff/gironde_smu_1200.toml` | `release-1.2` (clean checkout of 3d1a7a5, all three configurations, 54.7 min on eight cores), and again in `release-1.3` to `release-1.5` with the same final DEF | 3d1a7a5 |
+| 1.3 | the compact outline: release 1.1's sources at 1.0 GHz, a new layout by `make compact` in a 15,370 um2 L, its own sign-off configuration `signoff/gironde_smu_compact.toml` | `release-1.3` (clean checkout of 6e31aa2, all four configurations, 68.9 min on eight cores), and again in `release-1.4` and `release-1.5` with the same final DEF | 6e31aa2 |
 | 1.4 | the spare-cell base (`make spares`, `signoff/gironde_smu_spares.toml`) and ECO 2 on it in metal only (`make eco2`, RTL, bench, model and case patches in `eco/eco2/`, `signoff/gironde_smu_eco2.toml`) | `release-1.4` (clean checkout of d0135f3, all six configurations, 100.8 min on eight cores), and again in `release-1.5` with the same final DEFs | d0135f3 |
-| 1.5 | the power recovery on the compact outline: release 1.3's sources with a power patch (`lp/rtl.patch`), a new layout by `make lp` in release 1.3's outline and pins, its own sign-off configuration `signoff/gironde_smu_lp.toml`; SIGNOFF OPEN on its power goal | `lp-record-2` (record run of the layout); release run `release-1.5` on a clean checkout of e21edee, all seven configurations | e21edee |
+| 1.5 | the power recovery on the compact outline: release 1.3's sources with a power patch (`lp/rtl.patch`), a new layout by `make lp` in release 1.3's outline and pins, its own sign-off configuration `signoff/gironde_smu_lp.toml`; SIGNOFF OPEN on its power goal | `release-1.5` (clean checkout of e21edee, all seven configurations, 134.8 min on eight cores: six SIGNOFF PASS, `gironde_smu_lp` SIGNOFF OPEN on its power goal), on the layout of the record run `lp-record-2` | e21edee; later commits change only records, documents and a CI target |
 
 The ECO's layout is release 1.0's with 142 cells added (15 for the function, 127 repair
 buffers) and none removed, resized or moved. The grade's layout is new: synthesis at 832 ps,
@@ -86,7 +86,7 @@ against release 1.3 (`compact-record-1`).
 | scan | nine chains shift | nine chains, 5,127 flops | met |
 | coverage | 90% of lines and branches | 100% and 100% | met |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (survivors 3, 15, 26 and, in control, 96; 26 is an isolation AND's valid stuck at 1, which no port can see) | met |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, the power goal open (`lp-record-2`; the release run `release-1.5` runs it without the release bars while the goal stands open) | **not signed off** |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, the power goal open (`lp-record-2`; SIGNOFF OPEN, 29 checks, in the release run `release-1.5`, which runs it without the release bars while the goal stands open) | **not signed off** |
 
 ### gironde_smu_eco2 (release 1.4, core clock 1.0 ns, ECO 2 on the spare-cell base)
 
