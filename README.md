@@ -115,7 +115,7 @@ the same layout, unless the row names another run.
 | scan | nine chains shift | nine chains, 5,128 flops | met |
 | coverage | 90% of lines and branches | 100% and 100% | met |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks in the record run `eco2-record-2`; SIGNOFF PASS with `--release`, 30 checks (`release-1.4`) | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks in the record run `eco2-record-2`; SIGNOFF PASS with `--release`, 30 checks (`release-1.4`, again in `release-1.5`) | met |
 
 ### gironde_smu_spares (release 1.4, core clock 1.0 ns, spare-cell base)
 
@@ -143,7 +143,7 @@ on the same layout, unless the row names another run.
 | scan | nine chains shift | nine chains, 5,127 flops (176 spare flops in none) | met |
 | coverage | 90% of lines and branches | 100% and 100% | met |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks in the record run `spares-record-1`; SIGNOFF PASS with `--release`, 30 checks (`release-1.4`) | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks in the record run `spares-record-1`; SIGNOFF PASS with `--release`, 30 checks (`release-1.4`, again in `release-1.5`) | met |
 
 ### gironde_smu_compact (release 1.3, core clock 1.0 ns, compact outline)
 
@@ -172,7 +172,7 @@ unless the row names another run.
 | scan | nine chains shift | nine chains, 5,127 flops | met |
 | coverage | 90% of lines and branches | 100% and 100% | met |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (survivors 3, 14 and, in control, 96) | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks (`release-1.3`, again in `release-1.4`); 29 in the record run `compact-record-1` | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks (`release-1.3`, again in `release-1.4` and `release-1.5`); 29 in the record run `compact-record-1` | met |
 
 ### gironde_smu_1200 (release 1.2, core clock 832 ps)
 
@@ -199,7 +199,7 @@ unless the row names another run.
 | scan | nine chains shift | nine chains, 5,127 flops | met |
 | coverage | 90% of lines and branches | 100% and 100% | met |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks (`release-1.2`, again in `release-1.3` and `release-1.4`); 29 in the record run `g1200-record-1` | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks (`release-1.2`, again in `release-1.3` to `release-1.5`); 29 in the record run `g1200-record-1` | met |
 
 ### gironde_smu_eco1 (release 1.1, core clock 1.0 ns)
 
@@ -227,7 +227,7 @@ row names another run.
 | scan | nine chains shift | nine chains, 5,127 flops (chain 1 holds the new flop) | met |
 | coverage | 90% of lines and branches | 100% and 100% (patched RTL) | met |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (patched RTL) | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks (again in `release-1.2` to `release-1.4`) | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks (again in `release-1.2` to `release-1.5`) | met |
 
 ### gironde_smu (release 1.0, core clock 1.0 ns)
 
@@ -247,7 +247,7 @@ Every figure is from `release-1` (`make signoff` on a clean checkout of 0953e9d)
 | clock insertion and skew | port registers within 5% of the period or 30 ps of the mean | 207.8 ps at SS, skew 27.7 ps, furthest port register 15.0 ps | met |
 | scan | nine chains shift | nine chains, 5,126 flops | met |
 | coverage, mutants | 90%; 85% of 30, 70% of 20 | 100%, 100%; 27 of 30, 19 of 20 | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks (again in `release-1.1` to `release-1.4`) | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks (again in `release-1.1` to `release-1.5`) | met |
 
 The records in `runs/` give the paths and reasons behind these figures:
 [spares](runs/spares.rst) (the base's layout, its pool, hooks and clock tree, its paths and a
