@@ -448,5 +448,8 @@ include mk/eco2.mk
 include mk/lp.mk
 include mk/lp_walk.mk
 
+# Large-cache derivative, release 1.6
+include mk/cache128.mk
+
 # Standard-cell power by kind of cell
 include mk/power_split.mk

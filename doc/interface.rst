@@ -12,8 +12,9 @@ This document is what the testbench and the reference model are written from. Ev
 seen at the block's ports. Where it says that an order is free, the testbench must accept every
 outcome that the text allows. It describes release 1.4, which adds the ALWAYS depth function to
 release 1.1 and reads version 2 in ``id``. Release 1.1 added the GREATER and GEQUAL depth
-functions to release 1.0, and releases 1.2 and 1.3 have release 1.1's function. Nothing else
-differs between these releases.
+functions to release 1.0, and releases 1.2 and 1.3 have release 1.1's function. Release 1.5
+has release 1.1's function too, and release 1.6 has release 1.5's function with a cache of
+twice the size (see `Large cache (release 1.6)`_). Nothing else differs between these releases.
 
 ``L`` stands for the parameter ``LANES`` (legal 1 to 3; this block is built with 3). Vectors over lanes are
 packed with lane 0 in the low bits, so lane ``n`` of ``tex_req_u`` is ``tex_req_u[20n+19:20n]``.
@@ -1008,6 +1009,27 @@ of tile 0x8A6 (row 17, column 38) writes block 10, and the texel itself is at 0x
 
 The cache does not see the resolve's writes. To sample a region that a resolve has rewritten,
 software invalidates the cache once the fabric has completed those writes.
+
+Large cache (release 1.6)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 holds 128 blocks, and nothing else in this section changes. Block ``(bx, by)``
+lives at index ``{by[2:0], bx[3:0]}`` with tag ``{by[8:3], bx[8:4]}``, so blocks 8 apart in x
+now have indices of their own and blocks 16 apart share one. Each bank is two halves of 256
+words. ``bx[3]`` chooses the half, and the word in it is ``{by[2:0], bx[2:0], y[2:1]}`` as
+before. Fill beat ``r`` goes to that word with ``r[2:1]`` in place of ``y[2:1]``, in the two
+banks of row parity ``r[0]`` and in the block's half.
+
+Texel (1234, 567) from the example above is in block (154, 70) at index 106 and tag 0x109. Since
+``bx[3]`` is 1, it is in the upper half of bank 2, word 203, ``k`` = 1. Block (146, 70), 64
+texels to the west, shared index 50 with it in release 1.5 and now lives at index 98 in the
+lower half.
+
+Invalidates and resets act on a fill in progress as in the release. An invalidate while a fill
+is under way leaves the request to be sent as offered and every beat to be taken, and the block
+stays invalid. The lookup that missed asks for the block again after the eighth beat. A core
+reset drops the fill, as `Core reset`_ describes, and a lookup accepted in the first cycle after
+it misses and is filled anew.
 
 Invalidate
 ----------

@@ -107,6 +107,22 @@ def load(design, regions):
     return by_region
 
 
+def read_units(path):
+    """Area of each unit of depth two from a table of cell counts by unit."""
+    units = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 3 and fields[0].count(".") == 1 and not fields[0].startswith("("):
+                try:
+                    units[fields[0]] = float(fields[2])
+                except ValueError:
+                    sys.exit(f"{path}: can't read {line.strip()}")
+    if not units:
+        sys.exit(f"{path} has no units")
+    return units
+
+
 def synthesized_area(path, sizes):
     with open(path) as handle:
         text = handle.read()
@@ -127,6 +143,10 @@ def main():
     parser.add_argument("--layout", required=True, help="DEF of the compact outline at the floorplan or placement")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--report-only", action="store_true", help="list regions over their limits without failing")
+    parser.add_argument("--release-name", default="release 1.1", help="the reference release, as the table names it")
+    parser.add_argument("--layout-key", default="compact", help="the layout's entry in the regions file")
+    parser.add_argument("--unit-growth", nargs=2, metavar=("RELEASE", "LAYOUT"),
+                        help="unit tables of the release's and the layout's synthesis, whose ratio grows each unit")
     args = parser.parse_args()
 
     with open(args.regions) as handle:
@@ -140,17 +160,27 @@ def main():
     synthesized = synthesized_area(args.release_synth, sizes)
     final_area = sum(cell["area"] for cell in final["cells"] if not cell["tap"])
     growth = final_area / synthesized
-    print(f"growth from synthesis to the final layout in release 1.1: {final_area:.1f} / {synthesized:.1f} um2 = {growth:.3f}")
+    print(f"growth from synthesis to the final layout in {args.release_name}: {final_area:.1f} / {synthesized:.1f} um2 = {growth:.3f}")
 
     planned = load(release, plan["release"])
-    measured = load(layout, plan["compact"])
+    measured = load(layout, plan[args.layout_key])
+    if args.unit_growth:
+        before, after = (read_units(path) for path in args.unit_growth)
+        for region in planned:
+            for unit in planned[region]:
+                if unit in before and unit in after and before[unit] > 0:
+                    planned[region][unit] *= after[unit] / before[unit]
+        changed = {unit: after[unit] / before[unit] for unit in before
+                   if unit in after and before[unit] > 0 and abs(after[unit] / before[unit] - 1) > 0.02}
+        print("units grown from synthesis to synthesis: " +
+              (", ".join(f"{unit} {factor:.2f}" for unit, factor in sorted(changed.items())) or "none"))
     placed = sum(1 for cell in layout["cells"] if not cell["tap"])
     limits = plan["limits"]
     failures = []
     print(f"{'region':28} {'rows um2':>9} {'release':>8} {'planned':>8} {'plan %':>7} {'placed':>8} {'placed %':>9} {'limit %':>8}")
     totals = collections.Counter()
-    for region in plan["compact"]:
-        rows = sum(free_row_area(layout["rows"], layout["keepouts"], rect) for rect in plan["compact"][region])
+    for region in plan[args.layout_key]:
+        rows = sum(free_row_area(layout["rows"], layout["keepouts"], rect) for rect in plan[args.layout_key][region])
         release_cells = sum(area for unit, area in planned[region].items() if unit != "taps")
         taps = measured[region]["taps"]
         plan_area = release_cells * growth + taps
@@ -161,14 +191,14 @@ def main():
         print(f"{region:28} {rows:9.1f} {release_cells:8.1f} {plan_area:8.1f} {share:7.1f} "
               f"{placed_area if placed else 0:8.1f} {placed_share if placed else 0:9.1f} {limit:8}")
         top = ", ".join(f"{unit} {area:.0f}" for unit, area in planned[region].most_common(5) if unit != "taps")
-        print(f"    release 1.1's cells: {top}")
+        print(f"    {args.release_name}'s cells: {top}")
         if share > limit:
             failures.append(f"{region}: planned {share:.1f}% of its rows, limit {limit}%")
         if placed and placed_share > limit:
             failures.append(f"{region}: {placed_share:.1f}% of its rows placed, limit {limit}%")
         totals.update(rows=rows, release=release_cells, plan=plan_area, placed=placed_area)
     strays = []
-    for name, design in (("release 1.1's placement", planned), ("layout", measured)):
+    for name, design in ((f"{args.release_name}'s placement", planned), ("layout", measured)):
         stray = sum(design.get("outside every region", {}).values())
         if stray:
             strays.append(f"{stray:.1f} um2 of cells in {name} lie outside every region")
