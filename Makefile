@@ -271,12 +271,14 @@ $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef &: $(FINAL_DB) $(FLOW)/view
 
 #
 # Sign-off: release 1.0, ECO 1, speed grade 1200, the compact outline, the spare-cell base,
-# ECO 2 and the power recovery from a clean build to GDS, then every check of all seven
+# ECO 2, the power recovery and the large-cache derivative from a clean build to GDS, then every
+# check of all eight
 #
 # Each run holds the release bars, so nothing may stand open, and compares its figures with
 # runs/signoff.csv. SIGNOFF_FLAGS adds options of the command's own. The power recovery alone
 # runs without them while signoff/pending lists one of its items, and an own check of its
-# fails the run unless signoff/pending lists it as own:gironde_smu_lp:TARGET.
+# fails the run unless signoff/pending lists it as own:gironde_smu_lp:TARGET. The large-cache
+# derivative is held the same way, and its locked bench, views and read-back run too.
 # The clock reports and the checks read the signed-off layouts as they are (SIGNED_OFF), and
 # the run fails if a final DEF has changed between the start of the sign-off and the end of the
 # checks, since the figures would then belong to another layout.
@@ -289,6 +291,7 @@ signoff:
 	$(MAKE) compact compact-synth
 	$(MAKE) eco2 spares-synth eco2-synth
 	$(MAKE) lp lp-synth
+	$(MAKE) cache128 cache128-synth
 	@mkdir -p build
 	status=0; \
 	signed=$$(sha256sum < $(FINAL_DEF)) || status=1; \
@@ -298,6 +301,7 @@ signoff:
 	spares_signed=$$(sha256sum < $(SPARES_FINAL_DEF)) || status=1; \
 	eco2_signed=$$(sha256sum < $(ECO2_FINAL_DEF)) || status=1; \
 	lp_signed=$$(sha256sum < $(LP_FINAL_DEF)) || status=1; \
+	cache128_signed=$$(sha256sum < $(CACHE128_FINAL_DEF)) || status=1; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) -D build=$(BUILD) --release $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff.log || status=1; \
 	$(MAKE) SIGNED_OFF=1 clock-report || status=1; \
 	$(MAKE) SIGNED_OFF=1 checks || status=1; \
@@ -333,6 +337,17 @@ signoff:
 	    fi; \
 	done; \
 	$(MAKE) lp-check-floorplan || status=1; \
+	cache128_release=--release; grep -q '^$(TOP)_cache128:' signoff/pending 2>/dev/null && cache128_release=; \
+	signoff run signoff/$(TOP)_cache128.toml -j $(THREADS) -D build=$(BUILD) $$cache128_release $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-cache128.log || status=1; \
+	for check in clock-report $(CACHE128_OWN_CHECKS); do \
+	    $(CACHE128_MAKE) $(CACHE128_LAYOUT) $$check && continue; \
+	    if grep -q "^own:$(TOP)_cache128:$$check " signoff/pending 2>/dev/null; then \
+	        echo "OPEN: $$check of $(TOP)_cache128 fails, as signoff/pending lists"; \
+	    else \
+	        status=1; \
+	    fi; \
+	done; \
+	$(MAKE) cache128-check-floorplan cache128-readback cache128-locked-bench || status=1; \
 	checked=$$(sha256sum < $(FINAL_DEF)) || status=1; \
 	eco1_checked=$$(sha256sum < $(ECO1_FINAL_DEF)) || status=1; \
 	g1200_checked=$$(sha256sum < $(G1200_FINAL_DEF)) || status=1; \
@@ -340,6 +355,7 @@ signoff:
 	spares_checked=$$(sha256sum < $(SPARES_FINAL_DEF)) || status=1; \
 	eco2_checked=$$(sha256sum < $(ECO2_FINAL_DEF)) || status=1; \
 	lp_checked=$$(sha256sum < $(LP_FINAL_DEF)) || status=1; \
+	cache128_checked=$$(sha256sum < $(CACHE128_FINAL_DEF)) || status=1; \
 	if [ -z "$$signed" ] || [ "$$checked" != "$$signed" ]; then \
 	    echo "FAIL: $(FINAL_DEF) changed during the sign-off runs and the checks ($${signed%% *} before, $${checked%% *} after)"; \
 	    status=1; \
@@ -366,6 +382,10 @@ signoff:
 	fi; \
 	if [ -z "$$lp_signed" ] || [ "$$lp_checked" != "$$lp_signed" ]; then \
 	    echo "FAIL: $(LP_FINAL_DEF) changed during the sign-off runs and the checks ($${lp_signed%% *} before, $${lp_checked%% *} after)"; \
+	    status=1; \
+	fi; \
+	if [ -z "$$cache128_signed" ] || [ "$$cache128_checked" != "$$cache128_signed" ]; then \
+	    echo "FAIL: $(CACHE128_FINAL_DEF) changed during the sign-off runs and the checks ($${cache128_signed%% *} before, $${cache128_checked%% *} after)"; \
 	    status=1; \
 	fi; \
 	exit $$status
@@ -409,7 +429,7 @@ ci-flow:
 .PHONY: ci
 # Every step runs, and the summary counts them; any failure fails the whole run
 CI_STEPS := model-test convert-test function ci-flow check-floorplan-test eco1-model-test eco1-bench g1200-bench compact-ci-flow \
-    check-pool-test def-masks-test spares-ci-flow eco2-model-test eco2-bench lp-ci-flow
+    check-pool-test def-masks-test spares-ci-flow eco2-model-test eco2-bench lp-ci-flow cache128-ci-flow
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -450,6 +470,7 @@ include mk/lp_walk.mk
 
 # Large-cache derivative, release 1.6
 include mk/cache128.mk
+include mk/cache128_checks.mk
 
 # Standard-cell power by kind of cell
 include mk/power_split.mk

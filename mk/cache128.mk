@@ -56,8 +56,10 @@ cache128-flow: lp-flow
 # every script that is not the release's. The pins keep release 1.1's edges and order, as
 # releases 1.3 and 1.5 do, respread over the new edges.
 CACHE128_THREADS := 8
-CACHE128_SHARED_NAMES = $(sort $(CACHE128_LP_NAMES) $(CACHE128_OWN_NAMES) \
-    $(addprefix lp_,$(filter $(CACHE128_OWN_NAMES),$(CACHE128_LP_NAMES) $(notdir $(wildcard flow/*.tcl)))))
+# Scripts that only report on a stage's database are left out of the stamps
+CACHE128_REPORT_NAMES := cache_paths.tcl trial_timing.tcl trial_route.tcl endpoint_slack.tcl ir_estimate.tcl
+CACHE128_SHARED_NAMES = $(filter-out $(CACHE128_REPORT_NAMES),$(sort $(CACHE128_LP_NAMES) $(CACHE128_OWN_NAMES) \
+    $(addprefix lp_,$(filter $(CACHE128_OWN_NAMES),$(CACHE128_LP_NAMES) $(notdir $(wildcard flow/*.tcl))))))
 CACHE128_VARIABLES = BUILD=$(CACHE128_DIR) FLOW=$(CACHE128_FLOW) RTL="$(CACHE128_RTL)" THREADS=$(CACHE128_THREADS) \
     CHECK_BENCH=$(CACHE128_SRC)/tb/gironde_smu_tb.sv \
     COMPACT_RELEASE_DEF=$(abspath $(COMPACT_RELEASE_DEF)) FLOORPLAN_INPUTS=$(abspath $(COMPACT_RELEASE_DEF)) \

@@ -34,6 +34,7 @@ def read_settings(path):
             match = re.match(r"^set\s+(\w+)\s+(.*?)\s*$", line)
             if match:
                 value = match.group(2)
+                settings[match.group(1) + "_text"] = value
                 if value.startswith("{") and value.endswith("}"):
                     value = value[1:-1].split()
                 settings[match.group(1)] = value
@@ -174,13 +175,27 @@ def utilization(design, sizes, outline):
     return area / outline["core_area"]
 
 
+def planned_cache_pairs(settings):
+    """Bank number to the lower left corner of its pair, from a cache_pairs setting."""
+    text = settings.get("cache_pairs_text")
+    if not text:
+        return {}
+    values = re.findall(r"[\d.]+", text)
+    if len(values) % 3:
+        raise SystemExit(f"can't read cache_pairs: {text}")
+    return {int(values[index]): (float(values[index + 1]), float(values[index + 2]))
+            for index in range(0, len(values), 3)}
+
+
 def macro_checks(failures, design, sizes, classes, settings, outline):
     halo = float(settings["macro_halo"])
     pin_halo = float(settings.get("macro_halo_pin", halo))
     margin = outline["margin"]
     macros = {name: component for name, component in design["components"].items()
               if classes.get(component["master"], "").startswith("BLOCK")}
-    failures.check(len(macros) == 8, f"{len(macros)} macros, the plan has eight")
+    planned_pairs = planned_cache_pairs(settings)
+    expected = 4 + 2 * len(planned_pairs) if planned_pairs else 8
+    failures.check(len(macros) == expected, f"{len(macros)} macros, the plan has {expected}")
     boxes = {}
     for name, macro in macros.items():
         width, height = sizes[macro["master"]]
@@ -244,7 +259,33 @@ def macro_checks(failures, design, sizes, classes, settings, outline):
     if fill:
         print(f"fill cells inside macro halos: {fill}")
 
-    # Regions from the data flow
+    # Regions from the data flow; a layout that plans its cache pairs in the settings keeps
+    # each bank's halves at their planned places and its tile banks west of the notch
+    if planned_pairs:
+        tile_places = [tuple(float(value) for value in re.findall(r"[\d.]+", pair))
+                       for pair in re.findall(r"\{([\d.\s]+)\}", settings.get("tile_pairs_text", ""))]
+        for name, (x0, y0, x1, y1) in boxes.items():
+            if macros[name]["master"] == "fakeregfile_128x64":
+                failures.check(x1 <= outline["notch_x"], f"tile bank {name} is not west of the notch")
+                bank = re.search(r"(\d)\D*u_macro$", name)
+                if bank and len(tile_places) == 2:
+                    px, py = tile_places[int(bank.group(1)) // 2]
+                    failures.check(abs(y0 - py) < 1e-3 and (int(bank.group(1)) % 2 or abs(x0 - px) < 1e-3),
+                                   f"tile bank {name} at ({x0:.3f}, {y0:.3f}) is not at its pair's planned place")
+                continue
+            half = re.search(r"u_cache_ram_(\d)\D*u_macro_(\d)$", name)
+            if not half or int(half.group(1)) not in planned_pairs:
+                failures.check(False, f"cache macro {name} has no planned pair")
+                continue
+            px, py = planned_pairs[int(half.group(1))]
+            if half.group(2) == "0":
+                failures.check(abs(x0 - px) < 1e-3 and abs(y0 - py) < 1e-3 and macros[name]["orientation"] not in PIN_EDGE_WEST,
+                               f"cache macro {name} at ({x0:.3f}, {y0:.3f}) {macros[name]['orientation']}, "
+                               f"planned at ({px:.3f}, {py:.3f}) mirrored")
+            else:
+                failures.check(abs(y0 - py) < 1e-3 and x0 > px and macros[name]["orientation"] in PIN_EDGE_WEST,
+                               f"cache macro {name} at ({x0:.3f}, {y0:.3f}) is not east of its half 0 facing it")
+        return macros
     for name, (x0, y0, x1, y1) in boxes.items():
         bank = re.search(r"(\d)\D*u_macro$", name)
         bank = int(bank.group(1)) if bank else -1

@@ -32,7 +32,7 @@ proc path_slack {label args} {
     report_checks -path_delay max {*}$args -fields {fanout capacitance slew} -digits 1
 }
 
-set group_registers [get_cells u_sampler.u_issue.group_*]
+set group_registers [get_cells -hierarchical u_sampler.u_issue.group_*]
 if {![llength $group_registers]} { error "no group registers in S2" }
 path_slack tag_compare -from $group_registers -through [get_pins -of_objects $tag_cells -filter "direction == output"]
 path_slack macro_read_data -from $cache_macros

@@ -11,5 +11,5 @@ set utilization_band 0.02
 # Each cache pair is one bank's halves, half 0 mirrored on the west. Three pairs stand along the
 # south edge from under the notch westwards, one in the arm west of the lookup inputs, and the
 # tile pairs stand in the west column, one in the south part and one across the waist.
-set cache_pairs {2 {162.000 4.32} 1 {112.200 4.32} 0 {62.440 4.32} 3 {47.700 71.28}}
+set cache_pairs {2 {162.000 4.32} 1 {112.212 4.32} 0 {62.424 4.32} 3 {47.682 71.28}}
 set tile_pairs {{4.320 19.44} {4.320 58.32}}
