@@ -1105,3 +1105,151 @@ of its own (``lp/flow``), in ``build/lp``. The floorplan and the placement seed 
 The targets, and what the layout reached, are in the README's table for ``gironde_smu_lp``.
 Full load reached 13.33 mW, 3.6% under release 1.3's, against the job's 8%, and that figure
 stands open in ``signoff/pending``.
+
+
+Large-cache derivative
+======================
+
+The derivative is release 1.5's function with a compare cache of 128 blocks, laid out in an L
+of its own and signed off as ``gironde_smu_cache128`` (release 1.6). Its sources are release
+1.0's RTL with ECO 1's patch, the power patch and the cache patch (``cache128/rtl.patch``) on top,
+at LANES = 3 with the release's clocks, constraints and port budgets.
+
+Cache
+-----
+
+Each of the four parity banks is two ``fakeram_256x64`` halves behind ``smu_cache_ram``. Block
+column bit ``bx[3]`` chooses the half and the word inside it is the release's
+``{by[2:0], bx[2:0], y[2:1]}``, so the fill, the bank words and the pairing rule stay as they
+were. A read enables only its block's half, and the wrapper registers the half with the read,
+so the 2:1 select sits in front of the crossbar in S3 (review finding L1). The 128 tags stay in
+flops and are read and compared in S2 from the compare register against the live flops (L3),
+now as 8 rows of 16 entries. The fill is untouched: an invalidate in mid-fill still leaves the
+request to be sent and every beat to be taken, and only a core reset drops a fill (L2).
+
+Synthesis gives 22,646 cells against release 1.5's 20,165 and the plan's 22,000. The tags went
+from 1,319 to 2,469 cells, and the sampler's own logic, which now holds the half selects, from
+about 2,070 to 3,450. The locked ceiling is 44,000.
+
+Outline
+-------
+
+The outline is derived as release 1.0's was, at 52% from the derivative's netlist at the RTL
+freeze, with every flop counted as its scan twin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - Release 1.5
+     - Derivative
+   * - Standard cells after synthesis, flops as scan twins (um2)
+     - 3,557.8
+     - 4,036.9
+   * - Tap cells at the floorplan (um2)
+     - 37.7
+     - 57.3 (1,965)
+   * - Macros (um2)
+     - 3,932.5
+     - 6,741.5 (4 x 280.9 + 8 x 702.2)
+   * - Placed area at the floorplan (um2)
+     - 7,528.0
+     - 10,835.7
+   * - L-shaped core at the target (um2)
+     - 11,530.6 at 65%
+     - 20,838 at 52%
+
+With W = 1.6 H, a notch of 0.40 W by 0.45 H and a 2.16 um margin, the core
+(1.6 H - 4.32)(H - 4.32) - 0.288 H\ :sup:`2` reaches 20,838 um2 at H = 130.33 um, or 482.7 rows.
+Snapped as before (height to rows, width to four sites, the notch's inner corner to the nearest
+site and row):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 482 rows
+     - 483 rows (taken)
+   * - Box, W x H (um)
+     - 208.224 x 130.140
+     - 208.656 x 130.410
+   * - Notch corner (um)
+     - (124.848, 71.550)
+     - (125.280, 71.820)
+   * - Box area (um2)
+     - 27,098
+     - 27,211
+   * - L-shaped core (um2)
+     - 20,770.2
+     - 20,879.7
+   * - Utilization at the floorplan
+     - 52.17%
+     - 51.90%
+
+483 rows come nearer 52%. The box is 27,211 um2, under the chip's 27,900, and the notch takes
+39.96% of the width and 44.93% of the height. The south part's core is 67.5 um tall and the
+arm's 58.6 um, so every 42.0 um cache macro stands upright in either. The floorplan check holds
+the utilization to 50% to 54% at the floorplan.
+
+Floorplan
+---------
+
+Each cache pair is one bank's two halves facing each other across a 10 um channel (6 um between
+the 2 um pin-side halos), half 0 mirrored on the west, so the half select and the bank's write
+data sit in the channel. A pair takes 45.4 um of width with its outer halos. Two pairs under the
+notch (83.4 um of core) would not fit, and two in the arm would leave 30 um for the lookup
+inputs, tags and issue, which the region arithmetic below puts at about 1,700 um2. Three pairs
+therefore stand along the south edge from the east core edge westwards (banks 2, 1 and 0, at
+x = 162.000, 112.212 and 62.424 um, y = 4.32 um) and one in the arm west of the lookup inputs
+(bank 3 at (47.682, 71.28) um). The lanes, crossbars and result registers fill the band between
+the south pairs and the arm, which ends at the notch's south-facing edge where the results
+leave. The tile pairs stand in the west column at x = 4.32 um, one at y = 19.44 um over the
+resolve band and one at 58.32 um across the waist, with the depth test east of them and the
+register file above the upper pair at the arm's west end.
+
+Each region's rows outside the halos are set against the cells that release 1.5's placement put
+in it, unit by unit, grown by release 1.5's growth from synthesis to the final layout
+(3,958.2 / 3,557.8 um2 = 1.113) and by each unit's growth from release 1.5's synthesis to the
+derivative's (the tags 1.87). Regions are rectangles in ``cache128/regions.json`` and the table
+comes from ``scripts/region_table.py`` (trial cache128-trial-a).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Region
+     - Rows (um2)
+     - Planned (um2, %)
+     - Placed (%)
+     - Limit (%)
+   * - Tile banks and depth test
+     - 3,786
+     - 639, 16.9
+     - 29.4
+     - 70
+   * - Resolve band
+     - 948
+     - 656, 69.2
+     - 41.7
+     - 70
+   * - Corner (lanes, between the pairs)
+     - 4,013
+     - 1,359, 33.9
+     - 39.4
+     - 70
+   * - Fill band (under and between the south pairs)
+     - 356
+     - 116, 32.5
+     - 24.9
+     - 70
+   * - North-west (lookup inputs, tags, issue)
+     - 2,686
+     - 1,714, 63.8
+     - 38.3
+     - 70
+
+The first trial stood the lower tile pair at y = 15.12 um, as release 1.5 does, and the resolve
+band then planned at 94.2%, so the pairs moved up by 4.32 um. The trial's paths, clock and
+congestion are in the run record of the trial.

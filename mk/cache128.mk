@@ -145,3 +145,23 @@ cache128-trial-analysis: $(GLOBAL_ROUTE_DB)
 	    | tee $(TRIAL_DIR)/congestion.txt
 	QT_QPA_PLATFORM=offscreen DEF=$(PLACE_DEF) IMAGE=$(TRIAL_DIR)/place.png TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
 	    openroad -no_init -exit flow/picture.tcl > $(TRIAL_DIR)/picture.log 2>&1
+
+# Release 1.5's cache under the derivative's bench: the power patch and the derivative's bench
+# and cases, without its cache patch, in a copy of its own
+CACHE128_RELEASE15_DIR := $(CACHE128_DIR)/release15
+CACHE128_RELEASE15_PATCHES := $(LP_PATCHES) $(wildcard cache128/bench.patch cache128/cases.patch)
+
+# The sampler cases run fails here by design, on its checks that the sweep's second pass and
+# blocks 8 apart fill nothing, and the target reports that failure as it stands
+.PHONY: cache128-bench-release15
+cache128-bench-release15: $(ECO1_SRC)/applied.txt
+	$(MAKE) g1200-source G1200_DIR=$(CACHE128_RELEASE15_DIR) G1200_FLOW=$(CACHE128_RELEASE15_DIR)/unused \
+	    G1200_OWN_PATCHES="$(CACHE128_RELEASE15_PATCHES)"
+	signoff run signoff/$(TOP)_cache128.toml -D design=cache128/design-release15.json --only design,bench \
+	    --out $(BUILD)/signoff-cache128-release15 -j 4
+
+# Bench, coverage and mutants on the patched sources
+.PHONY: cache128-function
+cache128-function: cache128-source
+	signoff run signoff/$(TOP)_cache128.toml --only lock,design,bench,coverage,mutants \
+	    --out $(BUILD)/signoff-cache128-function -j 4

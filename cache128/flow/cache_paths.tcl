@@ -1,4 +1,4 @@
-# Setup slack at SS of the derivative's new paths: the tag compare in S2, the read data out of
+# Setup slack at SS of the derivative's new paths: the tag compare in S2 from the compare register, the read data out of
 # the cache macros through the half select, and the addresses and enables into them
 set flow [file dirname [info script]]
 source [file join $flow settings.tcl]
@@ -20,8 +20,6 @@ if {$::env(TIMING_STAGE) eq "placed"} {
 
 set cache_macros [get_cells -hierarchical -filter "ref_name == fakeram_256x64"]
 if {[llength $cache_macros] != 8} { error "expected eight cache macros, found [llength $cache_macros]" }
-set tag_cells [get_cells -hierarchical u_sampler.u_tags.*]
-if {![llength $tag_cells]} { error "no cells of the tag compare" }
 
 proc path_slack {label args} {
     set paths [find_timing_paths -path_delay max {*}$args]
@@ -32,8 +30,9 @@ proc path_slack {label args} {
     report_checks -path_delay max {*}$args -fields {fanout capacitance slew} -digits 1
 }
 
-set group_registers [get_cells -hierarchical u_sampler.u_issue.group_*]
-if {![llength $group_registers]} { error "no group registers in S2" }
-path_slack tag_compare -from $group_registers -through [get_pins -of_objects $tag_cells -filter "direction == output"]
+set compare_register [get_cells -hierarchical u_sampler.u_issue.compare_blocks*]
+if {![llength $compare_register]} { error "no compare register in S2" }
+# The compare register's worst path runs through the tag read and compare into the miss register
+path_slack tag_compare -from $compare_register
 path_slack macro_read_data -from $cache_macros
 path_slack macro_inputs -to $cache_macros

@@ -13,3 +13,8 @@ set utilization_band 0.02
 # tile pairs stand in the west column, one in the south part and one across the waist.
 set cache_pairs {2 {162.000 4.32} 1 {112.212 4.32} 0 {62.424 4.32} 3 {47.682 71.28}}
 set tile_pairs {{4.320 19.44} {4.320 58.32}}
+
+# Clock tree
+# The outline's stage sets the root tree's oversized leaves back to BUFx6f, which on this die
+# left the tree's ends up to 45 ps after the mean at SS. The power recovery's clusters stay.
+set clock_leaf_oversized {}
