@@ -9,10 +9,46 @@ Gironde-SMU interface, and its floorplan and budgets are derived in Gironde-SMU 
 gives what the chip needs to place, power, clock, test and time the block.
 
 The figures come from the release run ``release-1``, a ``make signoff`` on a clean checkout of
-release 1.0, unless another run or release is named. The sections on releases 1.5 to 1.1 say
+release 1.0, unless another run or release is named. The sections on releases 1.6 to 1.1 say
 what each changes. The views were read back in ``handoff-readback-2``
 on the same layout.
 
+
+Release 1.6 (large-cache derivative)
+====================================
+
+Release 1.6 (``gironde_smu_cache128``) is release 1.5's function with a compare cache of 128
+blocks in eight ``fakeram_256x64`` macros, twelve macros in all, in an L of its own. Nothing at
+the ports or in the registers changes: the 903 signal pins, their edges, layers, shapes and
+order along each edge are release 1.5's, the behaviour at every port is release 1.5's, resets
+included, and software sees the same registers and ``id``. A lookup's result never depends on
+the cache, and the worst hit still takes at most 10 cycles. Only the refills change: a sweep
+over 16 x 8 blocks now fills nothing on its second pass. The figures come from the record run
+``cache128-record-2`` and the own checks and views of the same layout.
+
+* Outline: a 208.656 x 130.410 um box (27,211 um2, under the chip's 27,900) with the notch's
+  inner corner at (125.280, 71.820) um, the same L as before, scaled. Pins sit on the same
+  edges, respread over the new lengths in their order: the west edge 232 pins on M4 over
+  114.2 um, the notch's west-facing edge 246 on M4 over 53.6 um (one every 0.22 um), the
+  notch's south-facing edge 78 on M5 over 77.6 um, the south edge 347 on M5 over 195.6 um with
+  ``core_clk`` below the L's centroid. The LEF (905 pins with the supplies) gives every
+  position. The supply pins are on M9 at a 10.8 um pitch as before.
+* Power per instance, at TT from the locked workload: 95.14 mW at full load, of which
+  14.51 mW is standard cells, 36 mW the 3 mW a macro that the specification sets for the IR
+  analysis, and the rest (about 44.6 mW) the SRAM views. The standard cells draw 1.23 mW in
+  the idle run (8.5% of full load) and 5.25 mW in the depth-only run (36.2%).
+* The block's own static drop is 1.13% on VDD and 1.05% on VSS at 95.14 mW, 12 macros at
+  3 mW each included.
+* The mean ``core_clk`` insertion delay is 227.0, 167.0 and 133.1 ps at SS, TT and FF, 25.2,
+  20.6 and 17.7 ps more than release 1.5's, from the larger die. Every register lies within
+  29.8, 17.9 and 11.2 ps of that mean, so a parent balances the block's clock to the new means.
+* Setup at SS is +84.5 ps and hold at FF +11.1 ps inside the block. Output paths read up to
+  18.7 ps worse through the views than in the block at SS, and 13.6 ps at FF.
+* 98.61% of the flops are behind clock gates. The scan chains keep nine chains, now of 5,835
+  flops (714 or 715 a core chain, 117 on ``cfg_clk``).
+
+The views come from ``make cache128-views`` in ``build/cache128/views/`` under the release's file
+names, and ``make cache128-readback`` reads them back through the parent netlist.
 
 Release 1.5 (power recovery on the compact outline)
 ===================================================

@@ -1127,9 +1127,9 @@ flops and are read and compared in S2 from the compare register against the live
 now as 8 rows of 16 entries. The fill is untouched: an invalidate in mid-fill still leaves the
 request to be sent and every beat to be taken, and only a core reset drops a fill (L2).
 
-Synthesis gives 22,646 cells against release 1.5's 20,165 and the plan's 22,000. The tags went
-from 1,319 to 2,469 cells, and the sampler's own logic, which now holds the half selects, from
-about 2,070 to 3,450. The locked ceiling is 44,000.
+Synthesis gives 22,634 standard cells and the 12 macros, against release 1.5's 20,157 and the
+plan's 22,000. The tags went from 1,319 to 2,469 cells, and the sampler's own logic, which now
+holds the half selects, from about 2,070 to 3,450. The locked ceiling is 44,000.
 
 Outline
 -------
