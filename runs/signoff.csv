@@ -39,6 +39,27 @@ gironde_smu_1200,setup_slack_ns,0.029239
 gironde_smu_1200,synth_cells,20635
 gironde_smu_1200,timed_endpoints,29685
 gironde_smu_1200,wire_length_um,203312
+gironde_smu_cache128,bench_fragments_per_cycle,4
+gironde_smu_cache128,bench_hit_latency_max_cycles,10
+gironde_smu_cache128,bench_lanes,3
+gironde_smu_cache128,bench_lookups_per_cycle,3
+gironde_smu_cache128,bench_power_end_ns,1295
+gironde_smu_cache128,bench_power_start_ns,271
+gironde_smu_cache128,bench_sweep_refills,0
+gironde_smu_cache128,cell_area_um2,4568.93
+gironde_smu_cache128,core_area_um2,25764.7
+gironde_smu_cache128,die_area_um2,27210.8
+gironde_smu_cache128,excepted_endpoints,924
+gironde_smu_cache128,exceptions,5
+gironde_smu_cache128,hold_slack_ns,0.011122
+gironde_smu_cache128,lookups_per_lane_cycle,1
+gironde_smu_cache128,max_delays_ns,1
+gironde_smu_cache128,period_ns,1
+gironde_smu_cache128,power_mw,95.1391
+gironde_smu_cache128,setup_slack_ns,0.084461
+gironde_smu_cache128,synth_cells,22634
+gironde_smu_cache128,timed_endpoints,34203
+gironde_smu_cache128,wire_length_um,232384
 gironde_smu_compact,bench_fragments_per_cycle,4
 gironde_smu_compact,bench_hit_latency_max_cycles,10
 gironde_smu_compact,bench_lanes,3
