@@ -165,3 +165,10 @@ cache128-bench-release15: $(ECO1_SRC)/applied.txt
 cache128-function: cache128-source
 	signoff run signoff/$(TOP)_cache128.toml --only lock,design,bench,coverage,mutants \
 	    --out $(BUILD)/signoff-cache128-function -j 4
+
+# The proofs of tests/cases/mutant_proofs.json on the derivative's RTL: its draw leaves alive the
+# same lane busy flag, depth clock-gate enable and tile read enable as the earlier releases'
+.PHONY: cache128-mutant-proofs
+cache128-mutant-proofs: cache128-source
+	$(PYTHON) scripts/prove_mutants.py --rtl $(CACHE128_SRC)/rtl --cases tests/cases/mutant_proofs.json \
+	    --out $(CACHE128_DIR)/mutant-proofs --jobs $(PROOF_JOBS)
