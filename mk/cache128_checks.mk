@@ -46,12 +46,18 @@ runs/layout-cache128.png: $(CACHE128_FINAL_DEF) flow/picture.tcl
 # The flow through placement for CI, with the placed netlist's equivalence, the sign-off's
 # early checks and the floorplan check at placement. CI builds no release 1.5 layout, so the
 # placed pins are held to release 1.1's final DEF, whose edges and order release 1.5 keeps.
-.PHONY: cache128-ci-flow cache128-check-floorplan-placed
+# The equivalence run has a target of its own: make expands a recipe's lines before it runs the
+# first, and the layout's script list, read from the scripts' folder, is empty until the flow
+# is copied, which would give the stages other stamps and place the design three times.
+.PHONY: cache128-ci-flow cache128-check-floorplan-placed cache128-placed-equivalence
 cache128-ci-flow:
 	$(MAKE) cache128-place
-	$(CACHE128_MAKE) $(EQUIVALENCE_TARGET)
+	$(MAKE) cache128-placed-equivalence
 	$(MAKE) cache128-early
 	$(MAKE) cache128-check-floorplan-placed
+
+cache128-placed-equivalence: cache128-place
+	$(CACHE128_MAKE) $(EQUIVALENCE_TARGET)
 
 cache128-check-floorplan-placed:
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(CACHE128_FLOORPLAN_DEF) --placed $(CACHE128_DIR)/place/place.def \
