@@ -514,3 +514,63 @@ requirements, the plan, the locked limits and the released design's records. The
        release 1.3's, and each lever credited from the cells it touches.
      - The lever table and the cluster trials in ``runs/lp.rst``; the clock report against
        release 1.3 (-1.7, -2.1 and -2.2 ps at SS, TT and FF)
+
+Large-cache derivative
+======================
+
+The plan's section on the large-cache derivative was reviewed once, after release 1.5, against
+the requirements, the plan, the locked limits, the released design's documents, RTL, bench and
+records, and the kit's macro abstracts. Its figures were arithmetic on those sources. The plan
+carries the fixes. The run records (``runs/cache128-trial.rst``, ``runs/cache128.rst``) give the
+figures behind the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - Four 256x128 banks fit only across the L's waist, leave the tile pairs one column at
+       about 70% and 3.8 um for a resolve band of about 11 um, and have no write mask.
+     - high
+     - Each parity bank is two 256x64 macros, bit bx[3] choosing the half: twelve macros, the
+       release's word and fill, and each cache pair's place set by the region table before the
+       outline froze.
+     - The region table in the plan (resolve band 69.2% planned); the trial at placement and
+       global route (``runs/cache128-trial.rst``: no overflowing track in trial a, macro read
+       data +377.1 ps at global route, congestion map and picture); ``make
+       cache128-check-floorplan`` (twelve macros at the planned pairs) on the signed-off layout
+   * - L2
+     - Dropping a fill on an invalidate withdraws an offered request or asks again while beats
+       are owed, both against the fill link's rules.
+     - high
+     - An invalidate marks the fill stale as in the release: the request is sent, every beat is
+       taken and the block stays invalid. Only a core reset drops a fill.
+     - The locked bench's invalidate cases; the derivative's four invalidate and map-base
+       cases in mid-fill, its core reset in mid-fill and its core reset with blocks of both
+       halves valid, each with a lookup in the first cycle after (``cache128-function-2``:
+       bench 16 of 16). The invalidate cases fail on a design that lets a stale fill turn
+       valid, the last case on valid bits that survive a core reset; the core reset case in
+       mid-fill was seen failing only on a bad expectation (``runs/cache128.rst``)
+   * - L3
+     - A tag copy read before S2 goes stale when another lane's miss refills the index, and a
+       stage of its own would make the worst hit 11 cycles.
+     - medium
+     - The tags are read and compared in S2 from the compare register against the live flops,
+       as released, with no stage added.
+     - The derivative's case of three blocks on one index, 16 apart in x or 8 in y (fails on a
+       tag without bx[4]); the trial's path report for the S2 tag path (+106.0 ps at
+       placement, +57.0 ps at global route); the hit-latency goal (10 cycles in
+       ``cache128-function-2``)
+   * - L4
+     - A sweep run of its own would make thirteen bench runs, over the twelve the sign-off
+       allows.
+     - low
+     - The new cases go into the sampler cases and core reset runs, and the sweep prints
+       ``sweep_refills`` in the sampler cases run.
+     - The sign-off's bench check (12 runs) and its goal ``bench_sweep_refills`` (0 in
+       ``cache128-function-2``; 128 on release 1.5's sources in ``cache128-bench-release15-2``)

@@ -85,6 +85,85 @@ The 2,000 hold buffers into scan-in pins are 413 more than release 1.5's. The ch
 stitched by placement as in the release, over 708 more flops on a die 77% larger, and the tree's
 spread at SS is 41.3 ps against 35.7. They draw 0.32 mW at full load and 3 uW in idle.
 
+Bench cases of the derivative
+-----------------------------
+
+``cache128/bench.patch`` adds the derivative's cases to two of the locked bench's runs, since the
+sign-off allows no more runs (the design review's L4): the sampler cases run sweeps 16 x 8
+blocks twice and prints ``FIGURE sweep_refills``, looks up blocks 8 apart, three blocks on one
+index, footprints across the halves and paired hits in the upper half, and makes an invalidate
+or a new map base land in mid-fill, with the request offered and with five beats owed; the core
+reset run resets in mid-fill on an upper-half block, and with a block of each half valid and
+``smap_base`` at its reset value, each with lookups in the first cycle after.
+Run ``cache128-function-2`` (``make cache128-function`` on commit 1cb9cc0, the released bench
+patch) gave bench 16 of 16, coverage 100% of 624 lines and 100% of 346 branches, mutants 27 of
+30 (one proved equivalent, one set aside by the command's rule) and 19 of 20 (two proved
+equivalent), the same as ``cache128-function`` before the case of blocks valid at a core reset.
+``make cache128-bench-release15`` runs the same bench on release 1.5's sources
+(``cache128-bench-release15-2``, on 1cb9cc0): the sweep's second pass fills 128 blocks there
+(``FIGURE sweep_refills 128``), as the plan predicts, and the sampler cases run fails on the
+sweep and on blocks 8 apart; the other eleven runs pass.
+
+Each new case was run once on an input known to be bad. The bad inputs were made in a scratch
+folder from the derivative's sources, one fault each, run with ``signoff run --only
+design,bench`` on the one run that holds the case, and are not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Case
+     - Bad input
+     - Failure seen
+   * - Sweep, second pass
+     - Release 1.5's RTL (64 blocks)
+     - ``sweep: 128 fill requests in the second pass, expected none``
+   * - Blocks 8 apart
+     - Release 1.5's RTL
+     - ``blocks 8 apart: 90 fill requests for blocks already filled, expected none``
+   * - Three blocks on one index
+     - Tag bit bx[4] left out of the fill's tag and the compare
+     - Lane 1 on block (16, 0) reads block (0, 0)'s words: ``lane 1: result vis 00000 tag 16,
+       expected vis 10000 tag 16``; 9 fill requests for the first group
+   * - Footprints across the halves
+     - Every bank reads the half of the even column's block
+     - The locked ``sampler_basic`` case fails first (1,083 ns). With the bench's error limit
+       raised in the scratch copy, 33 of the run's 44 errors fall inside this case, the first
+       ``lane 2: result vis 07700 tag 61, expected vis 00000 tag 61``
+   * - Paired hits in the upper half
+     - No lane pairs on a block with bx[3] = 1
+     - ``paired lookups in block (9, 6): 128 taken in 128 cycles, expected 3 per cycle`` and
+       ``paired hits in block (9, 6) took 10 to 10 cycles, expected 6 or 7``
+   * - Invalidate in mid-fill (four cases)
+     - The eighth beat marks the block valid although the fill is stale
+     - ``cache_control invalidate with the request offered, block (41, 9): 1 fill requests,
+       expected the stale one and a new one``, the same for the next two cases, and wrong
+       visibilities from the stale rows; the run stopped at the error limit before the fourth
+   * - Blocks valid at a core reset
+     - The tags' valid bits cleared by an invalidate only, not by a core reset
+     - ``lane 0: result vis 05500 tag 14, expected vis 00000 tag 14`` and two more lanes, then
+       ``core reset with blocks (33, 5) and (42, 5) valid: 0 fill requests after it, expected
+       both filled anew``
+   * - Core reset in mid-fill
+     - See below
+     - ``core reset in mid-fill of block (25, 3): 2 fill requests after it, expected blocks
+       (25, 3) and (17, 3) filled anew``, on a scratch bench that asks for three
+
+The case of blocks valid at a core reset was added after that fault passed every run of the
+bench: the interface clears every valid bit at a core reset, and software need not write
+``smap_base`` after one when its reset value is the map's base. No fault of the design was found
+that the core reset case in mid-fill alone catches. A fill's waiting flag
+kept through a core reset stops the run at the watchdog in the locked bench's mid-fill resets
+(5,351 ns), and a request kept offered through it fails the locked check of the outputs during a
+reset. The case's own count was therefore seen failing only on a bad expectation, a scratch copy
+of the bench that asks for three fill requests where the good design makes two.
+
+The draw's survivors are mutants 4 (lane 1's busy flag set), 16 (the depth unit's clock-gate
+enable tied to 1), 95 (tile bank 0's read enable tied to 1) and 26 (one isolation AND's valid
+tied to 1). The first three are the changes of mutants 3, 14 and 96 in the earlier releases'
+draws, which only change when a clock runs or a bank reads (``runs/mutant-tests.rst``); the last
+is release 1.5's (``runs/lp.rst``).
+
 What was not run or is weak
 ---------------------------
 
@@ -95,3 +174,5 @@ What was not run or is weak
 * Flat timing at a parent was not run; the read-back through the parent netlist stands in for
   the views (READBACK PASS).
 * The SRAM figures are typical-only estimates, as in every release.
+* The core reset case in mid-fill was seen failing only on a bad expectation (above).
+* Mutant 26 has no proof; the isolation ANDs sit at the top, outside the proofs' units.

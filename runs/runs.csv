@@ -106,3 +106,21 @@ lp-ci-flow-1,2026-12-21,ci,,,,,,,,"make lp-ci-flow: placed netlist EQUIVALENT, e
 ci-11,2026-12-21,ci,,,,,,,,"make ci THREADS=4 with an empty home on a clean clone of e21edee, beside the release run: 14 passed, 1 failed (lp-ci-flow: its placed floorplan check read release 1.3's final DEF, which CI does not build; fixed to release 1.1's), 1438 s"
 ci-12,2026-12-21,ci,,,,,,,,"make ci THREADS=4 with an empty home on a clean clone of cc75fa6, beside the release run: 15 passed, 0 failed (with lp-ci-flow), 1336 s"
 release-1.5,2026-12-21,signoff,74.2,0,10.5,,0,3958.2,20157,"make signoff THREADS=8 on a clean clone of e21edee beside the lock: SIGNOFF PASS gironde_smu (29), gironde_smu_eco1, gironde_smu_1200, gironde_smu_compact, gironde_smu_spares, gironde_smu_eco2 (30 each); SIGNOFF OPEN gironde_smu_lp (29 passed, power_mw 70.766 over 70.1, listed); every own check passed but the power recovery's full-load figure (13.332 > 12.72 mW, listed); final DEFs 803576769aa9, 4bb8abb8b0b0, 5587aae92b08, 75510a987a4d, ddec2093d06b, 909473e20504 as before, 2ca0f830c162 as lp-record-2; 134.8 min (runs/release-1.5.rst)"
+cache128-trial-1,2026-12-21,global-route,73.6,0,,1,,,22634,"make cache128-trial, lower tile pair at release 1.5's height: +78.2 ps placed, 1 overflowing track, resolve band planned at 94.2%, 1,676 hold buffers (runs/cache128-trial.rst)"
+cache128-trial-a,2026-12-21,global-route,57.0,0,,0,,,22634,"tile pairs raised 4.32 um: +57.6 ps placed, compare register's path +57.0 ps, macro read data +377.1 ps, no overflow, resolve band 69.2%, 963 hold buffers; taken"
+cache128-trial-b,2026-12-21,global-route,66.1,0,,1,,,22634,"trial a at placement density 0.56: tree 40 ps later and 410 more hold buffers; not taken"
+cache128-tree-v1-v10,2026-12-21,cts,,,,,,,,"tree stage trials on trial a's placement (four threads): retapping late gates broke the tree (v5, v6 means 379 and 390 ps); the power recovery's 40 um clusters without the root leaves' resize (v8) gave 234.4/222.9/267.4 ps at SS, taken (runs/cache128-trial.rst)"
+cache128-layout-1,2026-12-21,final,,,,,0,,22634,"make cache128 with late gates retapped once: final DEF 0c8b17b8da05; its routed tree left a port register 45.7 ps from the mean at SS; not taken"
+cache128-record-1,2026-12-21,signoff,,,,,0,,22634,"make cache128-record on cache128-layout-1: SIGNOFF PASS; layout dropped for its clock report"
+cache128-layout-2,2026-12-21,final,84.5,0,11.1,,0,4568.9,22634,"make cache128 with the 40 um clusters and no leaf resize: final DEF be0ca1335a62, 28,308 standard cells placed"
+cache128-record-2,2026-12-21,signoff,84.5,0,11.1,,0,4568.9,22634,"make cache128-record on cache128-layout-2: SIGNOFF PASS gironde_smu_cache128, 29 checks; port skew 29.07 of 50 ps, IR 1.13/1.05%, power_mw 95.139, frozen 0 changes; rows of runs/signoff.csv written (bench from a draft of cache128/bench.patch)"
+cache128-checks-2,2026-12-21,checks,,,,,,,,"own checks on cache128-layout-2: clock report 227.0/167.0/133.1 ps, port registers 29.8/17.9/11.2 ps (limit 30), SLVT 0%, gating 98.61%, power 14.508 mW, idle 8.5%, depth-only 36.2%, isolation, scan 5,835 flops in 9 chains, reset X, floorplan check; all passed"
+cache128-readback-2,2026-12-21,handoff,,,,,,,,"make cache128-readback on cache128-layout-2: READBACK PASS, outputs up to 18.7 ps (SS) / 13.6 ps (FF) pessimistic, LEF 905 pins"
+cache128-function,2026-12-21,function,,,,,,,,"make cache128-function on c78a7b1 (bench patch without the valid-at-reset case): bench 16 of 16, coverage 100/100, mutants 27 of 30 (1 equivalent, 1 set aside) and 19 of 20; survivors 4, 16, 26, 95"
+cache128-bench-release15,2026-12-21,function,,,,,,,,"make cache128-bench-release15 on c78a7b1: release 1.5's sources with the derivative's bench; FIGURE sweep_refills 128; sampler_cases fails by design on the sweep and blocks 8 apart, the other 11 runs pass"
+cache128-bad-inputs,2026-12-21,function,,,,,,,,"the derivative's bench cases on scratch copies with one fault each: tag without bx[4], the even column's half for every bank, stale fill turned valid, no pairing in the upper half, valid bits kept through a core reset (after the case was added), request and waiting flag kept through a reset; each case failed as listed in runs/cache128.rst"
+cache128-mutant-proofs-1,2026-12-21,function,,,,,,,,"scripts/prove_mutants.py on the derivative's RTL, four jobs, 900 s for the last step: 10 of 11 cases as expected; mutant-14, mutant-28, mutant-96 equivalent, controls different; mutant-3 (lane 1's busy flag) undecided after 1,160 s"
+ci-13,2026-12-21,ci,,,,,,,,"make ci THREADS=4 with an empty home on a clean clone of 03ed86d, beside the release run and the proofs: 16 passed, 0 failed (with cache128-ci-flow), 2257 s; the derivative's floorplan and placement ran three times (fixed)"
+release-1.6-stopped,2026-12-21,signoff,,,,,,,,"make signoff THREADS=8 on a clean clone of 03ed86d, stopped after 43 minutes in speed grade 1200's layout, when a cache whose valid bits survive a core reset was seen to pass the bench; restarted as release-1.6 after the case was added"
+cache128-function-2,2026-12-21,function,,,,,,,,"make cache128-function on 1cb9cc0 (the released bench patch): bench 16 of 16, coverage 100/100, mutants 27 of 30 (1 equivalent, 1 set aside) and 19 of 20; survivors 4, 16, 26, 95"
+cache128-bench-release15-2,2026-12-21,function,,,,,,,,"make cache128-bench-release15 on 1cb9cc0: FIGURE sweep_refills 128; sampler_cases fails by design on the sweep and blocks 8 apart, the other 11 runs pass, the case of blocks valid at a core reset included"
