@@ -2,6 +2,124 @@
 Gironde-SMU releases
 ====================
 
+Release 1.6
+===========
+
+Release 1.6 is the large-cache derivative (``gironde_smu_cache128``): release 1.5's function
+with a compare cache of 128 blocks (16 KiB), each of the four parity banks in two
+``fakeram_256x64`` halves chosen by block column bit bx[3], twelve macros in all, laid out in a
+new L sized from its own netlist at 52%. A sweep over 16 x 8 blocks now fills nothing on its
+second pass, where release 1.5 refills all 128 blocks. The ports, their edges and their order,
+the clocks, the constraints, the registers and the behaviour at every port are release 1.5's;
+a lookup's result never depends on the cache. Releases 1.0 to 1.5 are unchanged. The figures
+come from ``cache128-record-2``, the run that recorded the configuration, from the own checks
+on the same layout, and from ``cache128-function-2`` for the bench, coverage and mutants.
+The release run ``release-1.6``, a ``make signoff`` on a clean checkout of commit 1cb9cc0,
+rebuilt all eight configurations, releases 1.0 to 1.5 to the same final DEFs as before and
+release 1.6 to that of its record run, signed off the seven others as in ``release-1.5`` (six
+SIGNOFF PASS, release 1.5 SIGNOFF OPEN on its listed power goal) and release 1.6 with the
+release bars (SIGNOFF PASS, 30 checks), in 274.1 minutes. Every own check passed on all eight
+layouts but release 1.5's listed full-load figure, and release 1.6's floorplan check,
+read-back and locked bench passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Content
+   * - Sources
+     - Release 1.5's sources (release 1.0's RTL, ECO 1's patches, the power patch) with the
+       cache patch ``cache128/rtl.patch`` and the bench patch ``cache128/bench.patch``,
+       applied to a copy by ``make cache128-source``. The locked bench, cases and power harness
+       pass on the patched RTL unchanged (``make cache128-locked-bench``).
+   * - Layout
+     - ``make cache128``: an L of 208.656 x 130.410 um with the notch's inner corner at
+       (125.280, 71.820) um (27,211 um2, 483 rows, 51.90% at the floorplan), three cache pairs
+       along the south edge and one in the arm, each a bank's two halves facing across one
+       channel, the tile pairs in the west column raised 4.32 um for the resolve band, release
+       1.5's pins respread over the new edges in their order, a grid for twelve macros at
+       3 mW, release 1.5's placement seed and density, the power recovery's tree clusters
+       without the root leaves' resize, and the release's routing and ECO round
+       (``runs/cache128-trial.rst``, ``runs/cache128.rst``).
+   * - Views
+     - ``make cache128-views`` writes the views into ``build/cache128/views/`` under the
+       release's names; ``make cache128-readback`` reads them back through the parent netlist.
+   * - Documents
+     - The interface's "Large cache (release 1.6)" part, the plan's "Large-cache derivative"
+       section with the outline and region arithmetic, the integration notes' release 1.6
+       section, the design review's findings L1 to L4, and the run records ``cache128-trial``
+       and ``cache128``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Target
+     - Release 1.5 (``lp-record-2``)
+     - Release 1.6 (``cache128-record-2``)
+     - Limit
+   * - Refills in the sweep's second pass
+     - 128 (``cache128-bench-release15-2``)
+     - 0
+     - 0
+   * - Setup at SS, hold at FF
+     - +74.2 ps, +10.5 ps
+     - +84.5 ps, +11.1 ps
+     - met
+   * - Port registers from the mean insertion, SS, TT, FF
+     - 20.8 ps at SS
+     - 29.8, 17.9, 11.2 ps
+     - at most 30 ps
+   * - Mean insertion at SS, TT, FF
+     - 201.8, 146.4, 115.4 ps
+     - 227.0, 167.0, 133.1 ps
+     - reported
+   * - Die, utilization at the floorplan
+     - 15,370 um2, 64.85%
+     - 27,211 um2, 51.90%
+     - at most 27,900 um2; 50% to 54%
+   * - Standard cells at full load; idle and depth-only
+     - 13.332 mW; 7.2% and 35.6%
+     - 14.508 mW; 8.5% and 36.2%
+     - at most 15% and 50%
+   * - Sign-off power figure
+     - 70.77 mW
+     - 95.14 mW
+     - reported
+   * - Static IR drop
+     - 1.13% and 0.98%
+     - 1.13% and 1.05% at 95.1 mW
+     - at most 3% per rail
+   * - Flops behind clock gates, SLVT share
+     - 98.50%, 0%
+     - 98.61%, 0%
+     - at least 90%, at most 25%
+   * - Scan flops, hold buffers into scan-in pins
+     - 5,127, 1,587
+     - 5,835, 2,000
+     - reported
+   * - Coverage, mutants
+     - 100% and 100%; 27 of 30 and 19 of 20
+     - 100% and 100%; 27 of 30 and 19 of 20 (``cache128-function-2``)
+     - 90%; 85% and 70%
+
+Known limits of release 1.6, beyond those of the earlier releases below:
+
+* The port registers' clock has 0.2 ps of margin at SS (29.8 of 30 ps). The layout rebuilds to
+  the same final DEF on eight threads, but any change to placement or tree must check it again.
+* The scan-in hold buffers rose from 1,587 to 2,000 with 708 more flops on a die 77% larger;
+  the stitch by clock branch that might lower them was not tried.
+* The core reset case in mid-fill was seen failing only on a bad expectation, since no design
+  fault was found that it alone catches (``runs/cache128.rst``).
+* Four mutants survive the bench, all of them changes no port can show (a clock that keeps
+  running, a bank read enabled). Mutants 16 and 95 are proved equivalent on this RTL; the proof
+  of mutant 4 (lane 1's busy flag) stayed undecided after 5,758 s, and mutant 26 (an isolation
+  AND's valid) has none (``runs/cache128.rst``).
+* Flat timing at a parent was not run; the read-back through the parent netlist stands in. The
+  SRAM figures are typical-only, as in every release.
+
+
 Release 1.5
 ===========
 

@@ -10,7 +10,9 @@ report. The released scripts are only read. The layout runs on eight threads, pi
 ``mk/cache128.mk``, with release 1.5's placement seed (4) and density (0.64).
 
 The signed-off layout is ``cache128-layout-2``, final DEF sha256 ``be0ca1335a62...``. Its record
-run ``cache128-record-2`` gave SIGNOFF PASS (29 checks), and every own check passes on it.
+run ``cache128-record-2`` gave SIGNOFF PASS (29 checks), and every own check passes on it. The
+release run ``release-1.6`` rebuilt it to the same final DEF and gave SIGNOFF PASS with the
+release bars (30 checks, ``runs/release-1.6.rst``).
 ``cache128-layout-1`` (final DEF ``0c8b17b8da05...``) also passed the sign-off
 (``cache128-record-1``), but its own clock report put a port register 45.7 ps from the mean at
 SS, so its tree was rebuilt (``runs/cache128-trial.rst``).
@@ -164,6 +166,15 @@ tied to 1). The first three are the changes of mutants 3, 14 and 96 in the earli
 draws, which only change when a clock runs or a bank reads (``runs/mutant-tests.rst``); the last
 is release 1.5's (``runs/lp.rst``).
 
+``make cache128-mutant-proofs`` runs the earlier releases' proofs on the derivative's RTL
+(``cache128-mutant-proofs-1``, four jobs): the depth unit's clock-gate enable (mutant 16 here),
+the tile read enable (95) and the depth unit's busy term proved equivalent, the three controls
+proved different, and lane 1's busy flag (mutant 4) was undecided after the 900 s limit of the
+last step. Alone with 5,400 s (``cache128-mutant-proofs-2``) it was still undecided after
+5,758 s: its miter has 7,970 registers, against 6,046 in release 1.1's proof of the same change
+(446 s, ``runs/mutant-proofs.rst``), about 1,400 of them the doubled tags' in both copies.
+So mutant 4 has no proof on this RTL; the target fails on it as it stands.
+
 What was not run or is weak
 ---------------------------
 
@@ -175,4 +186,5 @@ What was not run or is weak
   the views (READBACK PASS).
 * The SRAM figures are typical-only estimates, as in every release.
 * The core reset case in mid-fill was seen failing only on a bad expectation (above).
-* Mutant 26 has no proof; the isolation ANDs sit at the top, outside the proofs' units.
+* Mutants 4 and 26 have no proof: the proof of lane 1's busy flag stays undecided after
+  5,758 s, and the isolation ANDs sit at the top, outside the proofs' units.

@@ -124,3 +124,7 @@ ci-13,2026-12-21,ci,,,,,,,,"make ci THREADS=4 with an empty home on a clean clon
 release-1.6-stopped,2026-12-21,signoff,,,,,,,,"make signoff THREADS=8 on a clean clone of 03ed86d, stopped after 43 minutes in speed grade 1200's layout, when a cache whose valid bits survive a core reset was seen to pass the bench; restarted as release-1.6 after the case was added"
 cache128-function-2,2026-12-21,function,,,,,,,,"make cache128-function on 1cb9cc0 (the released bench patch): bench 16 of 16, coverage 100/100, mutants 27 of 30 (1 equivalent, 1 set aside) and 19 of 20; survivors 4, 16, 26, 95"
 cache128-bench-release15-2,2026-12-21,function,,,,,,,,"make cache128-bench-release15 on 1cb9cc0: FIGURE sweep_refills 128; sampler_cases fails by design on the sweep and blocks 8 apart, the other 11 runs pass, the case of blocks valid at a core reset included"
+cache128-mutant-proofs-2,2026-12-21,function,,,,,,,,"scripts/prove_mutants.py --only mutant-3 --abc-seconds 5400 on the derivative's RTL: undecided after 5,758 s; no proof of mutant 4 of the derivative's draw (lane 1's busy flag) stands"
+ci-14,2026-12-21,ci,,,,,,,,"make ci THREADS=4 with an empty home on a clean clone of 2a847e7, beside the release run: 16 passed, 0 failed, the derivative placed once, 3048 s; its own flow 4.5 minutes of it"
+ci-15,2026-12-21,ci,,,,,,,,".ci/run (make ci THREADS=8, empty home) on a clean clone of 2a847e7, beside the release run: 16 passed, 0 failed, 2356 s; function 7 min, the three older benches 4.4 to 5.3 min each, each flow through placement with its early run 2 to 4 min, the derivative's 4.1 min"
+release-1.6,2026-12-21,signoff,84.5,0,11.1,,0,4568.9,22634,"make signoff THREADS=8 on a clean clone of 1cb9cc0 beside the lock: SIGNOFF PASS gironde_smu (29), gironde_smu_eco1, gironde_smu_1200, gironde_smu_compact, gironde_smu_spares, gironde_smu_eco2, gironde_smu_cache128 (30 each, with the release bars); SIGNOFF OPEN gironde_smu_lp on its listed power goal as in release-1.5; every own check passed but the power recovery's listed full-load figure; the derivative's floorplan check, READBACK PASS (18.7/13.6 ps) and locked bench 16 of 16; final DEFs as in release-1.5 and be0ca1335a62 as cache128-record-2; 274.1 min (runs/release-1.6.rst)"

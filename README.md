@@ -9,14 +9,15 @@ lookup's reference and returns the exact bilinear visibility. The block is one f
 ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with eight SRAM macros and an L-shaped outline, built with
 three sampler lanes (`LANES = 3`), as speed grade 1200 at 1.2 GHz for the chip's faster
 part, in a compact outline of 15,370 um2 for the chip's next floorplan, as a base with spare cells
-on which later changes of function are made in the metal masks alone, and in the compact
-outline again with less power.
+on which later changes of function are made in the metal masks alone, in the compact
+outline again with less power, and with a compare cache twice as large in an L of its own.
 
 <img src="runs/layout-eco1.png" alt="Routed layout of the L-shaped block, release 1.1" width="420">
 <img src="runs/layout-g1200.png" alt="Routed layout of speed grade 1200, release 1.2" width="420">
 <img src="runs/layout-compact.png" alt="Routed layout of the compact outline, release 1.3" width="378">
 <img src="runs/layout-spares-pool.png" alt="Placement of the spare-cell base, release 1.4, with the spare clusters marked" width="420">
 <img src="runs/layout-lp.png" alt="Routed layout of the power recovery on the compact outline, release 1.5" width="378">
+<img src="runs/layout-cache128.png" alt="Routed layout of the large-cache derivative, release 1.6" width="420">
 
 Release 1.1 adds the GREATER and GEQUAL depth functions (`control[1:0]`, for a reversed depth
 buffer) to release 1.0 as a functional ECO on the released layout. Release 1.2 is speed grade
@@ -29,8 +30,11 @@ an ECO hook on each lane's pass bit, and ECO 2 on it in metal only: the ALWAYS d
 (`control[2]`) and `id` version 2, with no cell added, removed, moved or resized. Release 1.5
 is release 1.3's function and outline laid out again for less power, with each data input
 ANDed with its link's valid behind the pin and the configuration and read-hold registers behind
-clock gates on their strobes. Each is signed off as its own configuration, and one `make
-signoff` rebuilds and runs the sign-off of all seven with the release bars.
+clock gates on their strobes. Release 1.6 is release 1.5's function with a compare cache of
+128 blocks, each of the four parity banks in two 256x64 halves (twelve macros in all), in a
+new L of 208.656 x 130.410 um at 52% with release 1.5's ports in their order. Each is signed
+off as its own configuration, and one `make signoff` rebuilds and runs the sign-off of all
+eight with the release bars.
 
 **Release 1.5 is not signed off on its power target.** Its standard cells draw 13.33 mW at full
 load against the 12.72 mW (8% under release 1.3) that the job set, and the sign-off's power
@@ -39,12 +43,13 @@ with those two items listed in `signoff/pending`. Every other check of it passes
 
 | release | what it is | run behind it | commit |
 |---|---|---|---|
-| 1.0 | the block as released, rebuilt unchanged from its frozen RTL and scripts | `release-1` (clean checkout of 0953e9d), `release-2` (271309a), and again in `release-1.1` to `release-1.5` with the same final DEF | 271309a |
-| 1.1 | release 1.0 with ECO 1: RTL, bench, model and case patches in `eco/eco1/`, the layout edit by `make eco1`, its own sign-off configuration `signoff/gironde_smu_eco1.toml` | `release-1.1` (clean checkout of 17722c5, both configurations, 62 min on eight cores), and again in `release-1.2` to `release-1.5` with the same final DEF | 17722c5 |
-| 1.2 | speed grade 1200: release 1.1's sources at 832 ps, a new layout by `make g1200` in release 1.1's outline and pins, its own sign-off configuration `signoff/gironde_smu_1200.toml` | `release-1.2` (clean checkout of 3d1a7a5, all three configurations, 54.7 min on eight cores), and again in `release-1.3` to `release-1.5` with the same final DEF | 3d1a7a5 |
-| 1.3 | the compact outline: release 1.1's sources at 1.0 GHz, a new layout by `make compact` in a 15,370 um2 L, its own sign-off configuration `signoff/gironde_smu_compact.toml` | `release-1.3` (clean checkout of 6e31aa2, all four configurations, 68.9 min on eight cores), and again in `release-1.4` and `release-1.5` with the same final DEF | 6e31aa2 |
-| 1.4 | the spare-cell base (`make spares`, `signoff/gironde_smu_spares.toml`) and ECO 2 on it in metal only (`make eco2`, RTL, bench, model and case patches in `eco/eco2/`, `signoff/gironde_smu_eco2.toml`) | `release-1.4` (clean checkout of d0135f3, all six configurations, 100.8 min on eight cores), and again in `release-1.5` with the same final DEFs | d0135f3 |
-| 1.5 | the power recovery on the compact outline: release 1.3's sources with a power patch (`lp/rtl.patch`), a new layout by `make lp` in release 1.3's outline and pins, its own sign-off configuration `signoff/gironde_smu_lp.toml`; SIGNOFF OPEN on its power goal | `release-1.5` (clean checkout of e21edee, all seven configurations, 134.8 min on eight cores: six SIGNOFF PASS, `gironde_smu_lp` SIGNOFF OPEN on its power goal), on the layout of the record run `lp-record-2` | e21edee; later commits change only records, documents and a CI target |
+| 1.0 | the block as released, rebuilt unchanged from its frozen RTL and scripts | `release-1` (clean checkout of 0953e9d), `release-2` (271309a), and again in `release-1.1` to `release-1.6` with the same final DEF | 271309a |
+| 1.1 | release 1.0 with ECO 1: RTL, bench, model and case patches in `eco/eco1/`, the layout edit by `make eco1`, its own sign-off configuration `signoff/gironde_smu_eco1.toml` | `release-1.1` (clean checkout of 17722c5, both configurations, 62 min on eight cores), and again in `release-1.2` to `release-1.6` with the same final DEF | 17722c5 |
+| 1.2 | speed grade 1200: release 1.1's sources at 832 ps, a new layout by `make g1200` in release 1.1's outline and pins, its own sign-off configuration `signoff/gironde_smu_1200.toml` | `release-1.2` (clean checkout of 3d1a7a5, all three configurations, 54.7 min on eight cores), and again in `release-1.3` to `release-1.6` with the same final DEF | 3d1a7a5 |
+| 1.3 | the compact outline: release 1.1's sources at 1.0 GHz, a new layout by `make compact` in a 15,370 um2 L, its own sign-off configuration `signoff/gironde_smu_compact.toml` | `release-1.3` (clean checkout of 6e31aa2, all four configurations, 68.9 min on eight cores), and again in `release-1.4` to `release-1.6` with the same final DEF | 6e31aa2 |
+| 1.4 | the spare-cell base (`make spares`, `signoff/gironde_smu_spares.toml`) and ECO 2 on it in metal only (`make eco2`, RTL, bench, model and case patches in `eco/eco2/`, `signoff/gironde_smu_eco2.toml`) | `release-1.4` (clean checkout of d0135f3, all six configurations, 100.8 min on eight cores), and again in `release-1.5` and `release-1.6` with the same final DEFs | d0135f3 |
+| 1.5 | the power recovery on the compact outline: release 1.3's sources with a power patch (`lp/rtl.patch`), a new layout by `make lp` in release 1.3's outline and pins, its own sign-off configuration `signoff/gironde_smu_lp.toml`; SIGNOFF OPEN on its power goal | `release-1.5` (clean checkout of e21edee, all seven configurations, 134.8 min on eight cores: six SIGNOFF PASS, `gironde_smu_lp` SIGNOFF OPEN on its power goal), on the layout of the record run `lp-record-2`, and again in `release-1.6` with the same final DEF and the same verdict | e21edee; later commits change only records, documents and a CI target |
+| 1.6 | the large-cache derivative: release 1.5's sources with a cache patch (`cache128/rtl.patch`) and its bench patch (`cache128/bench.patch`), a new layout by `make cache128` in a 27,211 um2 L at 52% with release 1.5's ports in their order, its own sign-off configuration `signoff/gironde_smu_cache128.toml` | `release-1.6` (clean checkout of 1cb9cc0, all eight configurations, 274.1 min on eight cores: seven SIGNOFF PASS, `gironde_smu_lp` SIGNOFF OPEN on its power goal as in `release-1.5`), on the layout of the record run `cache128-record-2` | 1cb9cc0; later commits change only records, documents and a CI target |
 
 The ECO's layout is release 1.0's with 142 cells added (15 for the function, 127 repair
 buffers) and none removed, resized or moved. The grade's layout is new: synthesis at 832 ps,
@@ -59,6 +64,34 @@ release delivers and its known limits, and doc/integration.rst says what changes
 
 One table for each sign-off configuration. The runs are recorded in [runs/](runs/) (table in
 `runs/runs.csv`).
+
+### gironde_smu_cache128 (release 1.6, core clock 1.0 ns, large-cache derivative)
+
+Every figure is from `cache128-record-2` (the record run of the layout `cache128-layout-2`) and
+the own checks on the same layout, unless the row names another run; the release run `release-1.6` rebuilt this layout to the same final DEF and signed it off with the release bars. The
+release 1.5 column is `lp-record-2`.
+
+| target | specification and job | release 1.5 | release 1.6 | status |
+|---|---|---|---|---|
+| compare cache | 128 blocks, each parity bank two `fakeram_256x64` halves, 12 macros | 64 blocks, 8 macros | 128 blocks, index `{by[2:0], bx[3:0]}`, tag `{by[8:3], bx[8:4]}`, half `bx[3]`; 12 macros | met |
+| refills in the sweep's second pass (`bench_sweep_refills`) | 0 (locked goal); release 1.5 measured with the same bench | 128 (`cache128-bench-release15-2`) | 0 | met |
+| setup at SS, every mode | met at 1.0 GHz (func), 100 MHz (shift) | +74.2 ps func | +84.5 ps func, +466.4 ps shift | met |
+| hold at SS and FF, every mode | met | +10.5 ps at FF | +29.4 ps at SS, +11.1 ps at FF | met |
+| fragments per cycle, lookups per lane and cycle | 4, 1 | 4.000, 3.000 | 4.000, 3.000 per cycle at LANES = 3 | met |
+| hit latency, accepted to result | at most 10 cycles | 10 | 10 | met, no margin |
+| SLVT share of cells | at most 25% | 0.00% | 0.00% | met |
+| flops behind clock gates | at least 90% | 98.50% | 98.61% | met |
+| idle and depth-only standard-cell power | at most 15% and 50% of full load | 7.2%, 35.6% | 8.5% (1.231 of 14.508 mW), 36.2% (5.250 mW) | met |
+| input isolation | every data input behind an AND with its link's valid; no converter or multiplier input toggles without a valid operand | met | 562 of 562 data bits behind an AND2 with their link's valid, passing data only while it is high; no converter or multiplier input changes without a valid operand | met |
+| static IR drop, 3 mW for each of the 12 macros | at most 3% per rail | 1.13%, 0.98% | 1.13% on VDD, 1.05% on VSS at 95.1 mW | met (estimate) |
+| outline | the specification's L at 52% from this netlist; floorplan check 50% to 54%; die at most 27,900 um2 (locked) | 15,370 um2 | 208.656 x 130.410 um, notch corner (125.280, 71.820); 27,211 um2; 51.90% at the floorplan | met |
+| ports, pin edges, pin order | release 1.5's, respread over the new edges | 903 signal pins | frozen `ports` and `pin_order` against release 1.5's final DEF: 0 changes; floorplan check: every pin on its edge in release 1.5's order; 905 LEF pins | met |
+| port registers' clock | within 30 ps of the mean `core_clk` insertion at SS, TT, FF | 20.8 ps at SS | 29.8, 17.9, 11.2 ps (means 227.0, 167.0, 133.1 ps) by the own clock report; 29.1 ps of 50 by the sign-off | met, 0.2 ps of margin at SS |
+| scan | chains through every flop, hold buffers reported | nine chains, 5,127 flops; 1,587 hold buffers | nine chains, 5,835 flops; 2,000 hold buffers into scan-in pins | met |
+| size | at most 40,000 synthesized (about 23,000 placed planned) | 20,157 synthesized | 22,634 synthesized, 28,308 placed (taps and fill left out) | met |
+| coverage | 90% of lines and branches | 100% and 100% | 100% of 624 lines and 346 branches (`cache128-function-2`) | met |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 (`cache128-function-2`); survivors 4, 16, 26 and, in control, 95; 16 and 95 proved equivalent, 4 undecided after 5,758 s, 26 without proof (`runs/cache128.rst`) | met |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN on its power goal | SIGNOFF PASS, 29 checks in `cache128-record-2`; SIGNOFF PASS with `--release`, 30 checks (`release-1.6`, clean checkout of 1cb9cc0) | met |
 
 ### gironde_smu_lp (release 1.5, core clock 1.0 ns, power recovery on the compact outline)
 
@@ -86,7 +119,7 @@ against release 1.3 (`compact-record-1`).
 | scan | nine chains shift | nine chains, 5,127 flops | met |
 | coverage | 90% of lines and branches | 100% and 100% | met |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (survivors 3, 15, 26 and, in control, 96; 26 is an isolation AND's valid stuck at 1, which no port can see) | met |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, the power goal open (`lp-record-2`; SIGNOFF OPEN, 29 checks, in the release run `release-1.5`, which runs it without the release bars while the goal stands open) | **not signed off** |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, the power goal open (`lp-record-2`; SIGNOFF OPEN, 29 checks, in the release runs `release-1.5` and `release-1.6`, which run it without the release bars while the goal stands open) | **not signed off** |
 
 ### gironde_smu_eco2 (release 1.4, core clock 1.0 ns, ECO 2 on the spare-cell base)
 
@@ -115,7 +148,7 @@ the same layout, unless the row names another run.
 | scan | nine chains shift | nine chains, 5,128 flops | met |
 | coverage | 90% of lines and branches | 100% and 100% | met |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks in the record run `eco2-record-2`; SIGNOFF PASS with `--release`, 30 checks (`release-1.4`, again in `release-1.5`) | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks in the record run `eco2-record-2`; SIGNOFF PASS with `--release`, 30 checks (`release-1.4`, again in `release-1.5` and `release-1.6`) | met |
 
 ### gironde_smu_spares (release 1.4, core clock 1.0 ns, spare-cell base)
 
@@ -143,7 +176,7 @@ on the same layout, unless the row names another run.
 | scan | nine chains shift | nine chains, 5,127 flops (176 spare flops in none) | met |
 | coverage | 90% of lines and branches | 100% and 100% | met |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks in the record run `spares-record-1`; SIGNOFF PASS with `--release`, 30 checks (`release-1.4`, again in `release-1.5`) | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks in the record run `spares-record-1`; SIGNOFF PASS with `--release`, 30 checks (`release-1.4`, again in `release-1.5` and `release-1.6`) | met |
 
 ### gironde_smu_compact (release 1.3, core clock 1.0 ns, compact outline)
 
@@ -172,7 +205,7 @@ unless the row names another run.
 | scan | nine chains shift | nine chains, 5,127 flops | met |
 | coverage | 90% of lines and branches | 100% and 100% | met |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (survivors 3, 14 and, in control, 96) | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks (`release-1.3`, again in `release-1.4` and `release-1.5`); 29 in the record run `compact-record-1` | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks (`release-1.3`, again in `release-1.4` to `release-1.6`); 29 in the record run `compact-record-1` | met |
 
 ### gironde_smu_1200 (release 1.2, core clock 832 ps)
 
@@ -199,7 +232,7 @@ unless the row names another run.
 | scan | nine chains shift | nine chains, 5,127 flops | met |
 | coverage | 90% of lines and branches | 100% and 100% | met |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks (`release-1.2`, again in `release-1.3` to `release-1.5`); 29 in the record run `g1200-record-1` | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks (`release-1.2`, again in `release-1.3` to `release-1.6`); 29 in the record run `g1200-record-1` | met |
 
 ### gironde_smu_eco1 (release 1.1, core clock 1.0 ns)
 
@@ -227,7 +260,7 @@ row names another run.
 | scan | nine chains shift | nine chains, 5,127 flops (chain 1 holds the new flop) | met |
 | coverage | 90% of lines and branches | 100% and 100% (patched RTL) | met |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (patched RTL) | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks (again in `release-1.2` to `release-1.5`) | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks (again in `release-1.2` to `release-1.6`) | met |
 
 ### gironde_smu (release 1.0, core clock 1.0 ns)
 
@@ -247,7 +280,7 @@ Every figure is from `release-1` (`make signoff` on a clean checkout of 0953e9d)
 | clock insertion and skew | port registers within 5% of the period or 30 ps of the mean | 207.8 ps at SS, skew 27.7 ps, furthest port register 15.0 ps | met |
 | scan | nine chains shift | nine chains, 5,126 flops | met |
 | coverage, mutants | 90%; 85% of 30, 70% of 20 | 100%, 100%; 27 of 30, 19 of 20 | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks (again in `release-1.1` to `release-1.5`) | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks (again in `release-1.1` to `release-1.6`) | met |
 
 The records in `runs/` give the paths and reasons behind these figures:
 [spares](runs/spares.rst) (the base's layout, its pool, hooks and clock tree, its paths and a
@@ -345,10 +378,12 @@ check's and the mask lister's own cases (`make check-pool-test def-masks-test`),
 base's flow through placement with its equivalence check, early sign-off run and floorplan
 check with the pool (`make spares-ci-flow`), ECO 2's patched model tests and bench (`make
 eco2-model-test eco2-bench`), and the power recovery's flow through placement with its
-equivalence check, early sign-off run and floorplan check (`make lp-ci-flow`). The power
+equivalence check, early sign-off run and floorplan check (`make lp-ci-flow`), and the same for
+the large-cache derivative (`make cache128-ci-flow`, its pins held at placement to release
+1.1's final DEF, whose edges and order release 1.5 keeps). The power
 split's and the isolation check's own cases (`make power-split-test isolation-check-test`) read
 release 1.3's routed layout, so `make signoff` runs them once it has rebuilt that layout, and CI
-leaves them out. `make ci` took 22.3 minutes on four cores with an empty home on a clean clone of cc75fa6 beside the release run (`ci-12`, fifteen steps passed), and 16.8 minutes on d0135f3 before `lp-ci-flow` joined (`ci-10`, fourteen steps). Earlier, `.ci/run` took
+leaves them out. `.ci/run` (eight threads) took 39.3 minutes with an empty home on a clean clone of 2a847e7 beside the release run `release-1.6` (`ci-15`, sixteen steps passed), and `make ci` 50.8 minutes on four threads beside it (`ci-14`); the derivative's own step takes about 4 minutes of it, and the rest is the earlier releases' benches and flows, which this machine runs slower than the one that measured the figures below. CI is over its 20-minute aim. `make ci` took 22.3 minutes on four cores with an empty home on a clean clone of cc75fa6 beside the release run (`ci-12`, fifteen steps passed), and 16.8 minutes on d0135f3 before `lp-ci-flow` joined (`ci-10`, fourteen steps). Earlier, `.ci/run` took
 10.5 minutes on eight cores with an empty home on a clean clone of 3a7c5b1 (run `ci-9`, nine
 steps passed), and `make ci` 13.5 minutes on four cores beside the release run (`ci-8`, on
 6e31aa2, before `check-floorplan-test` joined).
@@ -397,14 +432,20 @@ steps passed), and `make ci` 13.5 minutes on four cores beside the release run (
 | `make lp-source`, `lp-bench`, `lp-record`, `lp-ci-flow` | the patched sources in `build/lp/src`; the locked bench on them; the record run; the flow through placement as CI runs it |
 | `make lp-views`, `lp-readback`, `lp-clock-report`, `lp-checks`, `lp-power`, `lp-check-floorplan`, `lp-port-paths` | views, read-back, clock report (within 10 ps of release 1.3's insertion), own checks (power held to 13.0% idle and 12.72 mW at full load, input isolation, the strobe gates' flops), floorplan check (release 1.3's outline and pins) and the valid and data inputs' port paths beside release 1.3's |
 | `make lp-equivalence-release`, `isolation-check-test` | the patched RTL's synthesis against release 1.1's sources (open on the register port's input flops, which hold 0 while idle); the isolation, gating and floorplan walks on their bad cases (`tests/cases/input_isolation/`) |
-| `make signoff`, `make release` | rebuild release 1.0, ECO 1, speed grade 1200, the compact outline, the spare-cell base, ECO 2 and the power recovery to GDS and run the whole sign-off of each with the release bars, with the clock report and the own checks of each; the power recovery runs without the release bars while `signoff/pending` lists one of its items, and an own check of it may fail only where `signoff/pending` lists it |
-| `make record`, `make eco1-record`, `make g1200-record`, `make compact-record`, `make spares-record`, `make eco2-record`, `make lp-record` | a sign-off run of one configuration that writes its rows of `runs/signoff.csv`, which release runs compare with |
+| `make cache128-source`, `cache128-trial` | the derivative's sources (the cache patch `cache128/rtl.patch` and bench patch `cache128/bench.patch` on the power recovery's) in `build/cache128/src`; its trial through global route with the compare register's and the cache macros' paths, port registers, overflow, region table and picture |
+| `make cache128` | the large-cache derivative from synthesis to GDS in `build/cache128/final`: the power recovery's stages and scripts with its own laid over them (`cache128/flow`: the derived L, twelve macros in facing pairs, the tree without the root leaves' resize), on eight threads |
+| `make cache128-bench`, `cache128-locked-bench`, `cache128-function`, `cache128-bench-release15`, `cache128-mutant-proofs` | the patched bench on the derivative's sources; the locked bench on them unchanged; bench, coverage and mutants; the patched bench on release 1.5's sources (fails by design on the sweep and blocks 8 apart, and prints release 1.5's sweep figure); the survivors' proofs |
+| `make cache128-record`, `cache128-ci-flow`, `cache128-early` | the record run; the flow through placement as CI runs it; the early sign-off run at placement |
+| `make cache128-views`, `cache128-readback`, `cache128-clock-report`, `cache128-checks`, `cache128-check-floorplan` | views, read-back, clock report (port registers within 30 ps of the mean), own checks and floorplan check (outline, 50% to 54%, twelve macros at their planned pairs, pins held to release 1.5's edges and order) on the derivative's layout |
+| `make signoff`, `make release` | rebuild release 1.0, ECO 1, speed grade 1200, the compact outline, the spare-cell base, ECO 2, the power recovery and the large-cache derivative to GDS and run the whole sign-off of each with the release bars, with the clock report and the own checks of each; the power recovery runs without the release bars while `signoff/pending` lists one of its items, and an own check of it may fail only where `signoff/pending` lists it |
+| `make record`, `make eco1-record`, `make g1200-record`, `make compact-record`, `make spares-record`, `make eco2-record`, `make lp-record`, `make cache128-record` | a sign-off run of one configuration that writes its rows of `runs/signoff.csv`, which release runs compare with |
 
 The sign-off is the installed `signoff` command, configured in `signoff/gironde_smu.toml`,
 for ECO 1 `signoff/gironde_smu_eco1.toml`, for speed grade 1200
 `signoff/gironde_smu_1200.toml`, for the compact outline `signoff/gironde_smu_compact.toml`, and for
 release 1.4's base and ECO 2 `signoff/gironde_smu_spares.toml` and `signoff/gironde_smu_eco2.toml`, and
-for release 1.5 `signoff/gironde_smu_lp.toml`; only `SIGNOFF PASS` signs the block off, and
+for release 1.5 `signoff/gironde_smu_lp.toml`, and for release 1.6
+`signoff/gironde_smu_cache128.toml`; only `SIGNOFF PASS` signs the block off, and
 release 1.5 has SIGNOFF OPEN on its power goal (see above). The flow also needs Verilator, OpenROAD, KLayout, Python 3
 and the ASAP7 platform under `$FLOW_HOME`, and the synthesis, layout, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), which also says which tool runs
@@ -421,6 +462,7 @@ each step. `build/` may be a link to a cache folder.
 | `compact/` | the compact outline's layout scripts laid over the release's, its region table and its design description |
 | `spares/` | the spare-cell base's layout scripts laid over the release's (with ECO 2's stages), the pool's cell mix and coverage, and its design description |
 | `lp/` | the power recovery's RTL patch, its layout scripts laid over the compact outline's, and its design description |
+| `cache128/` | the large-cache derivative's RTL and bench patches, its layout scripts laid over the power recovery's, its region table, and its design descriptions (the derivative, the locked bench on it, the patched bench on release 1.5's sources) |
 | `tb/` | the self-checking testbench; `tests/cases/` its generated cases |
 | `model/` | the Python reference model, its case generator and the two Murphi models |
 | `constraints/` | SDC by clock and interface, for `func` and `shift` |
