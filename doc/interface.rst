@@ -455,9 +455,9 @@ although no transfer takes place at that edge.
    * - ``tex_rsp_valid`` is 0, no core reset since the lane's last result
      - The last result's visibility and tag.
    * - From the first edge at which ``core_rst_n`` is low until the lane's next result
-     - Either the last result's values or those of the lane's oldest lookup that had not shown
-       its result when the reset came. The lane shows one of the two from that first edge on
-       and holds it.
+     - Either the values that the lane showed when the reset came, or those of the lane's oldest
+       lookup that had not shown its result when the reset came. The lane shows one of the two
+       from that first edge on and holds it.
    * - From power-up until the lane's first result, and after a core reset that comes before it
      - Not defined.
 
@@ -481,7 +481,7 @@ acknowledge. Accesses are performed in the order they are requested.
 Inside, the request crosses to ``core_clk`` as a level through a two-flop synchronizer, the core
 performs the access and raises an acknowledge level, and that level comes back the same way.
 The block takes a new request only once the acknowledge level of the previous one has fallen,
-so back-to-back accesses take about 12 ``cfg_clk`` cycles. With both domains out of reset, a
+so back-to-back accesses take about 7 ``cfg_clk`` cycles. With both domains out of reset, a
 request is acknowledged within 32 ``cfg_clk`` cycles of being raised, and the testbench may
 count a longer wait as a failure.
 
@@ -677,10 +677,11 @@ A tile is 32x32 texels. Quad ``(qx, qy)`` covers texels ``(2qx + i, 2qy + j)`` f
 any number of times.
 
 The block holds two tile slots. The first quad accepted after reset, or after a beat with
-``rast_last``, opens a tile in the next slot as soon as that slot is free, slot 0 first after
-reset and then alternating. Opening a slot sets every texel of the tile to ``clear_depth`` as
-the register stands at that moment (the fast clear, which costs no cycles). The beat with ``rast_last`` closes the tile after
-its own quad has been tested, and its mask may be 0. ``rast_tile`` is taken from that beat only.
+``rast_last``, opens a tile in the next slot when that quad is tested, once the slot is free and
+the resolve's share lets it through, slot 0 first after reset and then alternating. Opening a
+slot sets every texel of the tile to ``clear_depth`` as the register stands at that moment (the
+fast clear, which costs no cycles). The beat with ``rast_last`` closes the tile after its own
+quad has been tested, and its mask may be 0. ``rast_tile`` is taken from that beat only.
 A tile may consist of a single beat.
 
 Depth functions
@@ -992,10 +993,11 @@ block. The cache is four banks, one per texel parity: texel ``(x, y)`` is in ban
 footprint touches every bank exactly once.
 
 A lookup whose taps all hit reads the four banks and returns. A lookup with a missing block
-holds the sampler while the missing blocks are fetched one at a time, first missing tap first.
+holds the sampler while the missing blocks are fetched one at a time, in bank order (bank
+``{y[0], x[0]}`` of the missing tap, lowest first).
 The request address of block ``(bx, by)`` is
 
-  ``fill_req_addr = smap_base + {by[8:2], bx[8:2], by[1:0], bx[1:0]} * 128``
+  ``fill_req_addr = smap_base + {by[8:2], bx[8:2], by[1:0], bx[1:0]} * 128`` (modulo 2^32)
 
 with ``smap_base`` as the register stands when the request is first offered. Fill beat ``r``
 is block row ``r``, texel ``n`` (``x = 8bx + n``) in ``fill_rsp_data[16n+15:16n]``. It is
@@ -1064,10 +1066,11 @@ Hit latency
 The latency of a lookup is the number of ``core_clk`` cycles from the edge at which it is
 accepted to the first edge at which its ``tex_rsp_valid`` is 1. A hit has a latency of at most
 10 cycles, whether lanes pair or not, and a paired hit takes 6 or 7. The bound applies to every
-hit that is not held behind another lookup's miss. For the testbench that is every lookup
-during whose latency no fill request is offered or outstanding, because such a lookup must
-have hit. To keep within the bound, each lane's ``tex_req_ready`` limits how many lookups the
-lane holds, so with lanes that do not pair the texture pipe will see ready low in some cycles.
+hit that is not held behind another lookup's miss. For the testbench that is every lookup for
+which no fill request is offered or outstanding from 8 cycles before its acceptance until its
+result, because such a lookup must have hit. To keep within the bound, each lane's
+``tex_req_ready`` limits how many lookups the lane holds, so with lanes that do not pair the
+texture pipe will see ready low in some cycles.
 
 
 Requests that meet
@@ -1158,9 +1161,10 @@ Core reset
 ----------
 
 From the second edge at which ``core_rst_n`` is low until the reset ends, ``rast_ready``,
-``tex_req_ready``, ``tex_rsp_valid``, ``rsv_valid`` and ``fill_req_valid`` are 0. In the cycle
-in which the reset first falls they may still show their earlier values. Fill beats are
-ignored during the reset. The reset
+``tex_req_ready``, ``tex_rsp_valid``, ``rsv_valid`` and ``fill_req_valid`` are 0. They are
+still 0 in the cycle before the first edge at which ``core_rst_n`` is high, so that edge carries
+no transfer on these links. In the cycle in which the reset first falls they may still show
+their earlier values. Fill beats are ignored during the reset. The reset
 
 * empties both pipelines, frees both slots and drops a tile being resolved,
 * clears every cache valid bit and drops an outstanding fill,
