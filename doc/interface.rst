@@ -1134,8 +1134,9 @@ rules:
   earlier may use the old or the new value, but it uses that one value throughout, for the fast
   clear and for the resolve of texels that no quad wrote.
 * ``resolve_base`` is captured per tile when its ``rast_last`` beat is taken in. A write applies
-  to every tile whose ``rast_last`` beat is accepted after the acknowledge. For a tile closed
-  earlier either base is allowed, but all 128 beats of one tile use one base.
+  to every tile whose ``rast_last`` beat is accepted after the acknowledge. Either base is
+  allowed only for a tile whose ``rast_last`` beat is accepted after the write's request is
+  raised and before its ``reg_ack``, and all 128 beats of one tile use one base.
 * A write of ``smap_base`` also invalidates the cache before it is acknowledged, so lookups
   accepted after the acknowledge cannot hit a block fetched before it, and they fill from the
   new base.
