@@ -80,6 +80,14 @@ check-power: $(POWER_REPORTS) scripts/check_power.py
 	    --traffic workload $(FULL_FRAGMENTS) $(LANES) --traffic depth_only $(FULL_FRAGMENTS) 0 --traffic idle 0 0 $(POWER_FLAGS) \
 	    | tee $(POWER_DIR)/result.txt
 
+# The full-load figure alone against a limit of the configuration's own (FULL_POWER_LIMIT_MW),
+# a check of its own so that a listed miss of that figure covers nothing else
+.PHONY: check-power-full-load
+check-power-full-load: $(POWER_REPORTS) scripts/check_power.py
+	@test -n "$(FULL_POWER_LIMIT_MW)" || { echo "FAIL: FULL_POWER_LIMIT_MW is not set"; exit 1; }
+	$(PYTHON) scripts/check_power.py $(foreach run,$(POWER_RUNS),--run $(run) $(POWER_DIR)/$(run).power.txt $(POWER_DIR)/$(run).log) \
+	    --full workload --full-limit $(FULL_POWER_LIMIT_MW) $(POWER_FLAGS) | tee $(POWER_DIR)/full-load.txt
+
 # The whole workload run adds its warm-up, its misses and the lanes that never pair, so cycles
 # without a valid operand come up between valid ones
 $(POWER_DIR)/workload_run.vcd: $(CHECK_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) $(CHECK_BENCH) tests/power/power_harness.sv

@@ -14,8 +14,8 @@ lp-record: lp lp-synth
 # Views, clock report, checks and read-back of the layout, each the release's own target in
 # the layout's make call on the layout as signed off. The chip balances its clock to release
 # 1.3's insertion delay, so the report fails when the mean core_clk insertion moves more than
-# 10 ps from it at any corner. The power check holds the idle run to 13.0% of full load and
-# full load to 12.72 mW, release 1.3's 13.829 mW less 8%.
+# 10 ps from it at any corner. The power check holds the idle run to 13.0% of full load, and the
+# full-load check, one of its own, holds full load to 12.72 mW, release 1.3's 13.829 mW less 8%.
 LP_INSERTION_LIMIT_PS := 10
 LP_IDLE_LIMIT_PCT := 13.0
 LP_FULL_LIMIT_MW := 12.72
@@ -23,7 +23,7 @@ LP_LAYOUT = SIGNED_OFF=1 CLOCK_REPORT_FLAGS="--reference $(COMPACT_DIR)/clocks/r
     --reference-clock core_clk --reference-limit-ps $(LP_INSERTION_LIMIT_PS)" \
     NOTCH_CORNER="$(shell awk '/^set notch_[xy] / { print $$3 }' compact/flow/settings.tcl)" \
     IDLE_POWER_LIMIT_PCT=$(LP_IDLE_LIMIT_PCT) \
-    POWER_FLAGS="--full-limit $(LP_FULL_LIMIT_MW) --limit-source \"the target of\"" \
+    FULL_POWER_LIMIT_MW=$(LP_FULL_LIMIT_MW) POWER_FLAGS="--limit-source \"the target of\"" \
     ISOLATION_FLAGS="$(LP_ISOLATION_FLAGS)" GATING_FLAGS="$(LP_GATING_FLAGS)"
 # Every data input behind an AND with its link's valid, and the strobe gates with their flops
 LP_ISOLATION_FLAGS := --input-isolation rast_valid=rast_qx,rast_qy,rast_mask,rast_depth,rast_last,rast_tile \
@@ -32,7 +32,7 @@ LP_ISOLATION_FLAGS := --input-isolation rast_valid=rast_qx,rast_qy,rast_mask,ras
 LP_GATING_FLAGS := --gate-kinds --expect-gate u_regs.u_write_gate.u_icg=97 --expect-gate u_regs.u_read_gate.u_icg=32
 
 # The release's own checks, each a target of its own so that every one runs
-LP_OWN_CHECKS := check-vt check-gating check-power check-isolation check-scan check-reset-x
+LP_OWN_CHECKS := check-vt check-gating check-power check-power-full-load check-isolation check-scan check-reset-x
 
 .PHONY: lp-views lp-clock-report lp-checks lp-power lp-readback lp-check-floorplan
 
@@ -43,15 +43,15 @@ lp-clock-report: lp compact-clock-report
 	$(LP_MAKE) $(LP_LAYOUT) clock-report
 
 lp-checks: lp
-	$(LP_MAKE) $(LP_LAYOUT) checks
+	$(LP_MAKE) $(LP_LAYOUT) checks check-power-full-load
 
 lp-power: lp
-	$(LP_MAKE) $(LP_LAYOUT) check-power
+	$(LP_MAKE) $(LP_LAYOUT) check-power check-power-full-load
 
 # The power check on the layout as it stands, for trials that build it themselves
 .PHONY: lp-power-as-is
 lp-power-as-is:
-	$(LP_MAKE) $(LP_LAYOUT) check-power
+	$(LP_MAKE) $(LP_LAYOUT) check-power check-power-full-load
 
 lp-readback: lp-views
 	$(LP_MAKE) $(LP_LAYOUT) readback

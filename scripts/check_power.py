@@ -88,7 +88,7 @@ def main():
     parser.add_argument("--run", nargs=3, action="append", metavar=("NAME", "REPORT", "LOG"), required=True,
                         help="a run's name, its power report and its simulation log")
     parser.add_argument("--full", required=True, help="the run that gives full load")
-    parser.add_argument("--limit", nargs=2, action="append", metavar=("NAME", "PERCENT"), required=True,
+    parser.add_argument("--limit", nargs=2, action="append", default=[], metavar=("NAME", "PERCENT"),
                         help="largest share of full load for a run")
     parser.add_argument("--full-limit", type=float, help="largest standard-cell power of the full-load run, in mW")
     parser.add_argument("--limit-source", default="the specification's", help="whose limits the ratios are held to")
@@ -97,6 +97,8 @@ def main():
                         help="fragments and lookups a cycle that a run's window must hold, with no miss and no "
                              "resolve or fill beat")
     arguments = parser.parse_args()
+    if not arguments.limit and arguments.full_limit is None:
+        fail("no limit to check: give --limit, --full-limit or both")
 
     runs = {}
     for name, report, log in arguments.run:
@@ -161,8 +163,12 @@ def main():
             misses.append(f"{arguments.full} {full:.4f} mW > {arguments.full_limit:g} mW")
     if misses:
         fail("power over its limits: " + ", ".join(misses))
-    print("PASS: every power figure is within its limit" if arguments.full_limit is not None
-          else "PASS: every power ratio is within its limit")
+    if not arguments.limit:
+        print("PASS: the full-load figure is within its limit")
+    elif arguments.full_limit is not None:
+        print("PASS: every power figure is within its limit")
+    else:
+        print("PASS: every power ratio is within its limit")
 
 
 if __name__ == "__main__":
