@@ -474,3 +474,6 @@ include mk/cache128_checks.mk
 
 # Standard-cell power by kind of cell
 include mk/power_split.mk
+
+# ECO 3 on every configuration
+include mk/eco3.mk
