@@ -272,7 +272,7 @@ $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef &: $(FINAL_DB) $(FLOW)/view
 #
 # Sign-off: release 1.0, ECO 1, speed grade 1200, the compact outline, the spare-cell base,
 # ECO 2, the power recovery and the large-cache derivative from a clean build to GDS, then every
-# check of all eight
+# check of all eight, then ECO 3 on each of them (signoff-eco3)
 #
 # Each run holds the release bars, so nothing may stand open, and compares its figures with
 # runs/signoff.csv. SIGNOFF_FLAGS adds options of the command's own. The power recovery alone
@@ -388,6 +388,7 @@ signoff:
 	    echo "FAIL: $(CACHE128_FINAL_DEF) changed during the sign-off runs and the checks ($${cache128_signed%% *} before, $${cache128_checked%% *} after)"; \
 	    status=1; \
 	fi; \
+	$(MAKE) signoff-eco3 || status=1; \
 	exit $$status
 
 release: signoff
@@ -428,8 +429,12 @@ ci-flow:
 
 .PHONY: ci
 # Every step runs, and the summary counts them; any failure fails the whole run
+# ECO 3's bench runs on each set of sources it patches; the compact outline's and the spare-cell
+# base's are release 1.1's, byte for byte, so eco3-eco1-bench stands for both
 CI_STEPS := model-test convert-test function ci-flow check-floorplan-test eco1-model-test eco1-bench g1200-bench compact-ci-flow \
-    check-pool-test def-masks-test spares-ci-flow eco2-model-test eco2-bench lp-ci-flow cache128-ci-flow
+    check-pool-test def-masks-test spares-ci-flow eco2-model-test eco2-bench lp-bench lp-ci-flow cache128-bench cache128-locked-bench \
+    cache128-ci-flow eco3-base-bench eco3-eco1-bench eco3-g1200-bench eco3-eco2-bench eco3-lp-bench eco3-cache128-bench \
+    eco3-cache128-locked-bench
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -234,5 +234,14 @@ eco3-cache128-locked-bench: eco3-cache128-source eco3-lp-source
 	signoff run signoff/$(ECO3_NAME_cache128).toml -D design=eco/eco3/design-cache128-locked.json --only design,bench \
 	    --out $(BUILD)/signoff-$(ECO3_NAME_cache128)-locked-bench -j $(THREADS)
 
+# ECO 3 on all eight configurations, one sign-off after the other: release 1.7's release run
+.PHONY: signoff-eco3
+signoff-eco3:
+	status=0; \
+	for config in $(ECO3_CONFIGS); do \
+	    $(MAKE) eco3-$$config-signoff || { echo "FAIL: the sign-off of ECO 3 on $$config"; status=1; }; \
+	done; \
+	exit $$status
+
 # Equivalence of each ECO layout's netlist with its patched RTL
 include tools/eco3.mk
