@@ -14,6 +14,9 @@ BASE_BITS = 28
 ENTRIES = 2
 TILE_BITS = 14
 SELECT_GROUP = 7
+# Each copied clock gate drives twice the registers of the original. The kit's plain gates all
+# load the clock alike, so a larger one costs the clock leaf nothing more.
+GATE_MASTER = "ICGx4"
 RESOLVE = "u_depth.u_resolve."
 INPUT = "u_depth.u_input."
 
@@ -148,12 +151,13 @@ def plan_edit(netlist, reference, components, settings):
                 if pin == "CLK" and other not in group:
                     raise EditError(f"{net} also clocks {other}, outside entry {entry}'s tile registers")
             gate, gate_pin = driver
-            gated = plan.add_net(f"{INPUT}eco3_gated_clock_{2 * entry + len(copies)}")
+            number = len(clocks) * len(nets) + len(copies)
+            gated = plan.add_net(f"{INPUT}eco3_gated_clock_{number}")
             pins = {pin: connected for pin, connected in netlist.pins[gate].items() if pin != gate_pin}
             pins[gate_pin] = gated
-            plan.add_cell(f"{INPUT}eco3_clock_gate_{2 * entry + len(copies)}", netlist.masters[gate], pins)
+            plan.add_cell(f"{INPUT}eco3_clock_gate_{number}", GATE_MASTER + suffix, pins)
             copies.append(gated)
-            plan.note(f"entry {entry}: {gate} copied for the new registers")
+            plan.note(f"entry {entry}: {gate} ({netlist.masters[gate]}) copied as {GATE_MASTER} for the new registers")
         clocks.append(copies)
         enables.append(netlist.pins[group[0]]["SE"])
 
