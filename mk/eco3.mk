@@ -243,5 +243,12 @@ signoff-eco3:
 	done; \
 	exit $$status
 
+# Pictures of ECO 3 on release 1.0 and on the derivative, small enough for the README
+runs/layout-eco3.png: $(BUILD)/eco3/final/$(TOP).def eco/eco3/picture.tcl
+runs/layout-cache128-eco3.png: $(CACHE128_DIR)/eco3/final/$(TOP).def eco/eco3/picture.tcl
+runs/layout-eco3.png runs/layout-cache128-eco3.png:
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=0.3 TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+	    openroad -no_init -exit eco/eco3/picture.tcl > $(dir $<)/picture.log 2>&1
+
 # Equivalence of each ECO layout's netlist with its patched RTL
 include tools/eco3.mk
