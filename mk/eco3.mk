@@ -48,7 +48,7 @@ eco3-synth: eco3-source
 
 # Layout edit on the configuration's final database: the plan is found on its netlist, then
 # applied, placed, routed and repaired by ECO 1's stage script, which takes any plan
-ECO3_SCRIPTS := scripts/eco3_netlist.py scripts/eco1_netlist.py scripts/eco1_changes.py
+ECO3_SCRIPTS := scripts/eco3_netlist.py scripts/eco1_netlist.py scripts/eco1_changes.py scripts/check_floorplan.py
 ECO3_STAGE_SCRIPTS = $(FLOW)/settings.tcl $(FLOW)/read_design.tcl $(FLOW)/strict_sdc.tcl $(FLOW)/corner_slack.tcl \
     $(FLOW)/pin_access.tcl $(FLOW)/eco_timing.tcl $(FLOW)/eco1.tcl $(FLOW)/eco1_procs.tcl
 
@@ -187,8 +187,13 @@ $(foreach config,$(ECO3_CONFIGS),eco3-$(config)-clock-report): eco3-%-clock-repo
 	$(if $(ECO3_REFERENCE_$*),$(MAKE) $(ECO3_REFERENCE_$*))
 	$(ECO3_CHECKS_CALL_$*) $(call eco3_layout,$*) clock-report
 
+# Each check runs, and the target fails if any failed
 $(foreach config,$(ECO3_CONFIGS),eco3-$(config)-checks): eco3-%-checks: eco3-%
-	$(ECO3_CHECKS_CALL_$*) $(call eco3_layout,$*) $(call eco3_checks,$*)
+	status=0; \
+	for check in $(call eco3_checks,$*); do \
+	    $(ECO3_CHECKS_CALL_$*) $(call eco3_layout,$*) $$check || { echo "FAIL: $$check"; status=1; }; \
+	done; \
+	exit $$status
 
 $(foreach config,$(ECO3_CONFIGS),eco3-$(config)-check-floorplan): eco3-%-check-floorplan:
 	$(MAKE) $(word 1,$(ECO3_FLOORPLAN_$*)) $(word 2,$(ECO3_FLOORPLAN_$*))=$(call eco3_dir,$*)/final/$(TOP).def

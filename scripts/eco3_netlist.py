@@ -5,6 +5,7 @@ import argparse
 import re
 import sys
 
+from check_floorplan import read_settings
 from eco1_changes import read_def
 from eco1_netlist import INSTANCE, KEYWORDS, EditError, Netlist, Plan, check_plan, plain, read_liberty
 from eco1_netlist import write_plan as write_edit
@@ -19,16 +20,6 @@ SELECT_GROUP = 7
 GATE_MASTER = "ICGx4"
 RESOLVE = "u_depth.u_resolve."
 INPUT = "u_depth.u_input."
-
-
-def read_settings(path):
-    settings = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
-    return settings
 
 
 def flop(netlist, prefix):
