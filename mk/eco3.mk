@@ -55,9 +55,13 @@ ECO3_STAGE_SCRIPTS = $(FLOW)/settings.tcl $(FLOW)/read_design.tcl $(FLOW)/strict
 # Only in the ECO's own make call (ECO3_EDIT), never in the calls that check its layout, where
 # FINAL_DIR is the ECO's
 ifdef ECO3_EDIT
+# A start database without global connection rules (ECO3_SUPPLY_RULES) gets them back first
+ECO3_START_DB = $(if $(ECO3_SUPPLY_RULES),$(ECO3_FINAL_DIR)/start.odb,$(FINAL_DB))
+
 $(ECO3_FINAL_DIR)/inputs.stamp: $(ECO3_SYNTH_NETLIST) FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(FINAL_DB) $(FINAL_NETLIST) $(FINAL_DEF) $(ECO3_SYNTH_NETLIST) $(ECO3_STAGE_SCRIPTS) \
-	    $(ECO3_SCRIPTS) $(SDC_FILES) $(SS_LIBS) $(FF_LIBS) $(CELL_LEFS) --word "THREADS=$(ECO3_THREADS)"
+	    $(ECO3_SCRIPTS) $(SDC_FILES) $(SS_LIBS) $(FF_LIBS) $(CELL_LEFS) $(if $(ECO3_SUPPLY_RULES),eco/eco3/supply_rules.tcl) \
+	    --word "THREADS=$(ECO3_THREADS)"
 
 $(ECO3_FINAL_DB): private override THREADS := $(ECO3_THREADS)
 $(ECO3_FINAL_DB): $(ECO3_FINAL_DIR)/inputs.stamp
@@ -65,7 +69,9 @@ $(ECO3_FINAL_DB): $(ECO3_FINAL_DIR)/inputs.stamp
 	$(PYTHON) scripts/eco3_netlist.py --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) --reference $(ECO3_SYNTH_NETLIST) \
 	    --settings $(FLOW)/settings.tcl $(foreach lib,$(SS_LIBS),--lib $(lib)) --output $(ECO3_FINAL_DIR)/edit.tcl \
 	    2>&1 | tee $(ECO3_FINAL_DIR)/log.txt
-	STAGE_DIR=$(ECO3_FINAL_DIR) START_DB=$(FINAL_DB) EDIT_PLAN=$(ECO3_FINAL_DIR)/edit.tcl TOP=$(TOP) SDC=$(FUNC_SDC) \
+	$(if $(ECO3_SUPPLY_RULES),START_DB=$(FINAL_DB) OUTPUT_DB=$(ECO3_START_DB) $(call RUN_LAYOUT,eco/eco3/supply_rules.tcl) \
+	    2>&1 | tee -a $(ECO3_FINAL_DIR)/log.txt)
+	STAGE_DIR=$(ECO3_FINAL_DIR) START_DB=$(ECO3_START_DB) EDIT_PLAN=$(ECO3_FINAL_DIR)/edit.tcl TOP=$(TOP) SDC=$(FUNC_SDC) \
 	    LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" CELL_LEFS="$(CELL_LEFS)" \
 	    $(call MEASURE,$(ECO3_FINAL_DIR)) $(call RUN_LAYOUT,$(FLOW)/eco1.tcl) 2>&1 | tee -a $(ECO3_FINAL_DIR)/log.txt
 	$(PYTHON) scripts/eco1_changes.py --start $(FINAL_DEF) --result $(ECO3_FINAL_DEF) --output $(ECO3_FINAL_DIR)/changes.txt \
@@ -92,7 +98,8 @@ ECO3_CALL_eco1 = $(MAKE) SIGNED_OFF=1 ECO3_EDIT=1 BUILD=$(BUILD)/eco1 RTL="$(ECO
 ECO3_CALL_g1200 = $(G1200_MAKE) SIGNED_OFF=1 ECO3_EDIT=1 ECO3_FROM=$(G1200_SRC)
 ECO3_CALL_compact = $(COMPACT_MAKE) SIGNED_OFF=1 ECO3_EDIT=1 ECO3_FROM=$(COMPACT_SRC)
 ECO3_CALL_spares = $(SPARES_MAKE) SIGNED_OFF=1 ECO3_EDIT=1 ECO3_FROM=$(SPARES_SRC)
-ECO3_CALL_eco2 = $(SPARES_MAKE) SIGNED_OFF=1 ECO3_EDIT=1 BUILD=$(BUILD)/eco2 RTL="$(ECO2_RTL)" ECO3_FROM=$(ECO2_SRC)
+ECO3_CALL_eco2 = $(SPARES_MAKE) SIGNED_OFF=1 ECO3_EDIT=1 BUILD=$(BUILD)/eco2 RTL="$(ECO2_RTL)" ECO3_FROM=$(ECO2_SRC) \
+    ECO3_SUPPLY_RULES=1
 ECO3_CALL_lp = $(LP_MAKE) SIGNED_OFF=1 ECO3_EDIT=1 ECO3_FROM=$(LP_SRC)
 ECO3_CALL_cache128 = $(CACHE128_MAKE) SIGNED_OFF=1 ECO3_EDIT=1 ECO3_FROM=$(CACHE128_SRC)
 
