@@ -39,6 +39,27 @@ gironde_smu_1200,setup_slack_ns,0.029239
 gironde_smu_1200,synth_cells,20635
 gironde_smu_1200,timed_endpoints,29685
 gironde_smu_1200,wire_length_um,203312
+gironde_smu_1200_eco3,bench_fragments_per_cycle,4
+gironde_smu_1200_eco3,bench_hit_latency_max_cycles,10
+gironde_smu_1200_eco3,bench_lanes,3
+gironde_smu_1200_eco3,bench_lookups_per_cycle,3
+gironde_smu_1200_eco3,bench_power_end_ns,1092.42
+gironde_smu_1200_eco3,bench_power_start_ns,240.448
+gironde_smu_1200_eco3,cell_area_um2,4090.81
+gironde_smu_1200_eco3,core_area_um2,17739.9
+gironde_smu_1200_eco3,die_area_um2,18943.4
+gironde_smu_1200_eco3,eco_cells_changed,181
+gironde_smu_1200_eco3,excepted_endpoints,916
+gironde_smu_1200_eco3,exceptions,5
+gironde_smu_1200_eco3,hold_slack_ns,0.009881
+gironde_smu_1200_eco3,lookups_per_lane_cycle,1
+gironde_smu_1200_eco3,max_delays_ns,0.832
+gironde_smu_1200_eco3,period_ns,0.832
+gironde_smu_1200_eco3,power_mw,80.7107
+gironde_smu_1200_eco3,setup_slack_ns,0.018007
+gironde_smu_1200_eco3,synth_cells,20949
+gironde_smu_1200_eco3,timed_endpoints,29977
+gironde_smu_1200_eco3,wire_length_um,205177
 gironde_smu_cache128,bench_fragments_per_cycle,4
 gironde_smu_cache128,bench_hit_latency_max_cycles,10
 gironde_smu_cache128,bench_lanes,3
@@ -60,6 +81,28 @@ gironde_smu_cache128,setup_slack_ns,0.084461
 gironde_smu_cache128,synth_cells,22634
 gironde_smu_cache128,timed_endpoints,34203
 gironde_smu_cache128,wire_length_um,232384
+gironde_smu_cache128_eco3,bench_fragments_per_cycle,4
+gironde_smu_cache128_eco3,bench_hit_latency_max_cycles,10
+gironde_smu_cache128_eco3,bench_lanes,3
+gironde_smu_cache128_eco3,bench_lookups_per_cycle,3
+gironde_smu_cache128_eco3,bench_power_end_ns,1295
+gironde_smu_cache128_eco3,bench_power_start_ns,271
+gironde_smu_cache128_eco3,bench_sweep_refills,0
+gironde_smu_cache128_eco3,cell_area_um2,4599.39
+gironde_smu_cache128_eco3,core_area_um2,25764.7
+gironde_smu_cache128_eco3,die_area_um2,27210.8
+gironde_smu_cache128_eco3,eco_cells_changed,161
+gironde_smu_cache128_eco3,excepted_endpoints,924
+gironde_smu_cache128_eco3,exceptions,5
+gironde_smu_cache128_eco3,hold_slack_ns,0.009788
+gironde_smu_cache128_eco3,lookups_per_lane_cycle,1
+gironde_smu_cache128_eco3,max_delays_ns,1
+gironde_smu_cache128_eco3,period_ns,1
+gironde_smu_cache128_eco3,power_mw,95.1602
+gironde_smu_cache128_eco3,setup_slack_ns,0.070684
+gironde_smu_cache128_eco3,synth_cells,22794
+gironde_smu_cache128_eco3,timed_endpoints,34495
+gironde_smu_cache128_eco3,wire_length_um,233835
 gironde_smu_compact,bench_fragments_per_cycle,4
 gironde_smu_compact,bench_hit_latency_max_cycles,10
 gironde_smu_compact,bench_lanes,3
@@ -80,6 +123,27 @@ gironde_smu_compact,setup_slack_ns,0.079028
 gironde_smu_compact,synth_cells,19599
 gironde_smu_compact,timed_endpoints,29685
 gironde_smu_compact,wire_length_um,198691
+gironde_smu_compact_eco3,bench_fragments_per_cycle,4
+gironde_smu_compact_eco3,bench_hit_latency_max_cycles,10
+gironde_smu_compact_eco3,bench_lanes,3
+gironde_smu_compact_eco3,bench_lookups_per_cycle,3
+gironde_smu_compact_eco3,bench_power_end_ns,1295
+gironde_smu_compact_eco3,bench_power_start_ns,271
+gironde_smu_compact_eco3,cell_area_um2,3978.02
+gironde_smu_compact_eco3,core_area_um2,14287.4
+gironde_smu_compact_eco3,die_area_um2,15369.5
+gironde_smu_compact_eco3,eco_cells_changed,271
+gironde_smu_compact_eco3,excepted_endpoints,916
+gironde_smu_compact_eco3,exceptions,5
+gironde_smu_compact_eco3,hold_slack_ns,0.007679
+gironde_smu_compact_eco3,lookups_per_lane_cycle,1
+gironde_smu_compact_eco3,max_delays_ns,1
+gironde_smu_compact_eco3,period_ns,1
+gironde_smu_compact_eco3,power_mw,71.2967
+gironde_smu_compact_eco3,setup_slack_ns,0.082391
+gironde_smu_compact_eco3,synth_cells,19655
+gironde_smu_compact_eco3,timed_endpoints,29977
+gironde_smu_compact_eco3,wire_length_um,200654
 gironde_smu_eco1,bench_fragments_per_cycle,4
 gironde_smu_eco1,bench_hit_latency_max_cycles,10
 gironde_smu_eco1,bench_lanes,3
@@ -101,6 +165,27 @@ gironde_smu_eco1,setup_slack_ns,0.07297
 gironde_smu_eco1,synth_cells,19599
 gironde_smu_eco1,timed_endpoints,29685
 gironde_smu_eco1,wire_length_um,201127
+gironde_smu_eco1_eco3,bench_fragments_per_cycle,4
+gironde_smu_eco1_eco3,bench_hit_latency_max_cycles,10
+gironde_smu_eco1_eco3,bench_lanes,3
+gironde_smu_eco1_eco3,bench_lookups_per_cycle,3
+gironde_smu_eco1_eco3,bench_power_end_ns,1295
+gironde_smu_eco1_eco3,bench_power_start_ns,271
+gironde_smu_eco1_eco3,cell_area_um2,3942.69
+gironde_smu_eco1_eco3,core_area_um2,17739.9
+gironde_smu_eco1_eco3,die_area_um2,18943.4
+gironde_smu_eco1_eco3,eco_cells_changed,163
+gironde_smu_eco1_eco3,excepted_endpoints,916
+gironde_smu_eco1_eco3,exceptions,5
+gironde_smu_eco1_eco3,hold_slack_ns,0.006445
+gironde_smu_eco1_eco3,lookups_per_lane_cycle,1
+gironde_smu_eco1_eco3,max_delays_ns,1
+gironde_smu_eco1_eco3,period_ns,1
+gironde_smu_eco1_eco3,power_mw,70.9288
+gironde_smu_eco1_eco3,setup_slack_ns,0.07211
+gironde_smu_eco1_eco3,synth_cells,19655
+gironde_smu_eco1_eco3,timed_endpoints,29977
+gironde_smu_eco1_eco3,wire_length_um,203269
 gironde_smu_eco2,bench_fragments_per_cycle,4
 gironde_smu_eco2,bench_hit_latency_max_cycles,10
 gironde_smu_eco2,bench_lanes,3
@@ -121,6 +206,48 @@ gironde_smu_eco2,setup_slack_ns,0.060816
 gironde_smu_eco2,synth_cells,19540
 gironde_smu_eco2,timed_endpoints,29690
 gironde_smu_eco2,wire_length_um,204710
+gironde_smu_eco2_eco3,bench_fragments_per_cycle,4
+gironde_smu_eco2_eco3,bench_hit_latency_max_cycles,10
+gironde_smu_eco2_eco3,bench_lanes,3
+gironde_smu_eco2_eco3,bench_lookups_per_cycle,3
+gironde_smu_eco2_eco3,bench_power_end_ns,1295
+gironde_smu_eco2_eco3,bench_power_start_ns,271
+gironde_smu_eco2_eco3,cell_area_um2,4302.15
+gironde_smu_eco2_eco3,core_area_um2,17739.9
+gironde_smu_eco2_eco3,die_area_um2,18943.4
+gironde_smu_eco2_eco3,eco_cells_changed,201
+gironde_smu_eco2_eco3,excepted_endpoints,920
+gironde_smu_eco2_eco3,exceptions,5
+gironde_smu_eco2_eco3,hold_slack_ns,0.009476
+gironde_smu_eco2_eco3,lookups_per_lane_cycle,1
+gironde_smu_eco2_eco3,max_delays_ns,1
+gironde_smu_eco2_eco3,period_ns,1
+gironde_smu_eco2_eco3,power_mw,71.3581
+gironde_smu_eco2_eco3,setup_slack_ns,0.05938
+gironde_smu_eco2_eco3,synth_cells,19762
+gironde_smu_eco2_eco3,timed_endpoints,29982
+gironde_smu_eco2_eco3,wire_length_um,206866
+gironde_smu_eco3,bench_fragments_per_cycle,4
+gironde_smu_eco3,bench_hit_latency_max_cycles,10
+gironde_smu_eco3,bench_lanes,3
+gironde_smu_eco3,bench_lookups_per_cycle,3
+gironde_smu_eco3,bench_power_end_ns,1295
+gironde_smu_eco3,bench_power_start_ns,271
+gironde_smu_eco3,cell_area_um2,3927.17
+gironde_smu_eco3,core_area_um2,17739.9
+gironde_smu_eco3,die_area_um2,18943.4
+gironde_smu_eco3,eco_cells_changed,163
+gironde_smu_eco3,excepted_endpoints,912
+gironde_smu_eco3,exceptions,5
+gironde_smu_eco3,hold_slack_ns,0.005942
+gironde_smu_eco3,lookups_per_lane_cycle,1
+gironde_smu_eco3,max_delays_ns,1
+gironde_smu_eco3,period_ns,1
+gironde_smu_eco3,power_mw,70.8718
+gironde_smu_eco3,setup_slack_ns,0.073739
+gironde_smu_eco3,synth_cells,19546
+gironde_smu_eco3,timed_endpoints,29972
+gironde_smu_eco3,wire_length_um,202432
 gironde_smu_lp,bench_fragments_per_cycle,4
 gironde_smu_lp,bench_hit_latency_max_cycles,10
 gironde_smu_lp,bench_lanes,3
@@ -141,6 +268,27 @@ gironde_smu_lp,setup_slack_ns,0.07424
 gironde_smu_lp,synth_cells,20157
 gironde_smu_lp,timed_endpoints,29691
 gironde_smu_lp,wire_length_um,197875
+gironde_smu_lp_eco3,bench_fragments_per_cycle,4
+gironde_smu_lp_eco3,bench_hit_latency_max_cycles,10
+gironde_smu_lp_eco3,bench_lanes,3
+gironde_smu_lp_eco3,bench_lookups_per_cycle,3
+gironde_smu_lp_eco3,bench_power_end_ns,1295
+gironde_smu_lp_eco3,bench_power_start_ns,271
+gironde_smu_lp_eco3,cell_area_um2,3988.84
+gironde_smu_lp_eco3,core_area_um2,14287.4
+gironde_smu_lp_eco3,die_area_um2,15369.5
+gironde_smu_lp_eco3,eco_cells_changed,162
+gironde_smu_lp_eco3,excepted_endpoints,924
+gironde_smu_lp_eco3,exceptions,5
+gironde_smu_lp_eco3,hold_slack_ns,0.009067
+gironde_smu_lp_eco3,lookups_per_lane_cycle,1
+gironde_smu_lp_eco3,max_delays_ns,1
+gironde_smu_lp_eco3,period_ns,1
+gironde_smu_lp_eco3,power_mw,70.7923
+gironde_smu_lp_eco3,setup_slack_ns,0.062314
+gironde_smu_lp_eco3,synth_cells,20284
+gironde_smu_lp_eco3,timed_endpoints,29983
+gironde_smu_lp_eco3,wire_length_um,200173
 gironde_smu_spares,bench_fragments_per_cycle,4
 gironde_smu_spares,bench_hit_latency_max_cycles,10
 gironde_smu_spares,bench_lanes,3
@@ -161,3 +309,24 @@ gironde_smu_spares,setup_slack_ns,0.06708
 gironde_smu_spares,synth_cells,19621
 gironde_smu_spares,timed_endpoints,29685
 gironde_smu_spares,wire_length_um,203893
+gironde_smu_spares_eco3,bench_fragments_per_cycle,4
+gironde_smu_spares_eco3,bench_hit_latency_max_cycles,10
+gironde_smu_spares_eco3,bench_lanes,3
+gironde_smu_spares_eco3,bench_lookups_per_cycle,3
+gironde_smu_spares_eco3,bench_power_end_ns,1295
+gironde_smu_spares_eco3,bench_power_start_ns,271
+gironde_smu_spares_eco3,cell_area_um2,4298.9
+gironde_smu_spares_eco3,core_area_um2,17739.9
+gironde_smu_spares_eco3,die_area_um2,18943.4
+gironde_smu_spares_eco3,eco_cells_changed,162
+gironde_smu_spares_eco3,excepted_endpoints,916
+gironde_smu_spares_eco3,exceptions,5
+gironde_smu_spares_eco3,hold_slack_ns,0.00947
+gironde_smu_spares_eco3,lookups_per_lane_cycle,1
+gironde_smu_spares_eco3,max_delays_ns,1
+gironde_smu_spares_eco3,period_ns,1
+gironde_smu_spares_eco3,power_mw,71.3386
+gironde_smu_spares_eco3,setup_slack_ns,0.067048
+gironde_smu_spares_eco3,synth_cells,19683
+gironde_smu_spares_eco3,timed_endpoints,29977
+gironde_smu_spares_eco3,wire_length_um,205932
