@@ -116,9 +116,12 @@ model``), the four-state reset simulation, placed timing, or a sign-off check.
        the new clear value although the tile had started from the old one.
      - high
      - ``clear_depth`` is captured per slot when a tile opens, and ``resolve_base`` when the
-       tile's ``rast_last`` beat is taken in. One tile uses one value of each.
+       tile's ``rast_last`` beat is taken in, stored in its input buffer entry (ECO 3; releases
+       1.0 to 1.6 take it when the beat leaves the buffer). One tile uses one value of each.
      - ``test=resolve`` (writes of both registers while a tile is open and while one is
-       being resolved)
+       being resolved; with ECO 3's bench patch, a write while the ``rast_last`` beat waits for
+       a slot and while the share holds it, which fail on releases 1.0 to 1.6,
+       ``runs/eco3.rst``)
    * - 12
      - A stale forwarding entry overrode the fast clear when a slot was reused. Tile A's last
        write goes to word W of slot 0, tile B writes nothing, tile C reopens slot 0, and C's

@@ -9,9 +9,45 @@ Gironde-SMU interface, and its floorplan and budgets are derived in Gironde-SMU 
 gives what the chip needs to place, power, clock, test and time the block.
 
 The figures come from the release run ``release-1``, a ``make signoff`` on a clean checkout of
-release 1.0, unless another run or release is named. The sections on releases 1.6 to 1.1 say
+release 1.0, unless another run or release is named. The sections on releases 1.7 to 1.1 say
 what each changes. The views were read back in ``handoff-readback-2``
 on the same layout.
+
+
+Release 1.7 (ECO 3 on every configuration)
+==========================================
+
+Release 1.7 is ECO 3 on each of the eight layouts of releases 1.0 to 1.6, each signed off as its
+own configuration (``gironde_smu_eco3`` on release 1.0, ``gironde_smu_CONFIG_eco3`` on the
+others). A tile now takes ``resolve_base`` when its ``rast_last`` beat is accepted, also when the
+beat waits in the input buffer for a slot or behind the resolve's share, so software may write
+the next map's base as soon as the last tile's last beat has been accepted. Each ECO layout
+drops into the chip where its release does.
+
+What changes:
+
+* 56 registers, four clock gates and 101 to 106 other cells are added near the rasterizer input
+  stage, and no cell is moved, removed or resized; the repair added 0 to 109 buffers more.
+* The clock tree gains the four gates, copies of the tile registers' gates on the same clock
+  leaf, and their 56 sinks. The mean ``core_clk`` insertion moves by +0.2 to +0.6 ps at SS, and
+  every port register stays within 30 ps of the mean (29.5 ps at SS on the derivative, 28.1 ps
+  on the compact outline, as released).
+* Each of the eight core scan chains holds seven more flops (633 or 634; the cfg chain keeps
+  117), so the chip's test patterns need the new chain lengths.
+* The sign-off's power figure rises by 0.02 to 0.07 mW, and the timing views are written again
+  from the ECO layouts (``make eco3-CONFIG-views`` in ``BUILD_OF_CONFIG/eco3/views``).
+
+What does not change: the ports, pin shapes, layers and order, the outline, the macros, the
+grid, the constraints and the registers software sees. The sign-off's frozen check holds
+ports, pins, pin order, outline, placement and clock tree against each release's final DEF.
+
+The views of seven configurations read back through the parent netlist (READBACK PASS). On the
+power recovery the read-back fails: at ``tex_rsp_vis[0]`` the Liberty view is 33.1 ps more
+pessimistic than the block at SS, over the 25 ps allowed. The block's path there takes 32.8 ps
+of clock reconvergence credit, because the port budget's reference register, the one nearest the
+mean insertion, is now a register of the same lane's filter (``result_visibility[5]``); the view
+cannot carry that credit. The view errs on the safe side, and the chip should time that output
+from the block's netlist and parasitics if it needs the margin.
 
 
 Release 1.6 (large-cache derivative)

@@ -135,7 +135,9 @@ Because the first write covers all four banks, its entry replaces the clear valu
 for the two quads behind it. If one of them passes it writes all four banks again, from the
 merged word, which is harmless.
 
-``rast_last`` closes a tile, and ``rast_tile`` and ``resolve_base`` are captured with it. Once
+``rast_last`` closes a tile, and ``rast_tile`` and ``resolve_base`` are captured with it into
+its input buffer entry when the beat is accepted (ECO 3; releases 1.0 to 1.6 take
+``resolve_base`` when the beat leaves the buffer). Once
 the tile's last quad has left D4, its resolve reads one 128-bit beat per cycle from banks
 ``{r[0], 0}`` and ``{r[0], 1}`` at the same word index and sends it through a four-entry
 buffer. The depth test has priority on the read ports. The resolve takes a cycle whenever its

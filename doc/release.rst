@@ -2,6 +2,123 @@
 Gironde-SMU releases
 ====================
 
+Release 1.7
+===========
+
+Release 1.7 is ECO 3 on each of the eight layouts of releases 1.0 to 1.6, each signed off as a
+configuration of its own. A tile takes ``resolve_base`` into its input buffer entry when its
+``rast_last`` beat is accepted. Releases 1.0 to 1.6 take it when the beat leaves the buffer to be
+tested, so a write raised while the beat waits for a slot or behind the resolve's share moved the
+tile into the new map; with ``rsv_ready`` low the wait has no bound. Nothing else changes: the
+ports, pins, outline, placement and registers are each release's, and releases 1.0 to 1.6 stay
+buildable and signed off as released. The figures come from each configuration's record run
+and the own checks on the same layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Content
+   * - Sources
+     - Each configuration's own sources with ``eco/eco3/rtl.patch`` and ``eco/eco3/bench.patch``,
+       applied to a copy in its build folder by ``make eco3-CONFIG-source``. The bench patch
+       holds the depth model to the specification's rule and adds two cases to the ``resolve``
+       run, which fail on releases 1.0 to 1.6.
+   * - Layout
+     - ``make eco3-CONFIG``: 56 registers, a copy of each of the four tile register clock gates,
+       hold cells into the registers and into and out of each chain share, and a selector per bit
+       whose output every resolve pin that read ``cfg_resolve_base`` now reads; placed beside
+       their connections with every start cell locked, routed and repaired by ECO 1's stage
+       script (``runs/eco3.rst``).
+   * - Sign-off
+     - ``signoff/gironde_smu_eco3.toml`` (release 1.0) and ``signoff/gironde_smu_CONFIG_eco3.toml``,
+       each with its release's locked limits, a frozen table against its release's final DEF and
+       goals of no start cell moved and at most 300 cells changed; ``make signoff-eco3`` runs all
+       eight with their own checks.
+   * - Views
+     - ``make eco3-CONFIG-views`` in the configuration's ``eco3/views`` under the release's names;
+       ``make eco3-CONFIG-readback`` reads them back through the parent netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 18 12 12 12
+
+   * - Configuration
+     - Sign-off (record run)
+     - Setup SS, hold
+     - Cells added
+     - Power
+     - Idle, depth-only
+   * - ECO 3 on release 1.0
+     - PASS, 29 (``eco3-base-record-2``)
+     - +73.7, +5.9 ps
+     - 163
+     - 70.87 mW
+     - 13.9%, 41.2%
+   * - ECO 3 on release 1.1
+     - PASS, 29 (``eco3-eco1-record-1``)
+     - +72.1, +6.4 ps
+     - 163
+     - 70.93 mW
+     - 13.9%, 41.4%
+   * - ECO 3 on release 1.2
+     - PASS, 29 (``eco3-g1200-record-1``)
+     - +18.0, +9.9 ps
+     - 181
+     - 80.71 mW
+     - 14.2%, 41.9%
+   * - ECO 3 on release 1.3
+     - PASS, 29 (``eco3-compact-record-1``)
+     - +82.4, +7.7 ps
+     - 271
+     - 71.30 mW
+     - 14.7%, 41.3%
+   * - ECO 3 on release 1.4 base
+     - PASS, 29 (``eco3-spares-record-1``)
+     - +67.0, +9.5 ps
+     - 162
+     - 71.34 mW
+     - 14.8%, 42.2%
+   * - ECO 3 on release 1.4 ECO 2
+     - PASS, 29 (``eco3-eco2-record-2``)
+     - +59.4, +9.5 ps
+     - 201
+     - 71.36 mW
+     - 14.8%, 42.2%
+   * - ECO 3 on release 1.5
+     - OPEN, 28 (``eco3-lp-record-1``)
+     - +62.3, +9.1 ps
+     - 162
+     - 70.79 mW
+     - 7.2%, 35.7%
+   * - ECO 3 on release 1.6
+     - PASS, 29 (``eco3-cache128-record-1``)
+     - +70.7, +9.8 ps
+     - 161
+     - 95.16 mW
+     - 8.5%, 36.3%
+
+Every configuration moves no start cell, keeps its frozen ports, pins, pin order, outline,
+placement and clock tree (four gates and 56 sinks added, listed), passes its floorplan check and
+the equivalence check of its final netlist against its patched RTL, and has 100% coverage.
+
+Known limits of release 1.7, beyond those of the earlier releases below:
+
+* ECO 3 on the power recovery is **not signed off** on the power goal and full-load limit that
+  release 1.5 misses: 70.79 mW against 70.1 mW and 13.36 mW against 12.72 mW, both listed in
+  ``signoff/pending``. Its views fail the read-back at ``tex_rsp_vis[0]``, where the Liberty view
+  is 33.1 ps more pessimistic than the block at SS (limit 25 ps) because the port budget's
+  reference register now shares the lane's clock branch (``runs/eco3.rst``).
+* Speed grade 1200 keeps +18.0 ps of setup at SS, 11 ps less than as released, and release 1.0
+  +5.9 ps of hold.
+* The scan chains hold seven flops more each, so the chip's test patterns change.
+* The edit reuses ECO 1's stage script, whose log lines read ``eco1:``. No mutant proof was run
+  on the patched RTL.
+* The whole ``make signoff`` of all sixteen configurations was not run; release 1.7's release
+  run is ``make signoff-eco3``.
+
+
 Release 1.6
 ===========
 

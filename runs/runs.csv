@@ -128,3 +128,27 @@ cache128-mutant-proofs-2,2026-12-21,function,,,,,,,,"scripts/prove_mutants.py --
 ci-14,2026-12-21,ci,,,,,,,,"make ci THREADS=4 with an empty home on a clean clone of 2a847e7, beside the release run: 16 passed, 0 failed, the derivative placed once, 3048 s; its own flow 4.5 minutes of it"
 ci-15,2026-12-21,ci,,,,,,,,".ci/run (make ci THREADS=8, empty home) on a clean clone of 2a847e7, beside the release run: 16 passed, 0 failed, 2356 s; function 7 min, the three older benches 4.4 to 5.3 min each, each flow through placement with its early run 2 to 4 min, the derivative's 4.1 min"
 release-1.6,2026-12-21,signoff,84.5,0,11.1,,0,4568.9,22634,"make signoff THREADS=8 on a clean clone of 1cb9cc0 beside the lock: SIGNOFF PASS gironde_smu (29), gironde_smu_eco1, gironde_smu_1200, gironde_smu_compact, gironde_smu_spares, gironde_smu_eco2, gironde_smu_cache128 (30 each, with the release bars); SIGNOFF OPEN gironde_smu_lp on its listed power goal as in release-1.5; every own check passed but the power recovery's listed full-load figure; the derivative's floorplan check, READBACK PASS (18.7/13.6 ps) and locked bench 16 of 16; final DEFs as in release-1.5 and be0ca1335a62 as cache128-record-2; 274.1 min (runs/release-1.6.rst)"
+hit-latency-gap-1,2026-12-21,function,,,,,,,,"scratch copy of the release bench recording the worst latency by distance from the last fill activity (workload, sampler_cases, random seeds 1 to 10): lookups accepted 5 or more cycles after it took at most 10 cycles, none was accepted 1 to 4 cycles after; backs the interface's 8-cycle rule"
+lp-power-split-check-1,2026-12-21,check,,,,,,,,"make lp-power-as-is on release 1.5's layout with the full-load limit as a check of its own: check-power PASS (idle 7.2%, depth-only 35.6%), check-power-full-load FAIL 13.332 > 12.72 mW (listed); check_power.py with an idle limit of 5% FAIL"
+eco3-bench-alone-1,2026-12-21,function,,,,,,,,"each ECO 3 bench case alone (scratch plusarg) on release 1.0's RTL with the bench patch: both FAIL (tile 003 at 20001800, tile 002 at 20001000); on the patched RTL both PASS"
+eco3-bench-released-1,2026-12-21,function,,,,,,,,"the twelve runs with ECO 3's bench patch on release 1.0's RTL: resolve FAIL on the first case, the other eleven PASS"
+eco3-bench-mended-1,2026-12-21,function,,,,,,,,"the twelve runs with ECO 3's bench patch on the patched RTL: PASS bench 16 of 16; resolve run 11,256 to 12,058 cycles"
+eco3-layout-1,2026-12-21,eco,,,-58.3,,,,,"new registers on the tile registers' own clock gates: hold at FF -58.3 ps after the edit, 497 hold buffers from the stage's repair on release 1.0"
+eco3-layout-2,2026-12-21,eco,-27.2,,,,,,,"copied clock gates, hold cells on data and chain entry: 155 cells on release 1.0; on the compact outline the chain cut at a shared buffer moved sampler logic onto a new register (-27.2 ps at a clock gate enable)"
+eco3-layout-3,2026-12-21,eco,,,,,,,,"cut at the register's pin, names without brackets, hold cell on each chain exit; first sign-off attempt eco3-base-record-1"
+eco3-base-record-1,2026-12-21,signoff,,,-3.3,,,,,"make eco3-base-record on eco3-layout-3: SIGNOFF FAIL (power, ir, parasitics, slack): new names with brackets unescaped in the DEF, a chain exit -3.3 ps hold at FF"
+eco3-layout-4,2026-12-22,eco,,,,,,,,compact outline's clock report FAIL (new register 32.2 ps from the mean at SS); two ICGx2 copies per gate took hold at FF to +0.6 ps on the power recovery (827 cells)
+eco3-layout-5,2026-12-22,eco,,,,,,,,"one ICGx4 copy per tile gate: 161 to 166 edit cells, 161 to 271 added, none moved; final DEFs 37ec936a674a (1.0), 847a6ef1f098 (1.1), 391e7fe4e749 (1.2), 7a97c4b7be3a (1.3), a6ba8c108c80 (1.4 base), 52f55ee9550c (ECO 2, with supply rules), ac51aea3e6b9 (1.5), 74db3fdfd04f (1.6)"
+eco3-eco2-record-1,2026-12-22,signoff,,,,,,,,"make eco3-eco2-record before the supply rules: SIGNOFF FAIL on grid (301,582 filler supply pins on no net) and ir"
+eco3-base-record-2,2026-12-22,signoff,73.7,,5.9,,,,163,"make eco3-base-record: SIGNOFF PASS gironde_smu_eco3 (29 checks); 70.872 mW, mutants 28/30 and 19/20, coverage 100%"
+eco3-eco1-record-1,2026-12-22,signoff,72.1,,6.4,,,,163,"make eco3-eco1-record: SIGNOFF PASS gironde_smu_eco1_eco3 (29 checks); 70.929 mW, mutants 28/30 and 19/20, coverage 100%"
+eco3-g1200-record-1,2026-12-22,signoff,18.0,,9.9,,,,181,"make eco3-g1200-record: SIGNOFF PASS gironde_smu_1200_eco3 (29 checks); 80.711 mW, mutants 28/30 and 19/20, coverage 100%"
+eco3-compact-record-1,2026-12-22,signoff,82.4,,7.7,,,,271,"make eco3-compact-record: SIGNOFF PASS gironde_smu_compact_eco3 (29 checks); 71.297 mW, mutants 29/30 and 19/20, coverage 100%"
+eco3-spares-record-1,2026-12-22,signoff,67.0,,9.5,,,,162,"make eco3-spares-record: SIGNOFF PASS gironde_smu_spares_eco3 (29 checks); 71.339 mW, mutants 29/30 and 19/20, coverage 100%"
+eco3-eco2-record-2,2026-12-22,signoff,59.4,,9.5,,,,201,"make eco3-eco2-record: SIGNOFF PASS gironde_smu_eco2_eco3 (29 checks); 71.358 mW, mutants 28/30 and 19/20, coverage 100%"
+eco3-lp-record-1,2026-12-22,signoff,62.3,,9.1,,,,162,"make eco3-lp-record: SIGNOFF OPEN gironde_smu_lp_eco3 (28 checks) on the listed power goal (70.792 > 70.1 mW); 70.792 mW, mutants 27/30 and 19/20, coverage 100%"
+eco3-cache128-record-1,2026-12-22,signoff,70.7,,9.8,,,,161,"make eco3-cache128-record: SIGNOFF PASS gironde_smu_cache128_eco3 (29 checks); 95.160 mW, mutants 28/30 and 19/20, coverage 100%"
+eco3-checks-1,2026-12-22,check,,,,,,,,make eco3-CONFIG-clock-report eco3-CONFIG-checks eco3-CONFIG-check-floorplan on all eight ECO 3 layouts: every check PASS but the power recovery's listed full-load figure (13.358 > 12.72 mW); port registers at most 29.5 ps from the mean at SS
+eco3-equivalence-1,2026-12-22,equivalence,,,,,,,,make eco3-CONFIG-equivalence on all eight: EQUIVALENT; ECO 2's guided as eco2-equivalence; a netlist with one selector's entries swapped NOT-EQUIVALENT
+eco3-readback-1,2026-12-22,handoff,,,,,,,,"make eco3-CONFIG-readback on all eight: READBACK PASS on seven (13.4 to 19.9 ps at SS); the power recovery's FAIL, Liberty 33.1 ps pessimistic at tex_rsp_vis[0] at SS (clock reconvergence credit against the port budget's reference register); release 1.5's own layout PASS (3.3 ps)"
+ci-16,2026-12-22,ci,,,,,,,,".ci/run (make ci THREADS=8, empty home) on a clean clone of 9ec9c02 beside ECO 3's record runs: 26 passed, 0 failed, 1961 s; each new bench step's bench check 86 to 133 s"

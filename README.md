@@ -18,6 +18,7 @@ outline again with less power, and with a compare cache twice as large in an L o
 <img src="runs/layout-spares-pool.png" alt="Placement of the spare-cell base, release 1.4, with the spare clusters marked" width="420">
 <img src="runs/layout-lp.png" alt="Routed layout of the power recovery on the compact outline, release 1.5" width="378">
 <img src="runs/layout-cache128.png" alt="Routed layout of the large-cache derivative, release 1.6" width="420">
+<img src="runs/layout-cache128-eco3.png" alt="Placement of ECO 3 on the large-cache derivative, release 1.7, with the new cells marked" width="420">
 
 Release 1.1 adds the GREATER and GEQUAL depth functions (`control[1:0]`, for a reversed depth
 buffer) to release 1.0 as a functional ECO on the released layout. Release 1.2 is speed grade
@@ -32,14 +33,24 @@ is release 1.3's function and outline laid out again for less power, with each d
 ANDed with its link's valid behind the pin and the configuration and read-hold registers behind
 clock gates on their strobes. Release 1.6 is release 1.5's function with a compare cache of
 128 blocks, each of the four parity banks in two 256x64 halves (twelve macros in all), in a
-new L of 208.656 x 130.410 um at 52% with release 1.5's ports in their order. Each is signed
-off as its own configuration, and one `make signoff` rebuilds and runs the sign-off of all
-eight with the release bars.
+new L of 208.656 x 130.410 um at 52% with release 1.5's ports in their order. Release 1.7 is
+ECO 3 on each of those eight layouts: a tile takes `resolve_base` into its input buffer entry
+when its `rast_last` beat is accepted, where releases 1.0 to 1.6 take it when the beat leaves
+the buffer, so a write raised while the beat waits for a slot or behind the resolve's share no
+longer moves the tile into the new map. Each is signed off as its own configuration, and one
+`make signoff` rebuilds and runs the sign-off of all sixteen with the release bars
+(`make signoff-eco3` the eight of release 1.7 alone).
+
+**Releases 1.0 to 1.6 resolve a tile that waits in the input buffer at a `resolve_base`
+written after its last beat was accepted.** Release 1.7's configurations (ECO 3) do not; the
+earlier layouts stay buildable and signed off as released.
 
 **Release 1.5 is not signed off on its power target.** Its standard cells draw 13.33 mW at full
 load against the 12.72 mW (8% under release 1.3) that the job set, and the sign-off's power
 figure is 70.77 mW against the locked goal of 70.1 mW, so `gironde_smu_lp` gives SIGNOFF OPEN
-with those two items listed in `signoff/pending`. Every other check of it passes.
+with those two items listed in `signoff/pending`. Every other check of it passes. ECO 3 on it
+(`gironde_smu_lp_eco3`) misses the same two, at 13.36 mW and 70.79 mW, and is listed the same
+way.
 
 | release | what it is | run behind it | commit |
 |---|---|---|---|
@@ -50,6 +61,7 @@ with those two items listed in `signoff/pending`. Every other check of it passes
 | 1.4 | the spare-cell base (`make spares`, `signoff/gironde_smu_spares.toml`) and ECO 2 on it in metal only (`make eco2`, RTL, bench, model and case patches in `eco/eco2/`, `signoff/gironde_smu_eco2.toml`) | `release-1.4` (clean checkout of d0135f3, all six configurations, 100.8 min on eight cores), and again in `release-1.5` and `release-1.6` with the same final DEFs | d0135f3 |
 | 1.5 | the power recovery on the compact outline: release 1.3's sources with a power patch (`lp/rtl.patch`), a new layout by `make lp` in release 1.3's outline and pins, its own sign-off configuration `signoff/gironde_smu_lp.toml`; SIGNOFF OPEN on its power goal | `release-1.5` (clean checkout of e21edee, all seven configurations, 134.8 min on eight cores: six SIGNOFF PASS, `gironde_smu_lp` SIGNOFF OPEN on its power goal), on the layout of the record run `lp-record-2`, and again in `release-1.6` with the same final DEF and the same verdict | e21edee; later commits change only records, documents and a CI target |
 | 1.6 | the large-cache derivative: release 1.5's sources with a cache patch (`cache128/rtl.patch`) and its bench patch (`cache128/bench.patch`), a new layout by `make cache128` in a 27,211 um2 L at 52% with release 1.5's ports in their order, its own sign-off configuration `signoff/gironde_smu_cache128.toml` | `release-1.6` (clean checkout of 1cb9cc0, all eight configurations, 274.1 min on eight cores: seven SIGNOFF PASS, `gironde_smu_lp` SIGNOFF OPEN on its power goal as in `release-1.5`), on the layout of the record run `cache128-record-2` | 1cb9cc0; later commits change only records, documents and a CI target |
+| 1.7 | ECO 3 on each of the eight layouts above: RTL and bench patches in `eco/eco3/`, the layout edit by `make eco3-CONFIG` on each final database, a sign-off configuration for each (`signoff/gironde_smu_eco3.toml` on release 1.0, `signoff/gironde_smu_CONFIG_eco3.toml` on the others) | the record runs `eco3-CONFIG-record-1` (`eco3-base-record-2` and `eco3-eco2-record-2` for release 1.0 and ECO 2) | 0438c76 |
 
 The ECO's layout is release 1.0's with 142 cells added (15 for the function, 127 repair
 buffers) and none removed, resized or moved. The grade's layout is new: synthesis at 832 ps,
@@ -64,6 +76,31 @@ release delivers and its known limits, and doc/integration.rst says what changes
 
 One table for each sign-off configuration. The runs are recorded in [runs/](runs/) (table in
 `runs/runs.csv`).
+
+### ECO 3 on every configuration (release 1.7)
+
+Each configuration's own targets stand as in its release's table below, and ECO 3 must keep
+them. The figures are from each configuration's record run (`eco3-CONFIG-record-1`;
+`eco3-base-record-2` and `eco3-eco2-record-2`) and the own checks on the same layout
+(runs/eco3.rst). Every configuration keeps its release's ports, pins, pin order, outline and
+placement (frozen check against the release's final DEF), moves no cell, and passes its
+floorplan check and the equivalence check of its final netlist against its patched RTL. Every
+own check passes but the power recovery's full-load figure.
+
+| configuration | sign-off | setup at SS, hold | power | cells added (at most 300) | port registers from the mean, SS (limit 30 ps) | idle, depth-only | scan flops | read-back |
+|---|---|---|---|---|---|---|---|---|
+| `gironde_smu_eco3` (release 1.0) | SIGNOFF PASS, 29 checks | +73.7, +5.9 ps | 70.87 mW | 163 | 14.7 ps | 13.9%, 41.2% | 5,182 | PASS (19.9 ps) |
+| `gironde_smu_eco1_eco3` (release 1.1) | SIGNOFF PASS, 29 checks | +72.1, +6.4 ps | 70.93 mW | 163 | 14.7 ps | 13.9%, 41.4% | 5,183 | PASS (19.9 ps) |
+| `gironde_smu_1200_eco3` (release 1.2) | SIGNOFF PASS, 29 checks | +18.0, +9.9 ps | 80.71 mW | 181 | 21.8 ps | 14.2%, 41.9% | 5,183 | PASS (14.5 ps) |
+| `gironde_smu_compact_eco3` (release 1.3) | SIGNOFF PASS, 29 checks | +82.4, +7.7 ps | 71.30 mW | 271 | 28.1 ps | 14.7%, 41.3% | 5,183 | PASS (13.6 ps) |
+| `gironde_smu_spares_eco3` (release 1.4 base) | SIGNOFF PASS, 29 checks | +67.0, +9.5 ps | 71.34 mW | 162 | 21.4 ps | 14.8%, 42.2% | 5,183 | PASS (18.8 ps) |
+| `gironde_smu_eco2_eco3` (release 1.4 ECO 2) | SIGNOFF PASS, 29 checks | +59.4, +9.5 ps | 71.36 mW | 201 | 21.3 ps | 14.8%, 42.2% | 5,184 | PASS (13.4 ps) |
+| `gironde_smu_lp_eco3` (release 1.5) | SIGNOFF OPEN, 28 checks (power goal, listed) | +62.3, +9.1 ps | 70.79 mW | 162 | 23.5 ps | 7.2%, 35.7% | 5,183 | **FAIL** (33.1 ps pessimistic at `tex_rsp_vis[0]`, limit 25) |
+| `gironde_smu_cache128_eco3` (release 1.6) | SIGNOFF PASS, 29 checks | +70.7, +9.8 ps | 95.16 mW | 161 | 29.5 ps | 8.5%, 36.3% | 5,891 | PASS (18.7 ps) |
+
+The power recovery's full-load figure is 13.358 mW against its limit of 12.72 mW, as release
+1.5's is, and `signoff/pending` lists it with the power goal. Its views fail the read-back at
+one output, where the Liberty view errs 33.1 ps on the safe side (doc/integration.rst).
 
 ### gironde_smu_cache128 (release 1.6, core clock 1.0 ns, large-cache derivative)
 
@@ -283,6 +320,9 @@ Every figure is from `release-1` (`make signoff` on a clean checkout of 0953e9d)
 | sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks (again in `release-1.1` to `release-1.6`) | met |
 
 The records in `runs/` give the paths and reasons behind these figures:
+[eco3](runs/eco3.rst) (ECO 3's bench cases and the runs that failed on release 1.0's RTL, the
+edit, its five layout attempts, the record runs, own checks, read-back and equivalence of all
+eight, with excerpts in `runs/eco3-record-1.txt`),
 [spares](runs/spares.rst) (the base's layout, its pool, hooks and clock tree, its paths and a
 before-and-after table against release 1.1, with an excerpt of its record run in
 `runs/spares-record-1.txt`), [eco2-trial](runs/eco2-trial.rst) (ECO 2's edit tried on the base
@@ -318,6 +358,13 @@ committed inputs),
 checks and what each power window holds).
 
 Open and weak points:
+
+- ECO 3 on the power recovery misses the power goal and full-load limit as release 1.5 does,
+  and its Liberty view reads back 33.1 ps pessimistic at `tex_rsp_vis[0]` at SS, over the
+  read-back's 25 ps, from the port budget's reference register (runs/eco3.rst). ECO 3 leaves
+  speed grade 1200 with +18.0 ps of setup at SS (+29.2 ps as released) and release 1.0 with
+  +5.9 ps of hold. The edit reuses ECO 1's stage script, whose log lines read `eco1:`. No
+  mutant proof was run on ECO 3's RTL.
 
 - A tie is invisible at the ports: a lane that passes on an equal depth writes the value its
   texel holds, so GEQUAL and GREATER (like LEQUAL and LESS) give the same tiles. The bench
@@ -377,13 +424,19 @@ first, since the outline's pins come from release 1.1's final DEF). Last come th
 check's and the mask lister's own cases (`make check-pool-test def-masks-test`), the spare-cell
 base's flow through placement with its equivalence check, early sign-off run and floorplan
 check with the pool (`make spares-ci-flow`), ECO 2's patched model tests and bench (`make
-eco2-model-test eco2-bench`), and the power recovery's flow through placement with its
-equivalence check, early sign-off run and floorplan check (`make lp-ci-flow`), and the same for
-the large-cache derivative (`make cache128-ci-flow`, its pins held at placement to release
-1.1's final DEF, whose edges and order release 1.5 keeps). The power
+eco2-model-test eco2-bench`), the power recovery's bench on its sources and its flow through
+placement with its equivalence check, early sign-off run and floorplan check (`make lp-bench
+lp-ci-flow`), and the same for the large-cache derivative with its locked bench (`make
+cache128-bench cache128-locked-bench cache128-ci-flow`, its pins held at placement to release
+1.1's final DEF, whose edges and order release 1.5 keeps). Last come ECO 3's benches on the
+patched sources of releases 1.0 and 1.1, speed grade 1200, ECO 2, the power recovery and the
+derivative, and the derivative's locked bench with ECO 3's bench patch (`make eco3-base-bench
+eco3-eco1-bench eco3-g1200-bench eco3-eco2-bench eco3-lp-bench eco3-cache128-bench
+eco3-cache128-locked-bench`). The compact outline's and the spare-cell base's patched sources
+are release 1.1's byte for byte, so CI does not run their ECO 3 benches again. The power
 split's and the isolation check's own cases (`make power-split-test isolation-check-test`) read
 release 1.3's routed layout, so `make signoff` runs them once it has rebuilt that layout, and CI
-leaves them out. `.ci/run` (eight threads) took 39.3 minutes with an empty home on a clean clone of 2a847e7 beside the release run `release-1.6` (`ci-15`, sixteen steps passed), and `make ci` 50.8 minutes on four threads beside it (`ci-14`); the derivative's own step takes about 4 minutes of it, and the rest is the earlier releases' benches and flows, which this machine runs slower than the one that measured the figures below. CI is over its 20-minute aim. `make ci` took 22.3 minutes on four cores with an empty home on a clean clone of cc75fa6 beside the release run (`ci-12`, fifteen steps passed), and 16.8 minutes on d0135f3 before `lp-ci-flow` joined (`ci-10`, fourteen steps). Earlier, `.ci/run` took
+leaves them out. `.ci/run` (eight threads) took 32.7 minutes with an empty home on a clean clone of 9ec9c02 beside ECO 3's record runs (`ci-16`, 26 steps passed), 12.7 minutes over its 20-minute aim; the bench check of each of the ten new bench steps took 86 to 133 s there. Before them, `.ci/run` took 39.3 minutes with an empty home on a clean clone of 2a847e7 beside the release run `release-1.6` (`ci-15`, sixteen steps passed), and `make ci` 50.8 minutes on four threads beside it (`ci-14`); the derivative's own step takes about 4 minutes of it, and the rest is the earlier releases' benches and flows, which this machine runs slower than the one that measured the figures below. CI is over its 20-minute aim. `make ci` took 22.3 minutes on four cores with an empty home on a clean clone of cc75fa6 beside the release run (`ci-12`, fifteen steps passed), and 16.8 minutes on d0135f3 before `lp-ci-flow` joined (`ci-10`, fourteen steps). Earlier, `.ci/run` took
 10.5 minutes on eight cores with an empty home on a clean clone of 3a7c5b1 (run `ci-9`, nine
 steps passed), and `make ci` 13.5 minutes on four cores beside the release run (`ci-8`, on
 6e31aa2, before `check-floorplan-test` joined).
@@ -437,16 +490,23 @@ steps passed), and `make ci` 13.5 minutes on four cores beside the release run (
 | `make cache128-bench`, `cache128-locked-bench`, `cache128-function`, `cache128-bench-release15`, `cache128-mutant-proofs` | the patched bench on the derivative's sources; the locked bench on them unchanged; bench, coverage and mutants; the patched bench on release 1.5's sources (fails by design on the sweep and blocks 8 apart, and prints release 1.5's sweep figure); the survivors' proofs |
 | `make cache128-record`, `cache128-ci-flow`, `cache128-early` | the record run; the flow through placement as CI runs it; the early sign-off run at placement |
 | `make cache128-views`, `cache128-readback`, `cache128-clock-report`, `cache128-checks`, `cache128-check-floorplan` | views, read-back, clock report (port registers within 30 ps of the mean), own checks and floorplan check (outline, 50% to 54%, twelve macros at their planned pairs, pins held to release 1.5's edges and order) on the derivative's layout |
-| `make signoff`, `make release` | rebuild release 1.0, ECO 1, speed grade 1200, the compact outline, the spare-cell base, ECO 2, the power recovery and the large-cache derivative to GDS and run the whole sign-off of each with the release bars, with the clock report and the own checks of each; the power recovery runs without the release bars while `signoff/pending` lists one of its items, and an own check of it may fail only where `signoff/pending` lists it |
+| `make eco3-CONFIG-source`, `eco3-CONFIG-synth`, `eco3-CONFIG-bench` | ECO 3's patches on a configuration's own sources (CONFIG is `base` for release 1.0, or `eco1`, `g1200`, `compact`, `spares`, `eco2`, `lp`, `cache128`) in its build folder's `eco3/src`; their synthesis with the configuration's own; the patched bench on them |
+| `make eco3-CONFIG` | ECO 3's layout edit on the configuration's final database, in its own make call: the edit found by `scripts/eco3_netlist.py`, applied, placed, routed and repaired by ECO 1's stage script on four threads, streamed to GDS in `eco3/final` |
+| `make eco3-CONFIG-equivalence` | the ECO layout's netlist proved equal to its patched RTL |
+| `make eco3-CONFIG-views`, `-readback`, `-clock-report`, `-checks`, `-check-floorplan` | the configuration's own views, read-back, clock report, own checks and floorplan check, on its ECO 3 layout |
+| `make eco3-CONFIG-record`, `eco3-CONFIG-signoff`, `signoff-eco3` | the record run; the sign-off with the release bars, the clock report, own checks and floorplan check of one configuration (and for the derivative its read-back and locked bench); all eight in turn |
+| `make eco3-cache128-locked-bench`, `runs/layout-eco3.png`, `runs/layout-cache128-eco3.png` | release 1.5's bench with ECO 3's bench patch on the derivative's ECO 3 sources; the placement pictures with the new cells marked |
+| `make signoff`, `make release` | rebuild release 1.0, ECO 1, speed grade 1200, the compact outline, the spare-cell base, ECO 2, the power recovery and the large-cache derivative to GDS and run the whole sign-off of each with the release bars, with the clock report and the own checks of each, then `signoff-eco3`; the power recovery and ECO 3 on it run without the release bars while `signoff/pending` lists one of their items, and an own check of either may fail only where `signoff/pending` lists it (the full-load limit is a check of its own, `check-power-full-load`) |
 | `make record`, `make eco1-record`, `make g1200-record`, `make compact-record`, `make spares-record`, `make eco2-record`, `make lp-record`, `make cache128-record` | a sign-off run of one configuration that writes its rows of `runs/signoff.csv`, which release runs compare with |
 
 The sign-off is the installed `signoff` command, configured in `signoff/gironde_smu.toml`,
 for ECO 1 `signoff/gironde_smu_eco1.toml`, for speed grade 1200
 `signoff/gironde_smu_1200.toml`, for the compact outline `signoff/gironde_smu_compact.toml`, and for
 release 1.4's base and ECO 2 `signoff/gironde_smu_spares.toml` and `signoff/gironde_smu_eco2.toml`, and
-for release 1.5 `signoff/gironde_smu_lp.toml`, and for release 1.6
-`signoff/gironde_smu_cache128.toml`; only `SIGNOFF PASS` signs the block off, and
-release 1.5 has SIGNOFF OPEN on its power goal (see above). The flow also needs Verilator, OpenROAD, KLayout, Python 3
+for release 1.5 `signoff/gironde_smu_lp.toml`, for release 1.6
+`signoff/gironde_smu_cache128.toml`, and for release 1.7 `signoff/gironde_smu_eco3.toml` and
+`signoff/gironde_smu_CONFIG_eco3.toml`; only `SIGNOFF PASS` signs the block off, and
+release 1.5 and ECO 3 on it have SIGNOFF OPEN on their power goal (see above). The flow also needs Verilator, OpenROAD, KLayout, Python 3
 and the ASAP7 platform under `$FLOW_HOME`, and the synthesis, layout, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), which also says which tool runs
 each step. `build/` may be a link to a cache folder.
@@ -458,6 +518,7 @@ each step. `build/` may be a link to a cache folder.
 | `doc/` | the plan, the interface specification, the design review table, the protocol models, integration notes |
 | `rtl/` | the RTL of release 1.0, one module per file; `macros/` behavioural models of the two SRAMs |
 | `eco/eco1/` | ECO 1's patches to the RTL, bench, model and cases, and its design description |
+| `eco/eco3/` | ECO 3's RTL and bench patches, the design description of each configuration's patched sources, the supply rules for ECO 2's start database and the picture script |
 | `grades/1200/` | speed grade 1200's constraints (its clocks), layout scripts laid over the release's, and design description |
 | `compact/` | the compact outline's layout scripts laid over the release's, its region table and its design description |
 | `spares/` | the spare-cell base's layout scripts laid over the release's (with ECO 2's stages), the pool's cell mix and coverage, and its design description |
