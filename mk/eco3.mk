@@ -108,7 +108,8 @@ ECO3_SOURCE_eco1 = $(ECO1_SRC)/applied.txt
 $(foreach config,g1200 compact spares eco2 lp cache128,$(eval ECO3_SOURCE_$(config) = $(config)-source))
 ECO3_START_base = $(FINAL_GDS)
 $(foreach config,eco1 g1200 compact spares eco2 lp cache128,$(eval ECO3_START_$(config) = $(config)))
-$(foreach config,$(ECO3_CONFIGS),$(eval eco3-$(config)-source: $(ECO3_SOURCE_$(config))))
+# The layout and synthesis targets make the sources too, since ECO 2's layout builds none
+$(foreach config,$(ECO3_CONFIGS),$(eval eco3-$(config)-source eco3-$(config)-synth eco3-$(config): $(ECO3_SOURCE_$(config))))
 $(foreach config,$(ECO3_CONFIGS),$(eval eco3-$(config): $(ECO3_START_$(config))))
 
 .PHONY: $(foreach config,$(ECO3_CONFIGS),eco3-$(config) eco3-$(config)-synth eco3-$(config)-source)
