@@ -12,7 +12,13 @@ tested, so a write raised while the beat waits for a slot or behind the resolve'
 tile into the new map; with ``rsv_ready`` low the wait has no bound. Nothing else changes: the
 ports, pins, outline, placement and registers are each release's, and releases 1.0 to 1.6 stay
 buildable and signed off as released. The figures come from each configuration's record run
-and the own checks on the same layout.
+and the own checks on the same layout. The release run ``release-1.7``, a ``make signoff-eco3``
+on a clean checkout of commit 0438c76, rebuilt releases 1.0 to 1.6 to their released final DEFs
+and every ECO 3 layout to that of its record run, and signed off six with the release bars
+(SIGNOFF PASS, 30 checks) and ECO 3 on the power recovery as SIGNOFF OPEN on its listed power
+goal, in 122.5 minutes. ECO 3 on ECO 2 stopped there before its edit on a missing source
+target, fixed in commit 1adfabf, and ``release-1.7-eco2`` (``make eco3-eco2-signoff`` on a clean
+checkout of 1adfabf) signed it off with the release bars (``runs/release-1.7.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +122,7 @@ Known limits of release 1.7, beyond those of the earlier releases below:
 * The edit reuses ECO 1's stage script, whose log lines read ``eco1:``. No mutant proof was run
   on the patched RTL.
 * The whole ``make signoff`` of all sixteen configurations was not run; release 1.7's release
-  run is ``make signoff-eco3``.
+  runs are ``make signoff-eco3`` and, for ECO 2, ``make eco3-eco2-signoff``.
 
 
 Release 1.6

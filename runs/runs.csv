@@ -152,3 +152,5 @@ eco3-checks-1,2026-12-22,check,,,,,,,,make eco3-CONFIG-clock-report eco3-CONFIG-
 eco3-equivalence-1,2026-12-22,equivalence,,,,,,,,make eco3-CONFIG-equivalence on all eight: EQUIVALENT; ECO 2's guided as eco2-equivalence; a netlist with one selector's entries swapped NOT-EQUIVALENT
 eco3-readback-1,2026-12-22,handoff,,,,,,,,"make eco3-CONFIG-readback on all eight: READBACK PASS on seven (13.4 to 19.9 ps at SS); the power recovery's FAIL, Liberty 33.1 ps pessimistic at tex_rsp_vis[0] at SS (clock reconvergence credit against the port budget's reference register); release 1.5's own layout PASS (3.3 ps)"
 ci-16,2026-12-22,ci,,,,,,,,".ci/run (make ci THREADS=8, empty home) on a clean clone of 9ec9c02 beside ECO 3's record runs: 26 passed, 0 failed, 1961 s; each new bench step's bench check 86 to 133 s"
+release-1.7,2026-12-22,signoff,,,,,0,,,"make signoff-eco3 THREADS=8 on a clean clone of 0438c76 beside the lock: SIGNOFF PASS (30, release bars) gironde_smu_eco3, _eco1_eco3, _1200_eco3, _compact_eco3, _spares_eco3, _cache128_eco3; SIGNOFF OPEN gironde_smu_lp_eco3 on its listed power goal; ECO 3 on ECO 2 stopped before its edit (no build/eco2/src in a clean build, fixed in 1adfabf); every own check passed but the listed full-load figure; derivative READBACK PASS and locked bench 16 of 16; every DEF as in the record runs; 7,350 s (runs/release-1.7.rst)"
+release-1.7-eco2,2026-12-22,signoff,59.4,0,9.5,,0,,201,"make eco3-eco2-signoff THREADS=8 on a clean clone of 1adfabf beside the lock: SIGNOFF PASS gironde_smu_eco2_eco3 (30, release bars), own checks and floorplan check passed, final DEF 52f55ee9550c as eco3-eco2-record-2; 1,127 s"

@@ -61,7 +61,7 @@ way.
 | 1.4 | the spare-cell base (`make spares`, `signoff/gironde_smu_spares.toml`) and ECO 2 on it in metal only (`make eco2`, RTL, bench, model and case patches in `eco/eco2/`, `signoff/gironde_smu_eco2.toml`) | `release-1.4` (clean checkout of d0135f3, all six configurations, 100.8 min on eight cores), and again in `release-1.5` and `release-1.6` with the same final DEFs | d0135f3 |
 | 1.5 | the power recovery on the compact outline: release 1.3's sources with a power patch (`lp/rtl.patch`), a new layout by `make lp` in release 1.3's outline and pins, its own sign-off configuration `signoff/gironde_smu_lp.toml`; SIGNOFF OPEN on its power goal | `release-1.5` (clean checkout of e21edee, all seven configurations, 134.8 min on eight cores: six SIGNOFF PASS, `gironde_smu_lp` SIGNOFF OPEN on its power goal), on the layout of the record run `lp-record-2`, and again in `release-1.6` with the same final DEF and the same verdict | e21edee; later commits change only records, documents and a CI target |
 | 1.6 | the large-cache derivative: release 1.5's sources with a cache patch (`cache128/rtl.patch`) and its bench patch (`cache128/bench.patch`), a new layout by `make cache128` in a 27,211 um2 L at 52% with release 1.5's ports in their order, its own sign-off configuration `signoff/gironde_smu_cache128.toml` | `release-1.6` (clean checkout of 1cb9cc0, all eight configurations, 274.1 min on eight cores: seven SIGNOFF PASS, `gironde_smu_lp` SIGNOFF OPEN on its power goal as in `release-1.5`), on the layout of the record run `cache128-record-2` | 1cb9cc0; later commits change only records, documents and a CI target |
-| 1.7 | ECO 3 on each of the eight layouts above: RTL and bench patches in `eco/eco3/`, the layout edit by `make eco3-CONFIG` on each final database, a sign-off configuration for each (`signoff/gironde_smu_eco3.toml` on release 1.0, `signoff/gironde_smu_CONFIG_eco3.toml` on the others) | the record runs `eco3-CONFIG-record-1` (`eco3-base-record-2` and `eco3-eco2-record-2` for release 1.0 and ECO 2) | 0438c76 |
+| 1.7 | ECO 3 on each of the eight layouts above: RTL and bench patches in `eco/eco3/`, the layout edit by `make eco3-CONFIG` on each final database, a sign-off configuration for each (`signoff/gironde_smu_eco3.toml` on release 1.0, `signoff/gironde_smu_CONFIG_eco3.toml` on the others) | `release-1.7` (`make signoff-eco3` on a clean clone of 0438c76, 122.5 min on eight cores: six SIGNOFF PASS with the release bars, ECO 3 on the power recovery SIGNOFF OPEN on its listed power goal, ECO 3 on ECO 2 stopped on a missing source target) and `release-1.7-eco2` (`make eco3-eco2-signoff` on a clean clone of 1adfabf: SIGNOFF PASS), every ECO 3 final DEF as in the record runs `eco3-CONFIG-record-1` (`eco3-base-record-2`, `eco3-eco2-record-2`) | 1adfabf |
 
 The ECO's layout is release 1.0's with 142 cells added (15 for the function, 127 repair
 buffers) and none removed, resized or moved. The grade's layout is new: synthesis at 832 ps,
@@ -323,6 +323,8 @@ The records in `runs/` give the paths and reasons behind these figures:
 [eco3](runs/eco3.rst) (ECO 3's bench cases and the runs that failed on release 1.0's RTL, the
 edit, its five layout attempts, the record runs, own checks, read-back and equivalence of all
 eight, with excerpts in `runs/eco3-record-1.txt`),
+[release-1.7](runs/release-1.7.rst) (the release runs of ECO 3's eight configurations, with an
+excerpt in `runs/release-1.7.txt`),
 [spares](runs/spares.rst) (the base's layout, its pool, hooks and clock tree, its paths and a
 before-and-after table against release 1.1, with an excerpt of its record run in
 `runs/spares-record-1.txt`), [eco2-trial](runs/eco2-trial.rst) (ECO 2's edit tried on the base
