@@ -163,3 +163,29 @@ check-floorplan-test:
 	    fi; \
 	done < $(FLOORPLAN_TEST_DIR)/cases.tsv; \
 	test $$failed = 0 && echo "FLOORPLAN CHECK CASES PASS"
+
+#
+# The judge of a listed own check, on its own cases
+#
+
+LISTED_CASES := tests/cases/listed_miss
+LISTED_TEST_DIR := $(CHECK_DIR)/listed-miss-test
+
+.PHONY: listed-miss-test
+
+listed-miss-test:
+	@mkdir -p $(LISTED_TEST_DIR)
+	@failed=0; \
+	while IFS="$$(printf '\t')" read -r name status report check_status pending key expected; do \
+	    $(PYTHON) scripts/listed_miss.py --report $(LISTED_CASES)/$$report --status $$check_status \
+	        --pending $(LISTED_CASES)/$$pending --key $$key > $(LISTED_TEST_DIR)/$$name.txt 2>&1; \
+	    result=$$?; \
+	    if [ "$$result" = "$$status" ] && grep -qF "$$expected" $(LISTED_TEST_DIR)/$$name.txt; then \
+	        echo "case $$name: exit $$result as expected"; \
+	    else \
+	        echo "case $$name: exit $$result, expected $$status with \"$$expected\""; \
+	        sed 's/^/    /' $(LISTED_TEST_DIR)/$$name.txt; \
+	        failed=1; \
+	    fi; \
+	done < <(grep -v '^#' $(LISTED_CASES)/cases.tsv); \
+	test $$failed = 0 && echo "LISTED MISS CASES PASS"
