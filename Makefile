@@ -277,7 +277,7 @@ $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef &: $(FINAL_DB) $(FLOW)/view
 # Each run holds the release bars, so nothing may stand open, and compares its figures with
 # runs/signoff.csv. SIGNOFF_FLAGS adds options of the command's own. The power recovery alone
 # runs without them while signoff/pending lists one of its items, and an own check of its
-# fails the run unless signoff/pending lists it as own:gironde_smu_lp:TARGET. The large-cache
+# fails the run unless signoff/pending lists it as gironde_smu_lp/TARGET. The large-cache
 # derivative is held the same way, and its locked bench, views and read-back run too.
 # The clock reports and the checks read the signed-off layouts as they are (SIGNED_OFF), and
 # the run fails if a final DEF has changed between the start of the sign-off and the end of the
@@ -330,7 +330,7 @@ signoff:
 	signoff run signoff/$(TOP)_lp.toml -j $(THREADS) -D build=$(BUILD) $$lp_release $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-lp.log || status=1; \
 	for check in clock-report $(LP_OWN_CHECKS); do \
 	    $(LP_MAKE) $(LP_LAYOUT) $$check && continue; \
-	    if grep -q "^own:$(TOP)_lp:$$check " signoff/pending 2>/dev/null; then \
+	    if grep -q "^$(TOP)_lp/$$check " signoff/pending 2>/dev/null; then \
 	        echo "OPEN: $$check of $(TOP)_lp fails, as signoff/pending lists"; \
 	    else \
 	        status=1; \
@@ -341,7 +341,7 @@ signoff:
 	signoff run signoff/$(TOP)_cache128.toml -j $(THREADS) -D build=$(BUILD) $$cache128_release $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-cache128.log || status=1; \
 	for check in clock-report $(CACHE128_OWN_CHECKS); do \
 	    $(CACHE128_MAKE) $(CACHE128_LAYOUT) $$check && continue; \
-	    if grep -q "^own:$(TOP)_cache128:$$check " signoff/pending 2>/dev/null; then \
+	    if grep -q "^$(TOP)_cache128/$$check " signoff/pending 2>/dev/null; then \
 	        echo "OPEN: $$check of $(TOP)_cache128 fails, as signoff/pending lists"; \
 	    else \
 	        status=1; \
@@ -432,7 +432,7 @@ ci-flow:
 # ECO 3's bench runs on each set of sources it patches; the compact outline's and the spare-cell
 # base's are release 1.1's, byte for byte, so eco3-eco1-bench stands for both
 CI_STEPS := model-test convert-test function ci-flow check-floorplan-test eco1-model-test eco1-bench g1200-bench compact-ci-flow \
-    check-pool-test def-masks-test spares-ci-flow eco2-model-test eco2-bench lp-bench lp-ci-flow cache128-bench cache128-locked-bench \
+    check-pool-test def-masks-test listed-miss-test spares-ci-flow eco2-model-test eco2-bench lp-bench lp-ci-flow cache128-bench cache128-locked-bench \
     cache128-ci-flow eco3-base-bench eco3-eco1-bench eco3-g1200-bench eco3-eco2-bench eco3-lp-bench eco3-cache128-bench \
     eco3-cache128-locked-bench
 ci:

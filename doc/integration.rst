@@ -43,11 +43,12 @@ ports, pins, pin order, outline, placement and clock tree against each release's
 
 The views of seven configurations read back through the parent netlist (READBACK PASS). On the
 power recovery the read-back fails: at ``tex_rsp_vis[0]`` the Liberty view is 33.1 ps more
-pessimistic than the block at SS, over the 25 ps allowed. The block's path there takes 32.8 ps
+pessimistic than the block at SS in setup and 32.8 ps in hold, over the 25 ps allowed. The block's path there takes 32.8 ps
 of clock reconvergence credit, because the port budget's reference register, the one nearest the
 mean insertion, is now a register of the same lane's filter (``result_visibility[5]``); the view
 cannot carry that credit. The view errs on the safe side, and the chip should time that output
-from the block's netlist and parasitics if it needs the margin.
+from the block's netlist and parasitics if it needs the margin. The miss is listed in
+``signoff/pending``, so this configuration is not signed off on its views.
 
 
 Release 1.6 (large-cache derivative)

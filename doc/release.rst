@@ -114,8 +114,10 @@ Known limits of release 1.7, beyond those of the earlier releases below:
 * ECO 3 on the power recovery is **not signed off** on the power goal and full-load limit that
   release 1.5 misses: 70.79 mW against 70.1 mW and 13.36 mW against 12.72 mW, both listed in
   ``signoff/pending``. Its views fail the read-back at ``tex_rsp_vis[0]``, where the Liberty view
-  is 33.1 ps more pessimistic than the block at SS (limit 25 ps) because the port budget's
-  reference register now shares the lane's clock branch (``runs/eco3.rst``).
+  is 33.1 ps (setup) and 32.8 ps (hold) more pessimistic than the block at SS (limit 25 ps)
+  because the port budget's reference register now shares the lane's clock branch
+  (``runs/eco3.rst``). That miss stands in ``signoff/pending`` too, and the configuration's
+  sign-off runs the read-back.
 * Speed grade 1200 keeps +18.0 ps of setup at SS, 11 ps less than as released, and release 1.0
   +5.9 ps of hold.
 * The scan chains hold seven flops more each, so the chip's test patterns change.

@@ -214,7 +214,8 @@ $(foreach config,$(ECO3_CONFIGS),eco3-$(config)-readback): eco3-%-readback: eco3
 
 # Sign-off of one configuration with the release bars, as make signoff runs the others: the
 # command, the clock report, each own check (a failure is open only where signoff/pending
-# lists it) and the floorplan check, on a final DEF that must not change meanwhile
+# lists it as NAME/CHECK), the read-back where ECO3_READBACK names the configuration and the
+# floorplan check, on a final DEF that must not change meanwhile
 $(foreach config,$(ECO3_CONFIGS),eco3-$(config)-signoff): eco3-%-signoff: eco3-% eco3-%-synth
 	@mkdir -p build
 	status=0; name=$(ECO3_NAME_$*); def=$(call eco3_dir,$*)/final/$(TOP).def; \
@@ -224,12 +225,18 @@ $(foreach config,$(ECO3_CONFIGS),eco3-$(config)-signoff): eco3-%-signoff: eco3-%
 	$(MAKE) eco3-$*-clock-report || status=1; \
 	for check in $(call eco3_checks,$*); do \
 	    $(ECO3_CHECKS_CALL_$*) $(call eco3_layout,$*) $$check && continue; \
-	    if grep -q "^own:$$name:$$check " signoff/pending 2>/dev/null; then \
+	    if grep -q "^$$name/$$check " signoff/pending 2>/dev/null; then \
 	        echo "OPEN: $$check of $$name fails, as signoff/pending lists"; \
 	    else \
 	        status=1; \
 	    fi; \
 	done; \
+	if [ -n "$(filter $*,$(ECO3_READBACK))" ]; then \
+	    report=$(call eco3_dir,$*)/readback/report.txt; \
+	    rm -f $$report; \
+	    $(MAKE) eco3-$*-readback; \
+	    $(PYTHON) scripts/listed_miss.py --report $$report --status $$? --pending signoff/pending --key $$name/readback || status=1; \
+	fi; \
 	$(MAKE) eco3-$*-check-floorplan $(ECO3_EXTRA_$*) || status=1; \
 	checked=$$(sha256sum < $$def) || status=1; \
 	if [ -z "$$signed" ] || [ "$$checked" != "$$signed" ]; then \
@@ -238,9 +245,14 @@ $(foreach config,$(ECO3_CONFIGS),eco3-$(config)-signoff): eco3-%-signoff: eco3-%
 	fi; \
 	exit $$status
 
-# The large-cache derivative's views are read back and its locked bench runs, as for release 1.6:
-# here release 1.5's bench with ECO 3's bench patch, on the derivative's sources with ECO 3
-ECO3_EXTRA_cache128 = eco3-cache128-readback eco3-cache128-locked-bench
+# The power recovery's and the derivative's views are read back. A failure stays open only
+# while the row NAME/readback in signoff/pending quotes each FAIL line of the report, so a miss
+# that grows, moves or goes away fails the run.
+ECO3_READBACK := lp cache128
+
+# The derivative's locked bench runs, as for release 1.6: here release 1.5's bench with ECO 3's
+# bench patch, on the derivative's sources with ECO 3
+ECO3_EXTRA_cache128 = eco3-cache128-locked-bench
 
 .PHONY: eco3-cache128-locked-bench
 eco3-cache128-locked-bench: eco3-cache128-source eco3-lp-source

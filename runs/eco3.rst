@@ -305,6 +305,55 @@ through the patched RTL's synthesis and maps the spare flop of control bit 2, as
 unguided run ended ``INCONCLUSIVE``. A copy of release 1.0's ECO netlist from ``eco3-layout-3`` with
 the two entries of bit 12's selector swapped gave ``NOT-EQUIVALENT``.
 
+The power recovery's read-back in the sign-off
+----------------------------------------------
+
+The sign-off of ECO 3 on the power recovery (``make eco3-lp-signoff``) ran the command, the
+clock report, the own checks and the floorplan check, but not the read-back, and
+``signoff/pending`` had no row for its failure. Nothing was mended on the layout. The miss now
+stands in ``signoff/pending`` as ``gironde_smu_lp_eco3/readback``, with both FAIL lines of the
+report quoted, and the sign-off of the power recovery and of the derivative runs the read-back.
+``scripts/listed_miss.py`` judges the report: a failure is open only while the row quotes
+every FAIL line, so a miss that grows, moves or goes away fails the run, and a row under a
+passing read-back fails it too. The own rows' keys changed from ``own:NAME:CHECK`` to
+``NAME/CHECK``, because the specification keeps colons for the sign-off's own keys.
+
+``eco3-lp-readback-2`` (``make eco3-lp-readback`` on the ECO layout ac51aea3e6b9, rebuilt this
+session) gave the figures of ``eco3-readback-1`` and also shows the hold side of the same path,
+which ``eco3-readback-1``'s summary left out::
+
+   tex_rsp_valid[0]      411.4    430.4    -18.9      113.7    132.3    -18.6
+   tex_rsp_vis[0]        423.4    456.5    -33.1       96.6    129.4    -32.8
+   largest difference at SS: 33.1 ps
+   FAIL SS tex_rsp_vis[0] max: model and block differ by -33.1 ps
+   FAIL SS tex_rsp_vis[0] min: model and block differ by -32.8 ps
+   READBACK FAIL
+
+The derivative's ECO layout (74db3fdfd04f) read back with 18.7 ps at SS, READBACK PASS
+(``eco3-cache128-readback-2``).
+
+.. list-table:: Runs of the listed read-back
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Run
+     - What ran
+     - Result
+   * - ``listed-miss-test-1``
+     - ``make listed-miss-test``: thirteen cases (pass or fail, listed or not, a grown figure, a
+       second failure, a cut report, a missing report, a status that contradicts the report, a
+       key with a colon, two rows, a row without a reason)
+     - all thirteen as expected
+   * - ``listed-miss-test-bad-1``
+     - the same with the grown-figure case expected to pass
+     - fails on that case
+   * - ``eco3-lp-signoff-listed-1``
+     - ``make eco3-lp-signoff`` with the command limited to ``--only lock``
+     - exit 0, full load and read-back OPEN as listed
+   * - ``eco3-lp-signoff-unlisted-1``
+     - the same with the read-back row taken out of ``signoff/pending``
+     - exit 2, ``LISTED FAIL: gironde_smu_lp_eco3/readback fails, not listed``
+
 Not run
 -------
 

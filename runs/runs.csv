@@ -154,3 +154,9 @@ eco3-readback-1,2026-12-22,handoff,,,,,,,,"make eco3-CONFIG-readback on all eigh
 ci-16,2026-12-22,ci,,,,,,,,".ci/run (make ci THREADS=8, empty home) on a clean clone of 9ec9c02 beside ECO 3's record runs: 26 passed, 0 failed, 1961 s; each new bench step's bench check 86 to 133 s"
 release-1.7,2026-12-22,signoff,,,,,0,,,"make signoff-eco3 THREADS=8 on a clean clone of 0438c76 beside the lock: SIGNOFF PASS (30, release bars) gironde_smu_eco3, _eco1_eco3, _1200_eco3, _compact_eco3, _spares_eco3, _cache128_eco3; SIGNOFF OPEN gironde_smu_lp_eco3 on its listed power goal; ECO 3 on ECO 2 stopped before its edit (no build/eco2/src in a clean build, fixed in 1adfabf); every own check passed but the listed full-load figure; derivative READBACK PASS and locked bench 16 of 16; every DEF as in the record runs; 7,350 s (runs/release-1.7.rst)"
 release-1.7-eco2,2026-12-22,signoff,59.4,0,9.5,,0,,201,"make eco3-eco2-signoff THREADS=8 on a clean clone of 1adfabf beside the lock: SIGNOFF PASS gironde_smu_eco2_eco3 (30, release bars), own checks and floorplan check passed, final DEF 52f55ee9550c as eco3-eco2-record-2; 1,127 s"
+eco3-lp-readback-2,2026-12-22,handoff,,,,,,,,"make eco3-lp-readback on the ECO 3 layout of the power recovery (ac51aea3e6b9): READBACK FAIL, SS tex_rsp_vis[0] max -33.1 ps and min -32.8 ps (limit 25), largest at FF 7.5 ps"
+eco3-cache128-readback-2,2026-12-22,handoff,,,,,,,,"make eco3-cache128-readback on the derivative's ECO 3 layout (74db3fdfd04f): READBACK PASS, largest difference 18.7 ps at SS, 7.2 ps at FF"
+listed-miss-test-1,2026-12-22,check,,,,,,,,"make listed-miss-test: thirteen cases of scripts/listed_miss.py, all as expected"
+listed-miss-test-bad-1,2026-12-22,check,,,,,,,,"make listed-miss-test on a copy of the cases with the grown-figure case expected to exit 0: fails on that case"
+eco3-lp-signoff-listed-1,2026-12-22,check,,,,,,,,"make eco3-lp-signoff SIGNOFF_FLAGS='--only lock': exit 0; check-power-full-load OPEN (13.3576 mW, listed), read-back LISTED OPEN on both FAIL lines, other own checks and floorplan check passed; 329 s"
+eco3-lp-signoff-unlisted-1,2026-12-22,check,,,,,,,,"the same with gironde_smu_lp_eco3/readback taken out of signoff/pending: exit 2, LISTED FAIL on both read-back lines; 97 s"

@@ -49,7 +49,8 @@ earlier layouts stay buildable and signed off as released.
 load against the 12.72 mW (8% under release 1.3) that the job set, and the sign-off's power
 figure is 70.77 mW against the locked goal of 70.1 mW, so `gironde_smu_lp` gives SIGNOFF OPEN
 with those two items listed in `signoff/pending`. Every other check of it passes. ECO 3 on it
-(`gironde_smu_lp_eco3`) misses the same two, at 13.36 mW and 70.79 mW, and is listed the same
+(`gironde_smu_lp_eco3`) misses the same two, at 13.36 mW and 70.79 mW, and its views read back
+up to 33.1 ps pessimistic at one output, over the 25 ps allowed. All three are listed the same
 way.
 
 | release | what it is | run behind it | commit |
@@ -85,7 +86,7 @@ them. The figures are from each configuration's record run (`eco3-CONFIG-record-
 (runs/eco3.rst). Every configuration keeps its release's ports, pins, pin order, outline and
 placement (frozen check against the release's final DEF), moves no cell, and passes its
 floorplan check and the equivalence check of its final netlist against its patched RTL. Every
-own check passes but the power recovery's full-load figure.
+own check passes but the power recovery's full-load figure and read-back.
 
 | configuration | sign-off | setup at SS, hold | power | cells added (at most 300) | port registers from the mean, SS (limit 30 ps) | idle, depth-only | scan flops | read-back |
 |---|---|---|---|---|---|---|---|---|
@@ -95,12 +96,13 @@ own check passes but the power recovery's full-load figure.
 | `gironde_smu_compact_eco3` (release 1.3) | SIGNOFF PASS, 29 checks | +82.4, +7.7 ps | 71.30 mW | 271 | 28.1 ps | 14.7%, 41.3% | 5,183 | PASS (13.6 ps) |
 | `gironde_smu_spares_eco3` (release 1.4 base) | SIGNOFF PASS, 29 checks | +67.0, +9.5 ps | 71.34 mW | 162 | 21.4 ps | 14.8%, 42.2% | 5,183 | PASS (18.8 ps) |
 | `gironde_smu_eco2_eco3` (release 1.4 ECO 2) | SIGNOFF PASS, 29 checks | +59.4, +9.5 ps | 71.36 mW | 201 | 21.3 ps | 14.8%, 42.2% | 5,184 | PASS (13.4 ps) |
-| `gironde_smu_lp_eco3` (release 1.5) | SIGNOFF OPEN, 28 checks (power goal, listed) | +62.3, +9.1 ps | 70.79 mW | 162 | 23.5 ps | 7.2%, 35.7% | 5,183 | **FAIL** (33.1 ps pessimistic at `tex_rsp_vis[0]`, limit 25) |
+| `gironde_smu_lp_eco3` (release 1.5) | SIGNOFF OPEN, 28 checks (power goal, listed) | +62.3, +9.1 ps | 70.79 mW | 162 | 23.5 ps | 7.2%, 35.7% | 5,183 | **FAIL** (33.1 ps setup, 32.8 ps hold pessimistic at `tex_rsp_vis[0]`, limit 25, listed) |
 | `gironde_smu_cache128_eco3` (release 1.6) | SIGNOFF PASS, 29 checks | +70.7, +9.8 ps | 95.16 mW | 161 | 29.5 ps | 8.5%, 36.3% | 5,891 | PASS (18.7 ps) |
 
 The power recovery's full-load figure is 13.358 mW against its limit of 12.72 mW, as release
 1.5's is, and `signoff/pending` lists it with the power goal. Its views fail the read-back at
-one output, where the Liberty view errs 33.1 ps on the safe side (doc/integration.rst).
+one output, where the Liberty view errs up to 33.1 ps on the safe side (Gironde-SMU integration notes,
+Release 1.7), and `signoff/pending` lists that miss too.
 
 ### gironde_smu_cache128 (release 1.6, core clock 1.0 ns, large-cache derivative)
 
@@ -362,10 +364,11 @@ checks and what each power window holds).
 Open and weak points:
 
 - ECO 3 on the power recovery misses the power goal and full-load limit as release 1.5 does,
-  and its Liberty view reads back 33.1 ps pessimistic at `tex_rsp_vis[0]` at SS, over the
-  read-back's 25 ps, from the port budget's reference register (runs/eco3.rst). ECO 3 leaves
-  speed grade 1200 with +18.0 ps of setup at SS (+29.2 ps as released) and release 1.0 with
-  +5.9 ps of hold. The edit reuses ECO 1's stage script, whose log lines read `eco1:`. No
+  and its Liberty view reads back 33.1 ps (setup) and 32.8 ps (hold) pessimistic at
+  `tex_rsp_vis[0]` at SS, over the read-back's 25 ps, from the port budget's reference register
+  (runs/eco3.rst). The three stand in `signoff/pending`, and `make eco3-lp-signoff` fails if the
+  read-back fails other than listed. ECO 3 leaves speed grade 1200 with +18.0 ps of setup at SS
+  (+29.2 ps as released) and release 1.0 with +5.9 ps of hold. The edit reuses ECO 1's stage script, whose log lines read `eco1:`. No
   mutant proof was run on ECO 3's RTL.
 
 - A tie is invisible at the ports: a lane that passes on an equal depth writes the value its
@@ -423,8 +426,8 @@ eco1-model-test eco1-bench`), the locked bench on speed grade 1200's sources at 
 outline's flow through placement with its equivalence check, early sign-off run and
 floorplan check (`make compact-ci-flow`, which builds release 1.0's layout and ECO 1's edit
 first, since the outline's pins come from release 1.1's final DEF). Last come the pool
-check's and the mask lister's own cases (`make check-pool-test def-masks-test`), the spare-cell
-base's flow through placement with its equivalence check, early sign-off run and floorplan
+check's, the mask lister's and the listed-miss judge's own cases (`make check-pool-test
+def-masks-test listed-miss-test`), the spare-cell base's flow through placement with its equivalence check, early sign-off run and floorplan
 check with the pool (`make spares-ci-flow`), ECO 2's patched model tests and bench (`make
 eco2-model-test eco2-bench`), the power recovery's bench on its sources and its flow through
 placement with its equivalence check, early sign-off run and floorplan check (`make lp-bench
@@ -475,6 +478,7 @@ steps passed), and `make ci` 13.5 minutes on four cores beside the release run (
 | `make compact-bench`, `compact-equivalence`, `compact-ci-flow` | the locked bench on the outline's sources; its final netlist proved equal to them; its flow through placement as CI runs it |
 | `make compact-views`, `compact-readback`, `compact-clock-report`, `compact-checks`, `compact-check-floorplan` | views, read-back, clock report (within 10 ps of release 1.1's insertion), own checks and floorplan check (outline, band, halos, pins held to release 1.1's edges and order) on the outline's layout |
 | `make check-floorplan-test` | the floorplan check on its own good and bad cases (`tests/cases/floorplan/`) |
+| `make listed-miss-test` | the judge of a listed own check (`scripts/listed_miss.py`) on its own cases (`tests/cases/listed_miss/`) |
 | `make spares` | the spare-cell base from synthesis to GDS in `build/spares/final`, through the release's stages with the base's scripts (`spares/flow`): ECO hooks before placement, the spare pool after the scan stitch, on eight threads |
 | `make spares-bench`, `spares-equivalence`, `spares-ci-flow`, `spares-paths` | the locked bench on the base's sources; its final netlist proved equal to them; its flow through placement as CI runs it; worst slack through the hooks, pass bits, register read-back and load logic on the sign-off's parasitics |
 | `make spares-views`, `spares-readback`, `spares-clock-report`, `spares-checks`, `spares-check-floorplan` | views, read-back, clock report (within 10 ps of release 1.1's insertion, spares counted apart), own checks and floorplan check (pins held to release 1.1's, the pool's clusters, mix and distance) on the base |
@@ -496,9 +500,9 @@ steps passed), and `make ci` 13.5 minutes on four cores beside the release run (
 | `make eco3-CONFIG` | ECO 3's layout edit on the configuration's final database, in its own make call: the edit found by `scripts/eco3_netlist.py`, applied, placed, routed and repaired by ECO 1's stage script on four threads, streamed to GDS in `eco3/final` |
 | `make eco3-CONFIG-equivalence` | the ECO layout's netlist proved equal to its patched RTL |
 | `make eco3-CONFIG-views`, `-readback`, `-clock-report`, `-checks`, `-check-floorplan` | the configuration's own views, read-back, clock report, own checks and floorplan check, on its ECO 3 layout |
-| `make eco3-CONFIG-record`, `eco3-CONFIG-signoff`, `signoff-eco3` | the record run; the sign-off with the release bars, the clock report, own checks and floorplan check of one configuration (and for the derivative its read-back and locked bench); all eight in turn |
+| `make eco3-CONFIG-record`, `eco3-CONFIG-signoff`, `signoff-eco3` | the record run; the sign-off with the release bars, the clock report, own checks and floorplan check of one configuration (for the power recovery and the derivative also the read-back, which may fail only exactly as `signoff/pending` lists it, and for the derivative its locked bench); all eight in turn |
 | `make eco3-cache128-locked-bench`, `runs/layout-eco3.png`, `runs/layout-cache128-eco3.png` | release 1.5's bench with ECO 3's bench patch on the derivative's ECO 3 sources; the placement pictures with the new cells marked |
-| `make signoff`, `make release` | rebuild release 1.0, ECO 1, speed grade 1200, the compact outline, the spare-cell base, ECO 2, the power recovery and the large-cache derivative to GDS and run the whole sign-off of each with the release bars, with the clock report and the own checks of each, then `signoff-eco3`; the power recovery and ECO 3 on it run without the release bars while `signoff/pending` lists one of their items, and an own check of either may fail only where `signoff/pending` lists it (the full-load limit is a check of its own, `check-power-full-load`) |
+| `make signoff`, `make release` | rebuild release 1.0, ECO 1, speed grade 1200, the compact outline, the spare-cell base, ECO 2, the power recovery and the large-cache derivative to GDS and run the whole sign-off of each with the release bars, with the clock report and the own checks of each, then `signoff-eco3`; the power recovery and ECO 3 on it run without the release bars while `signoff/pending` lists one of their items, and an own check of either may fail only where `signoff/pending` lists it under `NAME/CHECK` (the full-load limit is a check of its own, `check-power-full-load`) |
 | `make record`, `make eco1-record`, `make g1200-record`, `make compact-record`, `make spares-record`, `make eco2-record`, `make lp-record`, `make cache128-record` | a sign-off run of one configuration that writes its rows of `runs/signoff.csv`, which release runs compare with |
 
 The sign-off is the installed `signoff` command, configured in `signoff/gironde_smu.toml`,
