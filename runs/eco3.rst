@@ -353,6 +353,22 @@ The derivative's ECO layout (74db3fdfd04f) read back with 18.7 ps at SS, READBAC
    * - ``eco3-lp-signoff-unlisted-1``
      - the same with the read-back row taken out of ``signoff/pending``
      - exit 2, ``LISTED FAIL: gironde_smu_lp_eco3/readback fails, not listed``
+   * - ``signoff-eco3-2``
+     - ``make signoff-eco3 THREADS=8`` on a clean clone of 8b8662a beside the lock, 140.7 min
+     - exit 0, as below
+
+``signoff-eco3-2`` rebuilt every layout to the final DEFs of the record runs and gave SIGNOFF
+PASS with the release bars (30 checks) for ECO 3 on releases 1.0, 1.1, 1.2, 1.3, the spare-cell
+base, ECO 2 and the derivative, and SIGNOFF OPEN on the power recovery's listed power goal. On
+the power recovery the full-load limit (13.3576 mW) and the read-back stayed open as listed, and
+the derivative read back with READBACK PASS. Every other own check and floorplan check passed.
+Lines of its log are in ``runs/signoff-eco3-2.txt``::
+
+   SIGNOFF OPEN gironde_smu_lp_eco3 (not signed off): 29 passed; open: goals; ...
+   OPEN: check-power-full-load of gironde_smu_lp_eco3 fails, as signoff/pending lists
+   LISTED OPEN: gironde_smu_lp_eco3/readback fails as signoff/pending lists: SS tex_rsp_vis[0] max: model and block differ by -33.1 ps
+   LISTED OPEN: gironde_smu_lp_eco3/readback fails as signoff/pending lists: SS tex_rsp_vis[0] min: model and block differ by -32.8 ps
+   LISTED PASS: gironde_smu_cache128_eco3/readback passes
 
 Not run
 -------

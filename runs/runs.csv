@@ -160,3 +160,6 @@ listed-miss-test-1,2026-12-22,check,,,,,,,,"make listed-miss-test: thirteen case
 listed-miss-test-bad-1,2026-12-22,check,,,,,,,,"make listed-miss-test on a copy of the cases with the grown-figure case expected to exit 0: fails on that case"
 eco3-lp-signoff-listed-1,2026-12-22,check,,,,,,,,"make eco3-lp-signoff SIGNOFF_FLAGS='--only lock': exit 0; check-power-full-load OPEN (13.3576 mW, listed), read-back LISTED OPEN on both FAIL lines, other own checks and floorplan check passed; 329 s"
 eco3-lp-signoff-unlisted-1,2026-12-22,check,,,,,,,,"the same with gironde_smu_lp_eco3/readback taken out of signoff/pending: exit 2, LISTED FAIL on both read-back lines; 97 s"
+ci-17-envi,2026-12-22,ci,,,,,,,,".ci/run under env -i on a clean clone of 8b8662a: not a CI result, since env -i also cleared FLOW_HOME and PDK_ROOT, so every step that reads the kit failed (stamp: input /platforms/asap7/... is missing); stopped"
+ci-17,2026-12-22,ci,,,,,,,,".ci/run (make ci THREADS=8, empty home) on a clean clone of 8b8662a beside signoff-eco3-2: 27 passed, 0 failed (listed-miss-test among them), 2,498 s"
+signoff-eco3-2,2026-12-22,signoff,,,,,0,,,"make signoff-eco3 THREADS=8 on a clean clone of 8b8662a beside the lock: SIGNOFF PASS (30, release bars) on ECO 3 of 1.0, 1.1, 1.2, 1.3, the spare base, ECO 2 and 1.6; SIGNOFF OPEN gironde_smu_lp_eco3 on its listed power goal, its full-load limit and read-back open as listed (LISTED OPEN on both FAIL lines), derivative READBACK PASS; every final DEF as its record run; 8,443 s (runs/signoff-eco3-2.txt)"

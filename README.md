@@ -441,7 +441,7 @@ eco3-cache128-locked-bench`). The compact outline's and the spare-cell base's pa
 are release 1.1's byte for byte, so CI does not run their ECO 3 benches again. The power
 split's and the isolation check's own cases (`make power-split-test isolation-check-test`) read
 release 1.3's routed layout, so `make signoff` runs them once it has rebuilt that layout, and CI
-leaves them out. `.ci/run` (eight threads) took 32.7 minutes with an empty home on a clean clone of 9ec9c02 beside ECO 3's record runs (`ci-16`, 26 steps passed), 12.7 minutes over its 20-minute aim; the bench check of each of the ten new bench steps took 86 to 133 s there. Before them, `.ci/run` took 39.3 minutes with an empty home on a clean clone of 2a847e7 beside the release run `release-1.6` (`ci-15`, sixteen steps passed), and `make ci` 50.8 minutes on four threads beside it (`ci-14`); the derivative's own step takes about 4 minutes of it, and the rest is the earlier releases' benches and flows, which this machine runs slower than the one that measured the figures below. CI is over its 20-minute aim. `make ci` took 22.3 minutes on four cores with an empty home on a clean clone of cc75fa6 beside the release run (`ci-12`, fifteen steps passed), and 16.8 minutes on d0135f3 before `lp-ci-flow` joined (`ci-10`, fourteen steps). Earlier, `.ci/run` took
+leaves them out. `.ci/run` (eight threads) took 41.6 minutes with an empty home on a clean clone of 8b8662a beside the sign-off run `signoff-eco3-2` (`ci-17`, 27 steps passed), 21.6 minutes over its 20-minute aim. It took 32.7 minutes on a clean clone of 9ec9c02 beside ECO 3's record runs (`ci-16`, 26 steps passed); the bench check of each of the ten new bench steps took 86 to 133 s there. Before them, `.ci/run` took 39.3 minutes with an empty home on a clean clone of 2a847e7 beside the release run `release-1.6` (`ci-15`, sixteen steps passed), and `make ci` 50.8 minutes on four threads beside it (`ci-14`); the derivative's own step takes about 4 minutes of it, and the rest is the earlier releases' benches and flows, which this machine runs slower than the one that measured the figures below. CI is over its 20-minute aim. `make ci` took 22.3 minutes on four cores with an empty home on a clean clone of cc75fa6 beside the release run (`ci-12`, fifteen steps passed), and 16.8 minutes on d0135f3 before `lp-ci-flow` joined (`ci-10`, fourteen steps). Earlier, `.ci/run` took
 10.5 minutes on eight cores with an empty home on a clean clone of 3a7c5b1 (run `ci-9`, nine
 steps passed), and `make ci` 13.5 minutes on four cores beside the release run (`ci-8`, on
 6e31aa2, before `check-floorplan-test` joined).
